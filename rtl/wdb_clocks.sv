@@ -1,0 +1,91 @@
+// Clock dividers and reset release
+
+module wdb_clocks (
+  input  logic clk_ck,
+  input  logic clk_sync,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  output logic clk_h,
+  output logic clk_q,
+  output logic rst_ck_n,
+  output logic rst_h_n,
+  output logic rst_q_n,
+  output logic slot_sync
+);
+
+  logic sync_load;
+  logic half_phase;
+  logic quarter_phase;
+
+  // Register the phase pulse beside the divider
+  always_ff @(posedge clk_ck) begin
+    sync_load <= clk_sync;
+  end
+
+  // Divide by two and by four, loading both high after a phase pulse.
+  // The assignments are blocking so that in simulation clk_h and clk_q rise
+  // before any clk_ck register updates, as they do in the balanced trees.
+  // With nonblocking ones every clk_ck to clk_h or clk_q transfer would
+  // simulate as a zero-cycle path.
+  always_ff @(posedge clk_ck) begin
+    if (sync_load) begin
+      quarter_phase = 1'b1;
+      half_phase = 1'b1;
+    end else begin
+      quarter_phase = quarter_phase ^ ~half_phase;
+      half_phase = ~half_phase;
+    end
+  end
+
+  // Bypass the dividers in test mode
+  wdb_clock_mux half_mux (
+    .clk_function(half_phase),
+    .clk_test(clk_ck),
+    .select(test_mode),
+    .clk_out(clk_h)
+  );
+
+  wdb_clock_mux quarter_mux (
+    .clk_function(quarter_phase),
+    .clk_test(clk_ck),
+    .select(test_mode),
+    .clk_out(clk_q)
+  );
+
+  // Give the slot counter its own copy of the phase pulse
+  always_ff @(posedge clk_ck) begin
+    slot_sync <= clk_sync;
+  end
+
+  // Release clk_ck on its second edge after rst_n rises
+  wdb_sync #(
+    .WIDTH(1),
+    .CLEAR(1'b1)
+  ) reset_ck_sync (
+    .clk(clk_ck),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(rst_ck_n)
+  );
+
+  // Release clk_q on its first edge after clk_ck.
+  // The input is synchronous to clk_q and still low when rst_n rises, so one stage is enough.
+  always_ff @(posedge clk_q or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_q_n <= 1'b0;
+    end else begin
+      rst_q_n <= rst_ck_n;
+    end
+  end
+
+  // Release clk_h on its first edge after clk_q
+  always_ff @(posedge clk_h or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_h_n <= 1'b0;
+    end else begin
+      rst_h_n <= rst_q_n;
+    end
+  end
+
+endmodule
