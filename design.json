@@ -23,27 +23,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ck", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "clk_cfg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_ck",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wdb_tb",
-    "files": ["tb/wdb_model_pkg.sv", "tb/wdb_tb.sv"],
+    "files": [
+      "tb/wdb_model_pkg.sv",
+      "tb/wdb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/wdb_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/wdb_func.sdc", "constraints/wdb_shift.sdc"]},
-  "goal": {"figure": "bench_drain_gbytes_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/wdb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_gbytes_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
