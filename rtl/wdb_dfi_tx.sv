@@ -1,0 +1,204 @@
+// DFI write data
+
+module wdb_dfi_tx (
+  input  logic         clk_ck,
+  input  logic         rst_ck_n,
+  input  logic         scan_en,
+  input  logic [1:0]   phase,
+  input  logic         link_ecc_en,
+  input  logic [1:0]   delay,
+
+  input  logic [511:0] read_data,
+  input  logic [63:0]  read_mask,
+  input  logic         read_drain,
+  input  logic [7:0]   read_entry,
+
+  output logic         retire_take,
+  output logic [7:0]   retire_entry,
+
+  output logic         dfi_wrdata_en,
+  output logic [127:0] dfi_wrdata,
+  output logic [15:0]  dfi_wrdata_dmi
+);
+
+  logic         line_load;
+  logic         line_clock;
+  logic [511:0] line_data;
+  logic [63:0]  line_mask;
+  logic [7:0]   line_entry;
+  logic         line_active;
+  logic [1:0]   line_beat;
+
+  logic [127:0] beat_data;
+  logic [15:0]  beat_mask;
+  logic [7:0]   check [2];
+
+  logic         beat_valid;
+  logic         beat_last;
+  logic [15:0]  beat_dmi;
+  logic         stream_valid [1:3];
+  logic         stream_last [1:3];
+  logic [7:0]   stream_entry [1:3];
+  logic [127:0] stream_data [1:3];
+  logic [15:0]  stream_dmi [1:3];
+  logic         out_next;
+  logic         out_last;
+  logic [7:0]   out_entry;
+  logic [127:0] out_data;
+  logic [15:0]  out_dmi;
+  logic         delay_clock;
+
+  logic         out_clock;
+  logic         out_valid;
+
+  // Load the line from the read register at slot 2
+  assign line_load = phase == 2'd1 && read_drain;
+
+  wdb_clock_gate line_gate (
+    .clk(clk_ck),
+    .enable(line_load),
+    .test_enable(scan_en),
+    .gated_clk(line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    line_data <= read_data;
+    line_mask <= read_mask;
+    line_entry <= read_entry;
+  end
+
+  // Step through the four beats, the last one meeting the next line's load
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      line_active <= 1'b0;
+      line_beat <= 2'd0;
+    end else if (line_load) begin
+      line_active <= 1'b1;
+      line_beat <= 2'd0;
+    end else if (line_active) begin
+      line_active <= line_beat != 2'd3;
+      line_beat <= line_beat + 2'd1;
+    end
+  end
+
+  // Encode the beat and choose DMI
+  assign beat_data = line_data[128 * line_beat +: 128];
+  assign beat_mask = line_mask[16 * line_beat +: 16];
+
+  for (genvar w = 0; w < 2; w++) begin : words
+    wdb_ecc_encode encode (
+      .data(beat_data[64 * w +: 64]),
+      .check(check[w])
+    );
+  end
+
+  assign beat_valid = line_active;
+  assign beat_last = line_beat == 2'd3;
+  assign beat_dmi = link_ecc_en ? {check[1], check[0]} : ~beat_mask;
+
+  // Delay the stream by up to three cycles to meet WRLAT modulo four
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      stream_valid[1] <= 1'b0;
+      stream_valid[2] <= 1'b0;
+      stream_valid[3] <= 1'b0;
+    end else begin
+      stream_valid[1] <= beat_valid;
+      stream_valid[2] <= stream_valid[1];
+      stream_valid[3] <= stream_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    stream_last[1] <= beat_last;
+    stream_last[2] <= stream_last[1];
+    stream_last[3] <= stream_last[2];
+    stream_entry[1] <= line_entry;
+    stream_entry[2] <= stream_entry[1];
+    stream_entry[3] <= stream_entry[2];
+  end
+
+  wdb_clock_gate delay_gate (
+    .clk(clk_ck),
+    .enable(beat_valid || stream_valid[1] || stream_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(delay_clock)
+  );
+
+  always_ff @(posedge delay_clock) begin
+    if (beat_valid) begin
+      stream_data[1] <= beat_data;
+      stream_dmi[1] <= beat_dmi;
+    end
+    if (stream_valid[1]) begin
+      stream_data[2] <= stream_data[1];
+      stream_dmi[2] <= stream_dmi[1];
+    end
+    if (stream_valid[2]) begin
+      stream_data[3] <= stream_data[2];
+      stream_dmi[3] <= stream_dmi[2];
+    end
+  end
+
+  // Select the stage that lands beat 0 on WRLAT
+  always_comb begin
+    case (delay)
+      2'd1: begin
+        out_next = stream_valid[1];
+        out_last = stream_last[1];
+        out_entry = stream_entry[1];
+        out_data = stream_data[1];
+        out_dmi = stream_dmi[1];
+      end
+      2'd2: begin
+        out_next = stream_valid[2];
+        out_last = stream_last[2];
+        out_entry = stream_entry[2];
+        out_data = stream_data[2];
+        out_dmi = stream_dmi[2];
+      end
+      2'd3: begin
+        out_next = stream_valid[3];
+        out_last = stream_last[3];
+        out_entry = stream_entry[3];
+        out_data = stream_data[3];
+        out_dmi = stream_dmi[3];
+      end
+      default: begin
+        out_next = beat_valid;
+        out_last = beat_last;
+        out_entry = line_entry;
+        out_data = beat_data;
+        out_dmi = beat_dmi;
+      end
+    endcase
+  end
+
+  // Retire the line as its fourth beat enters the output register
+  assign retire_take = out_next && out_last;
+  assign retire_entry = out_entry;
+
+  // Drive the pins from the output registers
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_next;
+    end
+  end
+
+  assign dfi_wrdata_en = out_valid && rst_ck_n;
+
+  wdb_clock_gate out_gate (
+    .clk(clk_ck),
+    .enable(out_next),
+    .test_enable(scan_en),
+    .gated_clk(out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    dfi_wrdata <= out_data;
+    dfi_wrdata_dmi <= out_dmi;
+  end
+
+endmodule
