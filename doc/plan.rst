@@ -1,0 +1,618 @@
+###############################
+Write data buffer specification
+###############################
+
+The write data buffer (``wdb``) holds the write data of one x16 LPDDR5X channel between the controller's front end and the DFI. It takes half-line write beats from the front end, merges them into 64-byte lines, and sends each line to the PHY as four DFI beats once the scheduler grants its bank. The application processor carries four of these blocks, one per channel. The block is built in ASAP7 as one flat level with the top module ``wdb``, and it runs at 1,066.7 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+A beat carries a 28-bit line address, one half of the line (256 data bits) and 32 byte strobes. The tag match merges it into the entry that already holds its line, or allocates one of the ``WAYS`` ways of the beat's rank and bank. When the scheduler grants a set, the drain sequencer queues the oldest line of that set and sends it on DFI as four beats of 128 data bits and 16 DMI bits. DMI carries the inverted byte mask, or the link-ECC check bits when link ECC is on. With on-die ECC or link ECC on, a partial line is completed by a read-merge-write. The block asks the scheduler for a merge read, fills the missing bytes from the returned data, and then drains the line as full. While a line is buffered, and during the write-to-read turnaround after its write, a scheduler lookup for it is answered as a hit and the line is forwarded to the scheduler.
+
+A line enters every two clk_h cycles and drains every four clk_ck cycles. That is 64 bytes per 3.75 ns, or 17.07 GB/s, which is the channel's peak. The buffer has 32 sets of ``WAYS`` ways. ``WAYS`` is 8 as planned, and any value from 6 to 8 is accepted after trial synthesis, at the same throughput. At 8 ways the block has 256 entries, 22 SRAM macros and about 49,000 cells as placed.
+
+Every port, register and handshake is specified in the interface document (*Write data buffer interface*). This document covers the design behind it, the floorplan and clocking, and the budgets.
+
+Units and pipeline
+==================
+
+Each unit is one module in one file, named as below in the RTL, the scripts and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``wdb``
+     - all
+     - Top level, instantiates the units
+   * - ``wdb_clocks``
+     - clk_ck
+     - Divide-by-2 and divide-by-4 flops and their phase load, test clock muxes, reset synchronizers and release order
+   * - ``wdb_ingress``
+     - clk_h
+     - ``fe_`` port, skid register, hand-off of each beat to clk_ck
+   * - ``wdb_tag_match``
+     - clk_ck
+     - Tag SRAM read, 8-way 23-bit compare, way select, allocation, tag write and its bypass
+   * - ``wdb_entries``
+     - clk_ck
+     - Entry state flops, age order in each set, free and pending vectors
+   * - ``wdb_line_store``
+     - clk_ck
+     - 16 data and 2 mask SRAMs, write-port and read-port arbitration, read registers
+   * - ``wdb_drain``
+     - clk_ck
+     - Grant queue, bank-group order, turnaround window, write and merge-read notices
+   * - ``wdb_dfi_tx``
+     - clk_ck
+     - Line-to-four-beat serializer, link-ECC encoder, DMI select, east output registers
+   * - ``wdb_dfi_rx``
+     - clk_ck
+     - East input registers, link-ECC decoder, fill beats for read-merge-write
+   * - ``wdb_forward``
+     - clk_h
+     - Capture of a forwarded line, two-beat ``fwd_`` output
+   * - ``wdb_sched_link``
+     - clk_q
+     - Grant and lookup capture, hit-or-miss answer register, pending vector
+   * - ``wdb_reg_port``
+     - clk_cfg, clk_ck
+     - Four-phase request and acknowledge, synchronizers, register file in clk_ck
+   * - ``wdb_ecc_encode``, ``wdb_ecc_decode``
+     - none
+     - (72,64) SECDED code of the link ECC
+   * - ``wdb_sram_128x64``, ``wdb_sram_32x46``, ``wdb_clock_gate``, ``wdb_clock_mux``, ``wdb_sync``
+     -
+     - Wrappers for ``fakeregfile_128x64``, ``fakeregfile_32x46``, the ICG cell, a clock mux built from an AO22 cell (the kit has no MUX2) and a two-flop synchronizer
+
+A beat is accepted on ``fe_`` at a clk_h edge, held in the skid register and handed to clk_ck. The tag SRAMs have one read port, which is shared in a fixed pattern. Each clk_q cycle holds four clk_ck slots on it. Two belong to ingress, one to a scheduler lookup and one to the drain, which reads the tag of the line that it is about to issue because the line address on the write and merge-read notices exists only in the tag SRAMs. The slot phase comes from a clk_ck phase counter among the leaf-level flops, never from the divider flops, because those are clocked far ahead of the other clk_ck sinks.
+
+In its slot, the tag row of the beat's set is read. On the next clk_ck edge the compare and way select are registered, which is the one clk_ck cycle that the architecture allows for them. One cycle later the entry state and the tag are updated, and the beat's data and strobes are written into the line macros with the strobes expanded to a bit mask. A tag written in one cycle is bypassed to a read of the same set in that cycle.
+
+Wide registers that load once per beat or per line (the read registers, the serializer's line register and the forward capture) are clock-gated through ``wdb_clock_gate``. Cells are LVT and RVT. SLVT is kept to the clock path and to logic paths that need it, and to at most 25% of the cells.
+
+.. include:: pipeline.rst
+
+Memories
+========
+
+All macros are the kit's register files, each behind its wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 52 20
+
+   * - Macro
+     - Count
+     - Contents
+     - Size (um)
+   * - ``fakeregfile_128x64``
+     - 16
+     - Line data. ``way[2]`` selects one of two groups of 8 macros, the row is ``{set, way[1:0]}``, and macro ``k`` of a group holds line bits ``64k+63:64k`` (slice ``k``)
+     - 8.36 x 33.60
+   * - ``fakeregfile_128x64``
+     - 2
+     - Byte-valid mask, one macro for each group, row ``{set, way[1:0]}``, bit ``i`` for byte ``i`` of the line
+     - 8.36 x 33.60
+   * - ``fakeregfile_32x46``
+     - 4
+     - Tags. Macro ``way[2:1]``, row ``set``, the tag of ``way[0] = 0`` in bits 22 to 0 and that of ``way[0] = 1`` in bits 45 to 23
+     - 6.08 x 16.80
+
+A beat writes the four data macros of its half in one group, with its strobes expanded to bits as the write mask. It sets its strobes in the group's mask macro by a masked write of ones. A new allocation writes the whole 64-bit mask row, so the mask never needs a read-modify-write. A drain or a forward reads 512 data bits and 64 mask bits from one group in one clk_ck cycle. For ``WAYS`` below 8 the unused ways are never allocated, and all 22 macros are still instantiated.
+
+Every macro port is clocked by clk_ck. A read returns the row as it was before a write to the same row at the same edge, and the output holds until the next read. The kit gives the macros a typical timing view only (218 ps from clock to read data, 50 ps setup and hold on every input). A 10% derate is applied to them, so you should count 240 ps for a read and 55 ps for setup and hold. Every figure that rests on these views is an estimate. The macros have all their signal pins on one vertical edge, on M4, and block M1 to M4 over their whole area. Their supply pins are M4 stripes across the full width at a pitch of 0.768 um.
+
+Entry protocol
+==============
+
+Each entry is in one of seven states. A line has at most one entry that is not FREE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - State
+     - Meaning
+     - Takes beats
+     - Lookup hits
+   * - FREE
+     - Not in use
+     - no
+     - no
+   * - OPEN
+     - Allocated, collecting beats
+     - yes
+     - yes
+   * - QUEUED
+     - Taken by a grant, waiting for the sequencer
+     - yes
+     - yes
+   * - ISSUE
+     - Closed to new matches, byte mask not yet sampled
+     - no
+     - yes
+   * - MERGE_WAIT
+     - Partial line waiting for its merge read
+     - no
+     - yes
+   * - DRAIN
+     - Write notice given, data phase not finished
+     - no
+     - yes
+   * - RETIRE
+     - Inside the write-to-read turnaround window
+     - no
+     - yes
+
+A beat that hits an OPEN or QUEUED entry merges into it. A beat that misses allocates a FREE way of its set and opens a new entry. A beat whose line is held by a closed entry (ISSUE, MERGE_WAIT, DRAIN or RETIRE) waits until that entry is FREE and then allocates a new one. A beat that misses in a set with no FREE way also waits. While a beat waits, ingress is stopped and its set is reported to the scheduler, which must grant it.
+
+A grant names a set. The sequencer takes the oldest full OPEN entry of that set, or the oldest partial one when none is full, and moves it to QUEUED. An entry counts as full for this choice when each half was written by a beat with all 32 strobes set. A grant for a set with no OPEN entry is dropped and counted. Queued lines are closed in an order that changes bank group from one line to the next where the queue allows it, and no line is passed more than three times.
+
+Closing a line takes two steps. The sequencer first moves the entry to ISSUE, which closes it to new matches. It samples the byte mask only after every beat that matched the entry before the close has been written, at least two clk_ck cycles later. Without that order, a beat that matched in the cycle of the close would be written after the mask was sampled, and a merge fill would overwrite its bytes with old DRAM data.
+
+A full line, or any line while on-die ECC and link ECC are both off, gets a write notice and moves to DRAIN. A partial line with either ECC on gets a merge-read notice and waits in MERGE_WAIT. Its four returned beats pass the link-ECC decoder and fill the bytes whose mask bit is 0, the mask row is set to all ones, and the line then gets its write notice as a full line. An uncorrectable return is counted, and the merge read is issued again a limited number of times before the line is written with a sticky error flag set. A merge read that does not return within ``MERGE_TIMEOUT`` clk_ck cycles sets another sticky flag and is waited for, never issued again, because returns carry no identifier and a second read would shift every later return by one line.
+
+A line in DRAIN moves to RETIRE after its fourth DFI beat and stays there for ``TWTR`` clk_ck cycles, the write-to-read turnaround window. It then becomes FREE, unless a forward is pending. An entry with a forward pending stays until the forward has read the SRAMs, so a way is never reallocated under a forward.
+
+A lookup hits any entry that is not FREE. It is also compared with every beat that has been accepted on ``fe_`` but is not yet written into an entry (skid register, hand-off, compare stage and a waiting beat). Such a match is answered with a retry, and the scheduler issues the lookup again. The numbers, answers and port-level orderings of this protocol are given in *Write data buffer interface*.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Clock
+     - Period
+     - Source
+     - Runs
+   * - clk_ck
+     - 937.5 ps
+     - Port, from the PHY's PLL
+     - SRAM ports, tag match, entries, drain, DFI
+   * - clk_h
+     - 1,875 ps
+     - Divide-by-2 of clk_ck
+     - Ingress, forwarding
+   * - clk_q
+     - 3,750 ps
+     - Divide-by-4 of clk_ck
+     - Scheduler link
+   * - clk_cfg
+     - 10 ns
+     - Port, asynchronous to the others
+     - Register port handshake
+
+The dividers are two flops on clk_ck without a reset, and they run through every reset. clk_h is the half-rate flop and clk_q the quarter-rate flop, arranged so that every clk_q rising edge coincides with a clk_h and a clk_ck rising edge. Their phase is loaded from ``clk_sync``, a clk_ck-synchronous pulse that the controller's clock control gives to every block on the same clk_ck, so the front end, the scheduler and this block see one clk_h and clk_q phase. A pulse in phase changes nothing. The phase relation at the port is given in *Write data buffer interface*.
+
+Each divided clock passes through ``wdb_clock_mux``, which selects clk_ck when ``test_mode`` is high. clk_h and clk_q are created as generated clocks on the mux outputs, with clk_ck as their master. Every path between clk_ck, clk_h and clk_q is timed as a one-clk_ck-cycle path at the tightest edge pair, with no false path, multicycle path or clock group among them, so you must keep those crossings register to register. clk_cfg is asynchronous to all three.
+
+Resets
+------
+
+``rst_n`` resets the clk_ck, clk_h and clk_q domains, the register file included, because it sits in clk_ck. ``cfg_rst_n`` resets the clk_cfg half of the register port. Both are asserted asynchronously and released through one synchronizer for each domain. ASAP7 has no scan flop with an asynchronous reset, so the logic takes synchronous resets from these synchronizers. Every valid, ready and acknowledge output is gated by its domain's asynchronously asserted reset. No port can therefore accept a transfer while the logic behind it is in reset, even before the first clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - While it is asserted
+     - After it is released
+   * - ``rst_n``
+     - From the falling edge, ``fe_ready``, ``fwd_valid``, ``sch_req_ready``, ``sch_rsp_valid``, ``sch_grant_ready``, ``sch_wr_valid``, ``sch_rd_valid``, ``sch_stall_valid`` and ``dfi_wrdata_en`` are low. Every buffered line and every beat in flight is lost. A lookup taken before the fall whose answer has not been given gets none. A write whose notice was taken but whose four beats have not all been driven gets no further beats, so its DRAM line is undefined unless the controller cancels the write. Marked DFI returns are dropped. A register request gets no ``cfg_ack``, while an acknowledge given before the fall stays until ``cfg_req`` is low. The dividers keep running in phase.
+     - Every entry is FREE and every register has its reset value, so ``CTRL.ENABLE`` is 0 and ingress stays closed until you set it. Ingress also stays closed, and marked DFI returns are discarded, until ``sch_merge_pend`` has been seen low once, so that a merge read issued before the reset can never fill a new line. A register request still pending is served with the reset values.
+   * - ``cfg_rst_n``
+     - ``cfg_ack`` is low from the falling edge, and a request in flight is dropped. A write in flight may or may not have taken effect, so you should read it back. Traffic and the register contents are not affected.
+     - The next request starts once the clk_ck half has dropped its acknowledge of the dropped one. An access in the first clk_cfg cycle after the release is then served normally.
+
+When both are asserted together, the whole block is reset. The domains of ``rst_n`` are released in the order clk_ck, clk_q, clk_h, so that the scheduler link is ready before ingress opens and the clk_ck pipeline is ready before either. The number of edges of each step is given in the Pipeline section.
+
+The minimum lengths cover every clock, pipeline and handshake that each reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - ``rst_n``
+     - 16 clk_ck cycles (15.0 ns, 4 clk_q cycles)
+     - At power-up the dividers start in any state, and only a ``clk_sync`` pulse sets their phase. The clock control gives that pulse within the first 4 clk_ck cycles of the reset, and the remaining 12 cycles give every clk_h and clk_q flop at least three edges of the final phase while its reset is active. An out-of-phase pulse can shorten one clk_h or clk_q cycle, and these edges clear whatever that cycle left behind. Every control register of the pipelines is cleared directly at the first edge of its own clock, and the wide data registers are qualified by cleared valid bits, so the pipelines need only one edge of each clock inside the reset. The beat hand-off from clk_h to clk_ck and the answer from clk_ck to clk_q lie inside the domains of this reset, so both ends are cleared together. The register port's handshake sets the lower bound in time. An acknowledge that the reset cuts short on the clk_ck side must leave the clk_cfg synchronizer before the clk_cfg copy of the core reset releases, which needs more than one clk_cfg plus one clk_ck cycle (10.9 ns). At power-up, a request flop on the clk_cfg side that starts at 1 must be cleared and flushed through the clk_ck synchronizer before the core releases, which needs one clk_cfg plus two clk_ck cycles (11.9 ns).
+   * - ``cfg_rst_n``
+     - 4 clk_cfg cycles (40 ns)
+     - Any pulse that meets the flops' clear width clears the clk_cfg half, because the block starts a new request only after it has seen the clk_ck acknowledge low. The four cycles make sure that, before the release, a clock edge has cleared the request (the first edge may come a full cycle after the fall), the clk_ck half has seen the request drop and dropped its acknowledge (under three clk_ck cycles), and the acknowledge synchronizer has carried the low level (two edges). The first request after the release is then served at once.
+
+At power-up you must assert ``cfg_rst_n`` no later than ``rst_n``, give the ``clk_sync`` pulse while ``rst_n`` is low, and release ``rst_n`` no earlier than 12 clk_ck cycles after that pulse.
+
+Modes
+-----
+
+The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are high, and the shift clock of 100 MHz enters on ``clk_ck`` and on ``clk_cfg``. The clk_h and clk_q flops are then clocked by clk_ck through the muxes. Eight chains are used, and each chain holds the flops of one clock domain only, so the shift-mode skew between the bypassed divided clocks and clk_ck touches no chain. Chains 0 to 4 hold the clk_ck flops, chain 5 the clk_h flops and chain 6 the clk_q flops, all shifting on clk_ck, and chain 7 holds the clk_cfg flops and shifts on clk_cfg. The clk_ck chains set the shift length. The divider flops, their phase-load register and the reset synchronizers are on no chain, and no chain ends on a synchronizer's first stage. ``rst_n`` and ``cfg_rst_n`` must be high in shift mode.
+
+Floorplan
+=========
+
+Outline and core
+----------------
+
+The die is a 1.6:1 rectangle that stands north to south, because more than 900 of its pins are on the west and east edges. The core is sized so that the standard cells with scan, plus the macros, fill 54% of it at the start. Until the first synthesis gives the cell area, the estimate below is used, and the floorplan script recomputes every figure from the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells with scan (estimate)
+     - 5,400 um2
+   * - 18 line macros at 8.36 x 33.60 um
+     - 5,056 um2
+   * - 4 tag macros at 6.08 x 16.80 um
+     - 409 um2
+   * - Core area at 54%
+     - 20,120 um2
+   * - Margin from core to die, on every edge
+     - 2.16 um (eight rows)
+   * - Die at 1.6:1
+     - 115.7 um wide, 185.1 um high
+   * - Core
+     - 111.3 um wide, 180.7 um high (1.62:1)
+
+The die, which is the block's outline, is sized at 1.6:1 and the core is taken from it, so the core stands slightly taller than 1.6:1. The script then rounds the core height up to a multiple of eight rows (2.16 um) and the width to whole sites, which brings the estimate to about 111.8 by 181.4 um of core and 53.6% utilization.
+
+Macro structures
+----------------
+
+The macros keep their pins on a vertical edge (orientations R0 and MY), because the pins are on M4 at one edge and M1 to M4 are blocked above them. The 18 line macros form two structures. Each structure is a pair of macro columns facing each other across a channel 15 um wide, which makes it 8.36 + 15.0 + 8.36 = 31.72 um wide. One row of a structure is one bit slice, with its group-0 macro west of the channel (MY) and its group-1 macro east of it (R0), so the group select and the read register of that slice sit in the channel at the pins. Slice j is row j of the west structure and slice j+4 is row j of the east structure, for j from 0 to 3, and the mask is the fifth row of the west structure. Both structures stand on the south edge of the core and stack their macros at the 33.6 um macro height, which is a whole number of M4 tracks, so every pin stays on track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Structure
+     - Size
+   * - West, slices 0 to 3 and the mask
+     - 31.72 um wide, 5 x 33.6 = 168.0 um high
+   * - East, slices 4 to 7
+     - 31.72 um wide, 4 x 33.6 = 134.4 um high
+   * - Tags, 2 x 2 macros facing across a channel
+     - The width of the west band, 2 x 16.8 = 33.6 um high
+   * - Halo around the macros
+     - 1.08 um (four rows), 2.16 um for the macro power grid
+
+The width left by the two structures (about 47.9 um) is shared as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Band
+     - Width
+     - Contents
+   * - West
+     - 40%, about 19 um
+     - Ingress and forwarding, lane j at the height of row j. The tag macros in the north-west corner, against the north edge of the core.
+   * - Middle
+     - 20%, about 10 um
+     - Clock root, dividers and clock muxes at the centre of the core, read-address and write-address buffering
+   * - East
+     - 40%, about 19 um
+     - Serializer, ECC encoder and decoder, DFI registers against the east edge
+   * - North, above the east structure
+     - about 46 um high
+     - Tag match, entry state, drain sequencer, scheduler link, register port
+
+The west structure takes 168.0 um of the 180.7 um core height, so the four tag macros stand beside its top rows, not above it. They form two facing columns of two macros, whose channel takes whatever the west band leaves between them (about 7 um, and at least 4 um). The tag match sits in and beside that channel, and the entry state east of it, near the north pins of the scheduler link.
+
+Beat lane j (``fe_data[64j+63:64j]`` and ``fwd_data[64j+63:64j]``) serves slices j and j+4, which lie at one height, so its west pins are placed at the height of row j. A read register and the forward capture or the serializer are at most about 60 um apart, which the budgets below allow for. The channels are limited to 50% placement density so that the router can reach about 420 macro pins in each row.
+
+Pins
+----
+
+The pin counts come from the port list in *Write data buffer interface*. The west and east pins use M4 and M6, and the north and south pins M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - ``fe_`` (319) and ``fwd_`` (294)
+     - 613
+     - Lane j at row j, ``fe_`` on M4 and ``fwd_`` on M6, 72 pins on each layer in 33.6 um (0.47 um, about 10 M4 tracks). Control pins at the mask row.
+   * - East
+     - ``dfi_`` (291), ``clk_ck``, ``clk_sync``
+     - 293
+     - Along the east structure, write pins on M4 and read pins on M6, byte lanes 0 to 7 south of the middle and 8 to 15 north of it, about 0.9 um on each layer. ``clk_ck`` and ``clk_sync`` within 1 um of the middle.
+   * - North
+     - ``sch_`` (147), ``cfg_`` (73), ``clk_cfg``, ``rst_n``, ``cfg_rst_n``
+     - 223
+     - ``sch_`` over the west half (0.38 um), ``rst_n`` at the middle, the register port and its clock and reset over the east half (0.75 um)
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+     - Within 10 um of the middle
+
+The densest stretch is a beat lane, with 144 pins in 33.6 um on two layers. Each DFI byte lane keeps its data and DMI pins together, so the serializer and the decoder take each byte from one place.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins. Over the logic, the M5 and M6 straps are 0.12 um and 0.288 um wide at a pitch of 5.4 um, and the M7 straps 0.544 um wide at 10.8 um. Over each line macro column, two VDD and two VSS M5 straps (a pitch of 4.18 um) cross every M4 supply stripe of the macros below. M1 to M4 are blocked over the macros and M5 and M7 run north to south, so M6 is the only east-west layer there, and about 290 east-west signals of each 33.6 um row rely on it. The M6 straps over the line macros are therefore thinned to a pitch of 16.8 um. Over the tag macros the core's M6 straps are kept, because a thinned M6 there left sections of the rails unconnected.
+
+The drop budget is 3% of the supply on each rail, at the workload's power, fed at the block's own M7 pins. The macros are counted at 2.0 mW for each data or mask macro and 0.8 mW for each tag macro, as the specification's figures. At the typical corner (0.70 V), where power is measured, 3% is 21 mV on VDD and on VSS. A data or mask macro then draws 2.86 mA and a tag macro 1.14 mA, and all 22 macros draw 39.2 mW (56 mA). Over a line macro that is about 10 uA/um2, so the line macros set the grid.
+
+The worst path is into a line macro. With the platform's sheet resistances (about 0.46 ohm per square on M5 and 0.38 on M6), the drop adds up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Drop
+   * - M6 strap over the macros, between M7 straps 10.8 um apart, carrying a band 16.8 um high
+     - 3.3 mV
+   * - M5 strap over a macro, fed by M6 every 16.8 um, carrying half a macro's current
+     - 5.8 mV
+   * - Vias from M7 down to the M4 stripes
+     - under 1 mV
+   * - Total, against 21 mV
+     - about 10 mV
+
+For every 3 uA/um2 that the cells draw, the rails and the M5 and M6 straps over the logic add about 0.7 mV in all. The reserve of about 11 mV therefore covers the cells' own share, which is set from the first workload power figure. The signed-off drop is the one measured on the final layout.
+
+Clocking
+--------
+
+``clk_ck`` enters at the middle of the east edge and is carried on M6 to the centre of the core, where the dividers and clock muxes are placed, so that all three trees start at one point. The clk_ck branch is given the delay of the divider and mux, so the three trees are balanced by construction. The divider, the clock muxes, the clock gates and the clock buffers are SLVT, and clock nets are estimated and routed on M5 and above.
+
+Insertion delay, dividers included, must stay under 420 ps at the slow corner, to match the controller's other blocks. It is spent as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Budget at SS
+   * - Trunk from the east pin to the centre, about 60 um
+     - 60 ps
+   * - Divider flop and clock mux, or the matching delay on clk_ck
+     - 100 ps
+   * - Tree from the centre to the sinks, up to about 150 um of Manhattan distance
+     - 230 ps
+   * - Margin
+     - 30 ps
+   * - Total
+     - 420 ps
+
+Skew must stay within 80 ps in each domain, and between the clk_ck, clk_h and clk_q sinks that exchange data. The two divider flops are clocked at the branch point, about 330 ps ahead of the other clk_ck sinks. They exchange data only with themselves and with their phase-load register, so they are left out of the skew figures, and the reports say so. The phase-load register is placed beside them but is clocked as an ordinary leaf of the clk_ck tree, like the slot counter's own copy of ``clk_sync``. The ``clk_sync`` budget counts from the mean clock arrival, so a phase-load register at the branch point would lose those 330 ps and miss it. From the leaf-level register to the divider flops the capture clock is early, which leaves about 500 ps for that short path and makes its hold trivial.
+
+The line and tag macros are clocked from the register tree, not from a tree of their own, and their clock pins are balanced to arrive about 30 ps before the mean of the registers, inside the 80 ps window. Every macro input needs 55 ps of hold plus 8 ps of uncertainty, and a register beside it gives about 30 ps of clock-to-output at the fast corner. The early macro clock covers most of that difference on about 3,000 macro inputs, which would otherwise need one or two delay cells each. The macros' read paths gain the same 30 ps.
+
+Budgets
+=======
+
+The budgets below are at the slow corner, with 5% OCV on cells and nets and the 10% macro derate included in the delays. The setup uncertainty of a path is that of its capturing clock (28.1 ps for clk_ck, 56.3 ps for clk_h and 112.5 ps for clk_q), because every crossing among the three clocks is one clk_ck cycle long while the uncertainty is 3% of the capturing clock's own period. Port budgets count from the mean clock arrival at the port registers. A register costs about 70 ps of clock-to-output and 20 ps of setup in LVT. The clock reserve is 30 ps between neighbouring sinks and the full 80 ps of skew between distant ones or between domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 12 12 14 20
+
+   * - Segment
+     - Clocks
+     - Window
+     - Uncertainty and reserve
+     - Fixed delays
+     - Left for logic and wire
+   * - Tag read, 23-bit compare and way select
+     - clk_ck to clk_ck
+     - 937.5
+     - 28 + 30
+     - 240 read, 20 setup
+     - 620
+   * - SRAM read to read register in the channel
+     - clk_ck to clk_ck
+     - 937.5
+     - 28 + 30
+     - 240 read, 20 setup
+     - 620, for the group select and 10 um
+   * - Read register to serializer, about 60 um
+     - clk_ck to clk_ck
+     - 937.5
+     - 28 + 80
+     - 90
+     - 740
+   * - Read register to forward capture, about 60 um
+     - clk_ck to clk_h
+     - 937.5
+     - 56 + 80
+     - 90
+     - 710
+   * - DFI output register to pin
+     - clk_ck to port
+     - 328.5
+     - 28 + 30
+     - 70
+     - 200, so the registers stand against the east edge
+   * - Pin to DFI input register
+     - port to clk_ck
+     - 328.5
+     - 28 + 30
+     - 20
+     - 250
+   * - ``clk_sync`` pin to the phase-load and slot registers
+     - port to clk_ck
+     - 328.5
+     - 28 + 30
+     - 20
+     - 250, for about 60 um to the centre
+   * - Ingress hand-off
+     - clk_h to clk_ck
+     - 937.5
+     - 28 + 80
+     - 90
+     - 740
+   * - ``fe_`` pins to skid register, ``fe_ready`` and ``fwd_`` to pins
+     - port and clk_h
+     - 1,030
+     - 56 + 30
+     - 20 in, 70 out
+     - 920 in, 870 out
+   * - Lookup, front and skid registers to their clk_ck copies
+     - clk_q or clk_h to clk_ck
+     - 937.5
+     - 28 + 80
+     - 90
+     - 740 for the wire alone, since every compare works from the copies
+   * - Merge-return register through the ECC decoder to the fill register
+     - clk_ck to clk_ck
+     - 937.5
+     - 28 + 30
+     - 90
+     - 790, for about eight XOR levels, with the error flags registered before the entry state and the drain use them
+   * - Lookup to answer register, last step into clk_q
+     - clk_ck to clk_q
+     - 937.5
+     - 113 + 80
+     - 90
+     - 655
+   * - ``sch_`` pins to and from the link registers
+     - port and clk_q
+     - 2,250
+     - 113 + 30
+     - 20 in, 70 out
+     - 2,090 in, 2,040 out
+   * - Write register to macro input, about 60 um
+     - clk_ck to clk_ck
+     - 937.5
+     - 28 + 80 + 30 early macro clock
+     - 70, 55 setup
+     - 675
+
+All figures are in ps. The tag read and compare is the tightest logic segment. Its 620 ps must hold the compare of eight 23-bit tags, the hit and way select, the free-way choice by age and the tag-write bypass, so the tag match is placed beside the tag macros. The SRAM read into the channel has ample slack by design, because the read register isolates the macro output, whose slew grows quickly with load, from the 60 um run that follows. The lookup answer spans two clk_q cycles (eight clk_ck cycles) with one lookup slot in each clk_q cycle, and only its last step, from a clk_ck register into the clk_q answer register, is a short path. The register port's paths cross clock domains through synchronizers and are bounded to one clk_ck period. Note that ``dfi_rddata_valid`` and ``dfi_rddata_merge`` also enable the clock gate of the merge-return register. A gate's enable must be set up before the gate's own clock, which leads the registers by about 40 ps, so that gate stands against the east edge with about 210 ps left for the input path.
+
+For hold, every crossing among clk_ck, clk_h and clk_q is a same-edge path between trees that match within 80 ps, with 8 ps of hold uncertainty. The macro inputs are covered by the early macro clock described under Clocking.
+
+Verification and sign-off
+=========================
+
+Protocol models
+---------------
+
+The entry protocol and the tag-match pipeline are model-checked in Murphi before their RTL is written, at the smallest size at which requests collide: one set of two ways and three lines. The message model covers beats, grants, lookups, notices, merge returns, resets and retirement, and treats any message that a state does not expect as an error. The cycle model follows the tag-match pipeline clock by clock with all its tables, and with only the stalls and bypasses stated here. Both check that a line has at most one entry, that a lookup returns the newest bytes or a retry, that the writes of a line reach DFI in order, and that the protocol cannot deadlock under a fair scheduler. ``make model`` runs them outside CI, and each counterexample becomes a bench test.
+
+Model results
+-------------
+
+Both models were run with rumur on four threads, each well inside the five-minute limit, and found no error. Every invariant held, every liveness property was proved, and every review case that they cover as a reachable state was reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 14 14
+
+   * - Model
+     - Size
+     - States
+     - Run time
+     - Result
+   * - Message model
+     - One set, two ways, three lines, two bytes a line, both ECC modes, at most one ``rst_n`` pulse
+     - 1,031,618
+     - 51 s
+     - No error
+   * - Cycle model
+     - One set, two ways, three lines, two bytes a line, one rule for each clk_ck edge
+     - 894,688
+     - 155 s
+     - No error
+
+Three lines are the fewest at which a beat can miss in a full set of two ways, and without that stall the WR-07 case cannot be reached. Each beat writes a new value of its byte, and values are stored relative to the newest, so a lost, stale or reordered byte always shows without version numbers in the state.
+
+The message model leaves out cycle timing, beats in flight ahead of the tag match, register writes and mode changes, ``cfg_rst_n``, more than one reset, and a reset while a write notice waits for its data phase. The cycle model leaves out the answer and forward port timing (its check is made at the forward read), the skid register and the clk_h hand-off, notice handshakes, merge timeouts, uncorrectable returns and resets (all in the message model), and the bank-group order, which is empty with one set. Drain and retirement may fall on any edge in it, which covers every ``WRLAT`` and ``TWTR``.
+
+Neither model fixes the grant's oldest-first choice or the bank-group order, so they hold for any such policy. Where the models had to decide something that this specification had left open, the specification now takes the following.
+
+- The partial-hit rule runs from the lookup, not from its answer. Counted from the answer, a beat could merge, the line drain and its write notice be taken between the lookup and the answer, and the read would return a mix of old and new bytes. *Write data buffer interface* states the rule.
+- After ``rst_n`` alone, a lookup taken before the reset whose answer has not been given gets none, and the scheduler presents it again.
+- A lookup is retried for as long as a beat of its line is in flight, so the front end must not write one line without pause. The interface states the rule.
+- The first forward beat comes with the answer, not before it.
+
+The cycle model was checked with a slot plan one clk_ck edge earlier than the Pipeline section's, and with a cut-off one clk_h edge earlier, because the RTL registers each beat at the pins before its tag read. Its checks hold for that plan only. It must be changed to the Pipeline section's slots and cut-off and run again. In the RTL's plan, the earliest write into a way held for a forward comes three edges after the forward read, where the model's plan had one edge of margin.
+
+Each counterexample comes from a deliberate fault, kept as a patch, and shows a rule that the RTL must keep. ``make -C model faults`` checks that each patch still fails with its stated message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Fault
+     - Failure found
+     - Bench run and check
+   * - Mask sampled in the close cycle
+     - A beat matched at the close is written after the sample, so the drained line misses an accepted byte, or a merge fill overwrites it (WR-14)
+     - ``stall``, close-race
+   * - Way freed under a pending forward
+     - The forward reads a way that is FREE or holds another line (WR-07)
+     - ``forward``, DR-07
+   * - No tag write bypass
+     - Two beats of a new line in consecutive clk_h cycles open two entries for one line
+     - Every run with full lines, scoreboard of writes and lookups
+   * - Lookup not compared with the compare stage
+     - A lookup misses while newer bytes are buffered (WR-03)
+     - ``stall``, DR-03, and lookups aimed at lines just written in ``forward`` and ``random``
+   * - Merge read issued again at its timeout
+     - A return arrives when the block expects none (WR-13)
+     - ``ecc``, merge-timeout-no-reissue
+   * - No merge sync after ``rst_n``
+     - A merge read issued before the reset fills a new line (WR-17)
+     - ``reset_core``, stale-merge-discard
+   * - Partial-hit rule counted from the answer
+     - A read returns a mix of old and new bytes (WR-15)
+     - The bench's scheduler keeps the rule in every run, check partial-hit-read-order
+
+Reference model and testbench
+-----------------------------
+
+A transaction-level reference model follows this specification and the interface document. The self-checking top-level testbench is written from them by someone other than the RTL's author. It drives the neighbours as the interface rules require, compares every port against the model, and names each check after the review row (DR-01 to DR-08) or the rule that it covers. Every run reports its progress as it goes, and a watchdog ends a run that stops making progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - Full lines and a lookup in every clk_q cycle. It prints ``FIGURE ingress_gbytes_per_s`` and ``FIGURE drain_gbytes_per_s`` over the steady state, with a goal of 17.0 for each, and gives the activity for power.
+   * - ``merge``
+     - Partial lines, merges and allocations, read-merge-write in each ECC mode
+   * - ``ecc``
+     - Single and double link-ECC errors in merge returns, three uncorrectable returns of one line, ordinary returns between merge returns, a return held past ``MERGE_TIMEOUT``
+   * - ``forward``
+     - Lookups on lines just written and across the end of RETIRE, the read-before-write rule for partial hits
+   * - ``stall``
+     - A full set and its stall, a beat behind a closed entry, a grant between the halves of a line, beats around the close of a queued line
+   * - ``regs``
+     - Reset values, ingress closed until ``CTRL.ENABLE``, refused mode writes, counters
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic at each clk_q phase with merge reads outstanding, at the minimum length, and an access in the first cycle after it
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone in each cycle of a register request, and an access in the first cycle after it
+   * - ``reset_both``
+     - Both resets together at their minimum lengths, and ``rst_n`` alone in each cycle of a register request
+   * - ``random``
+     - Random traffic on every port against the model
+
+Sign-off
+--------
+
+Sign-off is ``signoff run signoff/wdb.toml``, in both modes at the slow and fast corners. The project's own scripts measure what that command doesn't: skew and insertion delay, the per-pair arrival spread of clk_ck, clk_h and clk_q at both corners (within 80 ps), the SLVT share, the starting utilization and outline, clock slew wherever the constraints limit it, a scan shift through every chain, and a four-state simulation in which no control output is unknown after reset. The block is flat, so no timing across levels is needed.
