@@ -54,10 +54,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=merge +seed=1",
+      "+test=ecc +seed=2",
+      "+test=forward +seed=3",
+      "+test=stall +seed=4",
+      "+test=regs +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_cfg +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
