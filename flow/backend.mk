@@ -1,0 +1,95 @@
+# Clock trees, routing and GDS
+
+# Clock trees
+export CTS_TRUNK_BUFFER        ?= BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER         ?= BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS             ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE        ?= 20
+export CTS_CLUSTER_DIAMETER    ?= 30
+export CTS_GATE_CELL           ?= ICGx4_ASAP7_75t_SL
+export CTS_DIVIDER_CELL        ?= DFFHQNx3_ASAP7_75t_SL
+export CTS_DIVIDER_INVERTER    ?= INVx3_ASAP7_75t_SL
+export CTS_MACRO_BUFFER        ?= BUFx8_ASAP7_75t_SL
+export CTS_MACRO_BUFFER_SIZES  ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_DELAY_BUFFER        ?= BUFx4_ASAP7_75t_SL
+export CTS_BALANCE_STEP        ?= 20
+export CTS_SETUP_MARGIN        ?= 0
+export CTS_HOLD_MARGIN         ?= 15
+export CTS_HOLD_BUFFER_PERCENT ?= 100
+export CTS_SNAPSHOT            ?= 0
+export CTS_HOLD_CELLS          ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Routing
+export ROUTE_LAYER_ADJUSTMENTS     ?= M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.2
+export ROUTE_CONGESTION_ITERATIONS ?= 30
+export ROUTE_ALLOWED_OVERFLOW      ?= 0
+export ROUTE_REPAIR                ?= 1
+export ROUTE_SETUP_MARGIN          ?= $(CTS_SETUP_MARGIN)
+export ROUTE_HOLD_MARGIN           ?= $(CTS_HOLD_MARGIN)
+export ROUTE_ANTENNA_ROUNDS        ?= 3
+
+# Fill and GDS
+export FINISH_FILL_CELLS       ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FINISH_GDS_ALLOW_EMPTY  ?= fakeregfile.*
+
+CTS_VARS    := $(sort $(filter CTS_%,$(.VARIABLES)) FLOW_VT FLOW_FREE_PORTS PLACE_DONT_USE PLACE_PAD)
+ROUTE_VARS  := $(sort $(filter ROUTE_%,$(.VARIABLES)) $(CTS_VARS) FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS)
+FINISH_VARS := $(sort $(filter FINISH_%,$(.VARIABLES)) FLOW_VT)
+
+.PHONY: cts global-route route finish clock-report clock-report-fault
+
+cts: $(BUILD)/5_cts.odb
+global-route: $(BUILD)/6_1_groute.odb
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/6_final.gds
+
+# Clock trees and repair at both corners
+$(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/clock_tree.tcl flow/cts.tcl,$(CTS_VARS))
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	$(call openroad_stage,cts,5_cts)
+
+# Global route, judged before detailed routing, with a picture of its
+# congestion
+$(STAMPS)/global_route: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/route.tcl scripts/congestion_map.py,$(ROUTE_VARS))
+
+$(BUILD)/6_1_groute.odb: $(STAMPS)/global_route
+	$(call openroad_stage,route,6_1_groute,ROUTE_STEP=global)
+
+# Detailed route and antenna repair
+$(STAMPS)/route: $(BUILD)/6_1_groute.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/route.tcl,$(ROUTE_VARS))
+
+$(BUILD)/6_route.odb: $(STAMPS)/route
+	$(call openroad_stage,route,6_route,ROUTE_STEP=detail)
+
+# Fill, database, DEF, netlist and GDS
+$(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/finish.tcl,$(FINISH_VARS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/finish
+	$(call openroad_stage,finish,6_final)
+
+# Insertion delay, skew and spread of the trees, each corner in a session of
+# its own
+CLOCK_ODB ?= $(BUILD)/5_cts.odb
+
+clock-report: $(CLOCK_ODB)
+	@mkdir -p $(LOGS)
+	CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+
+# Show the report failing on a tree with one macro clocked late
+FAULT_CLOCK := $(BUILD)/fault_clock
+
+clock-report-fault: $(CLOCK_ODB)
+	rm -rf $(FAULT_CLOCK) && mkdir -p $(FAULT_CLOCK)/scripts $(FAULT_CLOCK)/flow
+	cp scripts/clock_report.tcl $(FAULT_CLOCK)/scripts/
+	cp flow/common.tcl flow/clock_tree.tcl $(FAULT_CLOCK)/flow/
+	patch -d $(FAULT_CLOCK) -p1 < tests/faults/clock_report_late_macro.patch
+	@if CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) $(FAULT_CLOCK)/scripts/clock_report.tcl 2>&1 | tee $(FAULT_CLOCK)/report.log; then \
+	  echo "clock_report passed a tree with a macro clocked late" >&2; false; \
+	else \
+	  echo "clock_report failed on the deliberate fault, as it must"; \
+	fi

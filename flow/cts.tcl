@@ -1,0 +1,447 @@
+# Clock trees
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_tree.tcl
+
+load_stage $build/4_place.odb
+check_unconstrained
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(PLACE_DONT_USE)
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Drive a set of clock pins from a new buffer on a new net
+proc clock_buffer {cell name x y input_net loads} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Find the clock structure
+set master_port [$block findBTerm [get_full_name [get_property [get_clocks clk_ck] sources]]]
+set master_net [chain_end [$master_port getNet]]
+set structure [divided_clock_structure $master_port [get_clocks {clk_h clk_q}]]
+set dividers {}
+set divider_chain {}
+set muxes {}
+set bypass_pins {}
+dict for {clock parts} $structure {
+  lappend dividers [dict get $parts divider]
+  lappend divider_chain {*}[dict get $parts passed]
+  lappend muxes [dict get $parts mux]
+  lappend bypass_pins [dict get $parts bypass]
+  puts "$clock: divider [[dict get $parts divider] getName], mux [[dict get $parts mux] getName]"
+}
+
+# Upsize the dividers and the inverters behind them
+foreach inst $dividers {
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_DIVIDER_CELL)]
+  }
+}
+foreach inst $divider_chain {
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_DIVIDER_INVERTER)]
+  }
+}
+
+# Gather the divider clock pins and the macro clock pins on clk_ck
+set divider_pins {}
+set macro_pins {}
+foreach iterm [$master_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[lsearch -exact $dividers $inst] >= 0} {
+    lappend divider_pins $iterm
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+puts "Macro clock pins: [llength $macro_pins]"
+
+# Disconnect the macro clock pins
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers. They are hung on the register tree after it is built.
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+
+# Move the dividers and muxes to the centre of the core, unless the
+# placement has already fixed them, and branch beside the dividers
+set core [$block getCoreArea]
+set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set offset 0.0
+foreach inst [concat $dividers $divider_chain $muxes] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    continue
+  }
+  $inst setLocation [expr {round(($centre_x + $offset) * $dbu)}] [expr {round($centre_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + 1.0}]
+}
+set centre_x 0.0
+set centre_y 0.0
+foreach inst $dividers {
+  lassign [$inst getLocation] x y
+  set centre_x [expr {$centre_x + [microns $x] / [llength $dividers]}]
+  set centre_y [expr {$centre_y + [microns $y] / [llength $dividers]}]
+}
+puts [format "Branch point: %.2f %.2f um" $centre_x $centre_y]
+
+# Carry clk_ck from its pin to the branch point
+set pin_box [$master_port getBBox]
+set pin_x [microns [$pin_box xMin]]
+set pin_y [microns [$pin_box yMin]]
+set entry_x [expr {min(max($pin_x, [microns [$core xMin]] + 2.0), [microns [$core xMax]] - 2.0)}]
+set trunk_buffer [clock_buffer $::env(CTS_TRUNK_BUFFER) clock_trunk $entry_x $pin_y \
+  $master_net [net_loads $master_net]]
+set trunk_net [output_net $trunk_buffer]
+set branch_buffer [clock_buffer $::env(CTS_TRUNK_BUFFER) clock_branch $centre_x [expr {$centre_y - 1.0}] \
+  $trunk_net [net_loads $trunk_net]]
+set branch_net [output_net $branch_buffer]
+
+# Give the clk_ck registers their own root beside the dividers
+set ck_loads {}
+foreach iterm [net_loads $branch_net] {
+  if {[lsearch -exact $divider_pins $iterm] < 0 && [lsearch -exact $bypass_pins $iterm] < 0} {
+    lappend ck_loads $iterm
+  }
+}
+set ck_root_buffer [clock_buffer $::env(CTS_ROOT_BUFFER) clock_ck_root $centre_x [expr {$centre_y + 1.0}] \
+  $branch_net $ck_loads]
+
+# Root each divided tree in a strong buffer beside its mux
+set divided_roots {}
+dict for {clock parts} $structure {
+  set mux [dict get $parts mux]
+  set net [output_net $mux]
+  lassign [$mux getLocation] x y
+  lappend divided_roots [clock_buffer $::env(CTS_ROOT_BUFFER) clock_[string range $clock 4 end]_root \
+    [microns $x] [expr {[microns $y] + 2.0}] $net [net_loads $net]]
+}
+
+# Move each clock gate to the middle of its registers and upsize it. A gate
+# that stays beside its enable logic drives a long wire to its own tree.
+set gate_roots [concat [list [output_net $ck_root_buffer]] [lmap buffer $divided_roots {output_net $buffer}]]
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated] && [get_name $clock] ne "clk_ck"} {
+    lappend gate_roots [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  }
+}
+set gates [clock_gates $gate_roots]
+foreach gate $gates {
+  set x 0
+  set y 0
+  set loads [clock_pin_loads [output_net $gate]]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $gate setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $gate swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+}
+puts "Clock gates: [llength $gates] moved to their registers"
+
+# Delete generated clocks that share a pin with another clock, which stops
+# the tree builder (CTS-0114). They return when the SDC is read after the tree.
+set sources [dict create]
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    dict lappend sources [get_full_name $pin] $clock
+  }
+}
+dict for {pin clocks} $sources {
+  if {[llength $clocks] > 1} {
+    foreach clock $clocks {
+      if {[get_property $clock is_generated]} {
+        puts "Generated clock [get_name $clock] on $pin left out until the tree is built"
+        delete_generated_clock $clock
+      }
+    }
+  }
+}
+
+# Take the dividers and the mux bypass inputs off the branch net while the
+# trees are built. The tree builder would otherwise balance them against the
+# registers with a string of delay buffers.
+foreach iterm [concat $divider_pins $bypass_pins] {
+  $iterm disconnect
+}
+
+# Build the trees below the branch point
+# Stop the tree builder at the trunk and branch nets, which carry only the
+# dividers, the muxes and the root buffers. Dummy loads are left out because
+# the builder looks them up in the fast library, which has no layout.
+set_cts_config -skip_nets [list [$trunk_net getName] [$branch_net getName]]
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+estimate_parasitics -placement
+report_cts
+foreach iterm [concat $divider_pins $bypass_pins] {
+  $iterm connect $branch_net
+}
+
+# Hang each macro on a buffer beside the nearest register leaf
+# A macro clock pin loads 25 fF, so it gets a sibling of the leaf buffer
+# rather than a place on a leaf net.
+set ck_root_net [output_net $ck_root_buffer]
+set leaves {}
+dict for {inst sinks} [clock_network [list $ck_root_net]] {
+  if {$sinks > 0 && [is_buffer $inst] && $inst ne $ck_root_buffer} {
+    lappend leaves $inst
+  }
+}
+puts "Register leaves of clk_ck: [llength $leaves]"
+set macro_clocks [dict create]
+foreach iterm $macro_pins {
+  dict lappend macro_clocks [$iterm getInst] $iterm
+}
+set macro_buffers {}
+dict for {macro pins} $macro_clocks {
+  set pin_box [[lindex $pins 0] getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set macro_box [$macro getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[microns [$macro_box xMin]] - 2.0}]
+  } else {
+    set x [expr {[microns [$macro_box xMax]] + 1.0}]
+  }
+  set input_net [[lindex [signal_inputs $nearest] 0] getNet]
+  set buffer [clock_buffer $::env(CTS_MACRO_BUFFER) clock_macro_[llength $macro_buffers] \
+    $x [microns $pin_y] $input_net $pins]
+  lappend macro_buffers $buffer
+  set sibling($buffer) $nearest
+}
+estimate_parasitics -placement
+
+# Mean late arrival of a set of clock pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# The sinks that a clock reaches, dividers left out. all_registers -clock
+# also returns the registers of clocks generated from the one named.
+proc domain_sinks {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[lsearch -exact $::dividers [sta::sta_to_db_inst [get_cells -of_objects $pin]]] < 0 &&
+        $clock in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Measure with test_mode low, as in functional mode, so that clk_ck does not
+# reach the divided trees through the mux bypass
+set_case_analysis 0 [get_ports test_mode]
+
+# Size each macro buffer to the registers of the leaf beside it
+foreach buffer $macro_buffers {
+  set pins [get_pins -of_objects [get_nets [[output_net $buffer] getName]] -filter "direction == input"]
+  set registers [get_pins -of_objects [get_nets [[output_net $sibling($buffer)] getName]] -filter "direction == input"]
+  set target [mean_arrival $registers]
+  set best ""
+  foreach cell $::env(CTS_MACRO_BUFFER_SIZES) {
+    replace_cell [$buffer getName] $cell
+    set error [expr {[mean_arrival $pins] - $target}]
+    if {$best eq "" || abs($error) < abs($best)} {
+      set best $error
+      set best_cell $cell
+    }
+  }
+  replace_cell [$buffer getName] $best_cell
+  puts [format "Macro clock %s: %s, %+.1f ps from its leaf" [$buffer getName] $best_cell $best]
+}
+
+# Delay the earlier trees at their roots until the three means agree
+set roots [dict create clk_ck [output_net $ck_root_buffer]]
+dict for {clock parts} $structure {
+  dict set roots $clock [output_net [dict get $parts mux]]
+}
+set step $::env(CTS_BALANCE_STEP)
+for {set round 0} {$round < 24} {incr round} {
+  set means [dict create]
+  dict for {clock net} $roots {
+    dict set means $clock [mean_arrival [domain_sinks $clock]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "Balance round $round: [dict map {clock mean} $means {format %.1f $mean}]"
+  set added 0
+  dict for {clock net} $roots {
+    if {$latest - [dict get $means $clock] > $step / 2} {
+      set driver [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set buffer [clock_buffer $::env(CTS_DELAY_BUFFER) clock_${clock}_delay_$round \
+        [microns $x] [expr {[microns $y] + 2.0}] $net [net_loads $net]]
+      dict set roots $clock [output_net $buffer]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Delay early branches until their latest sink reaches the latest sink of
+# the three trees. The tree builder balances gated branches only roughly. The
+# delay buffers go in front of the branch's driver, where each drives one
+# input and adds a known step.
+proc latest_below {net} {
+  global latest_at
+  if {[info exists latest_at($net)]} {
+    return $latest_at($net)
+  }
+  set latest 0.0
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set output [output_net $inst]
+    if {[[$inst getMaster] isBlock] || $output eq "NULL" ||
+        ([is_register $inst] && [$output getSigType] ne "CLOCK")} {
+      if {[lsearch -exact $::dividers $inst] < 0} {
+        set pin [sta_pin $iterm]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    } else {
+      set latest [expr {max($latest, [latest_below $output])}]
+    }
+  }
+  set latest_at($net) $latest
+  return $latest
+}
+
+# Take the step from the delay buffers already placed at the roots
+set steps {}
+foreach inst [$block getInsts] {
+  if {[string match clock_clk_*_delay_* [$inst getName]]} {
+    set input [sta_pin [lindex [signal_inputs $inst] 0]]
+    set output [sta_pin [[output_net $inst] getFirstOutput]]
+    lappend steps [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  }
+}
+if {[llength $steps] > 0} {
+  set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+}
+puts [format "Delay step: %.1f ps" $step]
+
+set target 0.0
+dict for {clock net} $roots {
+  set target [expr {max($target, [latest_below $net])}]
+}
+set padding 0
+for {set round 0} {$round < 3} {incr round} {
+  array unset latest_at
+  set pending [dict values $roots]
+  set added 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set count [expr {int(($target - [latest_below $net]) / $step)}]
+    if {$count > 0} {
+      set driver [[$net getFirstOutput] getInst]
+      set input [lindex [clock_inputs $driver] 0]
+      lassign [$driver getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        clock_buffer $::env(CTS_DELAY_BUFFER) clock_pad_${round}_$padding \
+          [microns $x] [microns $y] [$input getNet] [list $input]
+        incr padding
+        incr added
+      }
+      continue
+    }
+    foreach iterm [net_loads $net] {
+      set output [output_net [$iterm getInst]]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        lappend pending $output
+      }
+    }
+  }
+  puts [format "Padding round %d: target %.1f ps, %d delay buffers" $round $target $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Time the tree and the ports against it
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_cts_tree
+if {$::env(CTS_SNAPSHOT)} {
+  write_stage 5_cts_tree
+}
+
+# Repair setup, then hold with the delay cells freed
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $::env(CTS_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+set_dont_use $::env(CTS_HOLD_CELLS)
+
+# Legalize
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Keep every clock cell SLVT
+set clock_cells [concat $dividers $divider_chain $muxes \
+  [dict keys [clock_network [concat [list $master_net] [dict values $roots]]]]]
+set swapped 0
+foreach inst [lsort -unique $clock_cells] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    incr swapped
+  }
+}
+puts "Clock cells: [llength [lsort -unique $clock_cells]], $swapped moved to SLVT"
+
+check_supply_pins
+report_stage 5_cts
+write_stage 5_cts

@@ -1,0 +1,60 @@
+# Flow settings by stage
+
+# Common to every stage
+export FLOW_THREADS       ?= 8
+export FLOW_VT            ?= L R SL
+export FLOW_SDC           ?= constraints/wdb_func.sdc
+
+# Keep signals, clocks included, within M2 to M7
+export FLOW_SIGNAL_LAYERS ?= M2-M7
+export FLOW_CLOCK_LAYERS  ?= M5-M7
+
+# Leave scan_en free in the flow, so that shift paths get hold repair too.
+# Sign-off holds it by case analysis in each mode. test_mode stays at 0,
+# because it selects clk_ck into the clk_h and clk_q trees.
+export FLOW_FREE_PORTS    ?= scan_en
+
+# Synthesis
+export SYNTH_TOP          ?= wdb
+export SYNTH_WAYS         ?= 8
+
+# Floorplan
+export FP_UTILIZATION     ?= 0.54
+export FP_ASPECT          ?= 1.6
+export FP_CORE_MARGIN     ?= 2.16
+export FP_CHANNEL         ?= 15.0
+export FP_MACRO_HALO      ?= 1.08
+export FP_CHANNEL_DENSITY ?= 50
+export FP_WEST_SHARE      ?= 0.40
+export FP_MIDDLE_SHARE    ?= 0.20
+export FP_SLICE_KEY       ?= slices
+export FP_GROUP_KEY       ?= groups
+export FP_MASK_KEY        ?= mask
+export FP_BANK_KEY        ?= tags
+export FP_PIN_LAYERS_H    ?= M4 M6
+export FP_PIN_LAYERS_V    ?= M5 M7
+export FP_TAP_DISTANCE    ?= 25
+export FP_CLOCK_CELLS     ?= clocks.half_phase_reg clocks.quarter_phase_reg clocks.sync_load_reg \
+                             clocks.half_mux.and_or clocks.quarter_mux.and_or
+
+# Power grid
+export PDN_MACRO_HALO     ?= 2.16
+export PDN_TAG_HALO       ?= 0
+export PDN_M5_PITCH       ?= 5.4
+export PDN_M5_MACRO_PITCH ?= 4.18
+export PDN_M6_PITCH       ?= 5.4
+export PDN_M6_MACRO_PITCH ?= 16.8
+export PDN_M7_PITCH       ?= 10.8
+
+# Placement
+export PLACE_DONT_USE     ?= *x1p*_ASAP7* *xp*_ASAP7*
+export PLACE_DENSITY      ?= 0.60
+export PLACE_TIMING_DRIVEN ?= 1
+export PLACE_PAD          ?= 1
+export PLACE_SETUP_MARGIN ?= 0
+export PLACE_TNS_PERCENT  ?= 100
+export PLACE_GLOBAL_ROUTE ?= 1
+export PLACE_LAYER_ADJUSTMENT ?= 0.25
+
+# Floorplan check
+export CHECK_NONSCAN_FLOPS ?= clocks.half_phase_reg clocks.quarter_phase_reg clocks.sync_load_reg

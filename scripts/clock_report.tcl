@@ -1,0 +1,294 @@
+# Clock tree report
+
+source [file dirname [info script]]/../flow/common.tcl
+source [file dirname [info script]]/../flow/clock_tree.tcl
+
+set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$build/5_cts.odb"}]
+set corners {ss ff}
+set synchronous {clk_ck clk_h clk_q}
+set domains {clk_ck clk_h clk_q clk_cfg}
+set pairs {{clk_ck clk_h} {clk_ck clk_q} {clk_h clk_q}}
+
+# Insertion budget at the slow corner, in ps
+set budget [dict create trunk 60.0 divider 100.0 tree 230.0 margin 30.0 total 420.0]
+set skew_limit 80.0
+set spread_limit 80.0
+
+# Measure one corner and write its figures as a Tcl dictionary
+proc measure_corner {odb corner result} {
+  global platform synchronous domains pairs
+
+  puts "clock_report: $corner: reading $odb"
+  read_db $odb
+  define_corners $corner
+  set tag [string toupper $corner]
+  set lib $platform/lib/NLDM
+  foreach vt $::env(FLOW_VT) {
+    read_liberty $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+    read_liberty $lib/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  read_liberty $lib/fakeregfile_128x64.lib
+  read_liberty $lib/fakeregfile_32x46.lib
+
+  # Time the functional mode as sign-off does, with its case analysis
+  set ::clock_tree_built 1
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  # Extract a routed layout, estimate a placed one
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    puts "clock_report: $corner: extracting parasitics"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  } else {
+    puts "clock_report: $corner: estimating placed parasitics"
+    estimate_parasitics -placement
+  }
+
+  # Find the branch point and the root of each tree
+  set block [ord::get_db_block]
+  set master_port [$block findBTerm [get_full_name [get_property [get_clocks clk_ck] sources]]]
+  set structure [divided_clock_structure $master_port [get_clocks {clk_h clk_q}]]
+  set dividers {}
+  set branch_pins {}
+  set roots [dict create]
+  dict for {clock parts} $structure {
+    set divider [dict get $parts divider]
+    lappend dividers $divider
+    foreach iterm [$divider getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+        lappend branch_pins $iterm
+      }
+    }
+    dict set roots $clock [output_net [dict get $parts mux]]
+  }
+  set branch_net [[lindex $branch_pins 0] getNet]
+  foreach iterm [net_loads $branch_net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      dict set roots clk_ck [chain_end [output_net $inst]]
+    }
+  }
+  if {![dict exists $roots clk_ck]} {
+    utl::error FLW 55 "no clk_ck tree root found beside the dividers on [$branch_net getName]"
+  }
+  set divider_names [lmap inst $dividers {$inst getName}]
+
+  # Collect the sinks of each domain by the clocks that reach them, dividers
+  # left out. all_registers -clock also returns the registers of clocks
+  # generated from the one named.
+  set arrival [dict create]
+  set members [dict create]
+  foreach clock $domains {
+    dict set members $clock {}
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[get_name [get_cells -of_objects $pin]] in $divider_names} {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set arrival $name [get_property $pin arrival_max_rise]
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] in $domains} {
+        dict lappend members [get_name $clock] $name
+      }
+    }
+  }
+
+  # Add the macro clock pins, which only one of their two clock pins reaches
+  # as a register
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      set name [get_full_name $pin]
+      if {![dict exists $arrival $name]} {
+        dict set arrival $name [get_property $pin arrival_max_rise]
+        foreach clock [get_property $pin clocks] {
+          dict lappend members [get_name $clock] $name
+        }
+      }
+    }
+  }
+
+  # Insertion delay by segment
+  set figures [dict create corner $corner odb $odb dividers $divider_names]
+  set trunk 0.0
+  foreach iterm $branch_pins {
+    set pin [sta_pin $iterm]
+    set trunk [expr {max($trunk, [get_property $pin arrival_max_rise])}]
+  }
+  dict set figures trunk $trunk
+  set total 0.0
+  foreach clock $synchronous {
+    set net [dict get $roots $clock]
+    set driver [$net getFirstOutput]
+    set pin [sta_pin $driver]
+    set root [get_property $pin arrival_max_rise]
+    set latest 0.0
+    foreach name [dict get $members $clock] {
+      set latest [expr {max($latest, [dict get $arrival $name])}]
+    }
+    dict set figures divider $clock [expr {$root - $trunk}]
+    dict set figures tree $clock [expr {$latest - $root}]
+    set total [expr {max($total, $latest)}]
+  }
+  dict set figures total $total
+
+  # Skew within each domain
+  foreach clock $domains {
+    set times [lmap name [dict get $members $clock] {dict get $arrival $name}]
+    if {[llength $times] == 0} {
+      utl::error FLW 56 "$clock reaches no sink"
+    }
+    dict set figures skew $clock [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    dict set figures sinks $clock [llength $times]
+    set ranked [lsort -real -stride 2 -index 1 [concat {*}[lmap name [dict get $members $clock] {
+      list $name [dict get $arrival $name]
+    }]]]
+    dict set figures extremes $clock [list {*}[lrange $ranked 0 1] {*}[lrange $ranked end-1 end]]
+  }
+
+  # Spread between the sinks of two domains that exchange data
+  foreach pair $pairs {
+    lassign $pair first second
+    set exchanging [dict create]
+    foreach {from to} [list $first $second $second $first] {
+      set ends {}
+      foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend ends [$path_end pin]
+      }
+      if {[llength $ends] == 0} {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_cells -of_objects $ends] -filter "is_clock"] {
+        set name [get_full_name $pin]
+        if {[dict exists $arrival $name]} {
+          dict set exchanging $name 1
+        }
+      }
+      foreach pin [get_fanin -to $ends -startpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[dict exists $arrival $name] && $name in [dict get $members $from]} {
+          dict set exchanging $name 1
+        }
+      }
+    }
+    if {[dict size $exchanging] == 0} {
+      utl::error FLW 57 "no sinks exchange data between $first and $second"
+    }
+    set times [lmap name [dict keys $exchanging] {dict get $arrival $name}]
+    dict set figures spread $pair [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    dict set figures exchanging $pair [llength $times]
+  }
+
+  set channel [open $result w]
+  puts $channel $figures
+  close $channel
+  puts "clock_report: $corner: done"
+}
+
+# Print a row and count a miss. The margin is only shown, since the total
+# holds the limit.
+proc row {corner item value limit {kind limit}} {
+  global misses
+  if {$kind eq "margin"} {
+    set result [expr {$value >= $limit ? "kept" : ($value >= 0 ? "used" : "over")}]
+  } else {
+    set result [expr {$value <= $limit ? "pass" : "MISS"}]
+  }
+  if {$result eq "MISS"} {
+    incr misses
+  }
+  puts [format "%-6s %-34s %9.1f %9.1f   %s" $corner $item $value $limit $result]
+}
+
+# Measure each corner in a session of its own, since with both loaded a
+# divided clock's latency mixes the corners
+if {[info exists ::env(CLOCK_CORNER)]} {
+  measure_corner $odb $::env(CLOCK_CORNER) $::env(CLOCK_RESULT)
+  exit 0
+}
+
+set work [file dirname $odb]/clock_report
+file mkdir $work
+set results [dict create]
+foreach corner $corners {
+  set result $work/$corner.tcl
+  file delete $result
+  if {[catch {exec env CLOCK_CORNER=$corner CLOCK_RESULT=$result CLOCK_ODB=$odb \
+                openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) [info script] \
+                >@ stdout 2> $work/$corner.err} message] || ![file exists $result]} {
+    puts "clock_report: the $corner session failed: $message"
+    exit 1
+  }
+  set channel [open $result]
+  dict set results $corner [read $channel]
+  close $channel
+}
+
+set misses 0
+puts ""
+puts "Clock trees of [file tail $odb], late arrival of the rising edge in ps"
+puts [format "%-6s %-34s %9s %9s   %s" corner item measured limit result]
+dict for {corner figures} $results {
+  set trunk [dict get $figures trunk]
+  row $corner "trunk to branch point" $trunk [dict get $budget trunk]
+  set divider 0.0
+  set tree 0.0
+  foreach clock $synchronous {
+    set name [expr {$clock eq "clk_ck" ? "branch delay" : "divider and mux"}]
+    row $corner "$name, $clock" [dict get $figures divider $clock] [dict get $budget divider]
+    set divider [expr {max($divider, [dict get $figures divider $clock])}]
+  }
+  foreach clock $synchronous {
+    row $corner "tree, $clock" [dict get $figures tree $clock] [dict get $budget tree]
+  }
+  set total [dict get $figures total]
+  row $corner "margin left" [expr {[dict get $budget total] - $total}] [dict get $budget margin] margin
+  row $corner "insertion delay" $total [dict get $budget total]
+  foreach clock $domains {
+    row $corner "skew, $clock ([dict get $figures sinks $clock] sinks)" [dict get $figures skew $clock] $skew_limit
+  }
+  foreach pair $pairs {
+    set label "spread, [join $pair /] ([dict get $figures exchanging $pair] sinks)"
+    row $corner $label [dict get $figures spread $pair] $spread_limit
+  }
+}
+puts ""
+puts "Earliest and latest sink of each domain at ss"
+dict for {clock extremes} [dict get [dict get $results ss] extremes] {
+  lassign $extremes early early_time late late_time
+  puts [format "  %-8s %7.1f %s" $clock $early_time $early]
+  puts [format "  %-8s %7.1f %s" "" $late_time $late]
+}
+puts ""
+puts "Left out of skew and spread: [join [dict get [dict get $results ss] dividers] {, }]. These dividers"
+puts "are clocked at the branch point and exchange data only with each other and the phase register."
+puts ""
+if {$misses > 0} {
+  puts "clock_report: FAIL, $misses misses"
+  exit 1
+}
+puts "clock_report: PASS"
