@@ -128,7 +128,7 @@ At every slot 3 the sequencer closes one queued line, if the issue queue holds o
 
 A notice stays on the port until the scheduler takes it, and the next one is loaded at the same clk_q edge, so notices can be taken at consecutive clk_q edges.
 
-For a write notice taken at clk_q edge c, the line is read at slot 0 edge c+4m, with m = ⌊(``WRLAT`` - 3) / 4⌋, moved into the serializer at c+4m+2, and sent through a delay of (``WRLAT`` - 3) mod 4 cycles, so beat b is loaded into the DFI output registers at edge c + ``WRLAT`` + b. The read needs at least one clk_q cycle after the notice, so ``WRLAT`` must be 7 or more. The register accepts 8 to 63. DMI is computed on the way out of the serializer, from the link-ECC encoder or from the inverted byte mask.
+For a write notice taken at clk_q edge c, the line is read at slot 0 edge c+4m, with m = ⌊``WRLAT`` / 4⌋ - 1, and moved into the serializer at c+4m+2. Each beat is encoded into a beat register and then delayed by ``WRLAT`` mod 4 cycles, so beat b is loaded into the DFI output registers at edge c + ``WRLAT`` + b. The read needs at least one clk_q cycle after the notice, so ``WRLAT`` must be 8 or more, which is the register's lower limit. DMI is computed before the beat register, from the link-ECC encoder or from the inverted byte mask.
 
 The entry moves to RETIRE at edge c + ``WRLAT`` + 3, the edge that loads the fourth beat, and becomes FREE ``TWTR`` edges later. A ``TWTR`` of 0 acts as 1. If a lookup found the entry at its compare (edge 3), the release waits for the next slot 3, by which the forward has read the line. This holds for a lookup answered with a retry too, because the retry is known only one edge later. At most 16 lines may be between the loading of their write notice on the port and their release. That covers full rate for ``WRLAT`` plus ``TWTR`` up to about 48, the defaults included. With larger settings the next write notice waits, and you see fewer than one notice per clk_q cycle.
 
@@ -142,16 +142,16 @@ Status outputs
 Merge reads
 ~~~~~~~~~~~
 
-Up to four lines can be in the merge queue, in notice order. A merge-read notice taken at clk_q edge c makes its line outstanding from edge c+1. A marked beat sampled at the pins at edge a is decoded and registered at edge a+1, stored for the line at a+2, and written into the line at the next slot 0 or 2, which is edge a+3 or a+4. Beats 0 and 2 and beats 1 and 3 use two separate holding registers, so beats that arrive on every edge are all written, whatever the slot. When the fourth beat is stored at edge a+2, the line leaves the merge queue.
+Up to four lines can be in the merge queue, in notice order. A merge-read notice taken at clk_q edge c makes its line outstanding from edge c+1. A marked beat sampled at the pins at edge a is decoded and registered at edge a+1, stored for the line at a+2, and written into the line at the next slot 0 or 2, which is edge a+3 or a+4. Beats 0 and 2 and beats 1 and 3 use two separate holding registers, so beats that arrive on every edge are all written, whatever the slot. When the fourth beat is stored at edge a+2, the line leaves the merge queue, and the return is judged at edge a+3.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Return
-     - Outcome at edge a+2 of the fourth beat
+     - Outcome at edge a+3 of the fourth beat
    * - Clean, corrected, or third uncorrectable
-     - Entry moves to DRAIN and the line joins the write-notice queue. The mask row is set to all ones at the same write edge as the last fill.
+     - Entry moves to DRAIN and the line joins the write-notice queue. The mask row is set to all ones at the next slot 0 or 2, which is never before the last fill.
    * - Uncorrectable, first or second read
      - Line goes to the end of the merge queue for a new notice. Its fills are overwritten by the next return, and the mask row is left as it was.
 

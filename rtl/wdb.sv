@@ -92,6 +92,7 @@ module wdb #(
   // Ingress to tag match
   logic         next_valid;
   logic [4:0]   next_set;
+  logic [27:0]  next_addr;
   logic [27:0]  hand_addr;
   logic         hand_half;
   logic         hand_full;
@@ -179,6 +180,7 @@ module wdb #(
   logic         read_drain;
   logic [7:0]   read_entry;
   logic [63:0]  sample_mask;
+  logic         sample_full;
   logic [1:0]   fill_valid;
   logic [1:0]   fill_beat [2];
   logic [7:0]   fill_slot_entry [2];
@@ -249,6 +251,7 @@ module wdb #(
     .hold(beat_valid && beat_wait),
     .next_valid(next_valid),
     .next_set(next_set),
+    .next_addr(next_addr),
     .hand_addr(hand_addr),
     .hand_half(hand_half),
     .hand_full(hand_full),
@@ -270,6 +273,7 @@ module wdb #(
     .phase(phase),
     .next_valid(next_valid),
     .next_set(next_set),
+    .next_addr(next_addr),
     .hand_addr(hand_addr),
     .hand_half(hand_half),
     .hand_full(hand_full),
@@ -370,7 +374,8 @@ module wdb #(
     .read_mask(read_mask),
     .read_drain(read_drain),
     .read_entry(read_entry),
-    .sample_mask(sample_mask)
+    .sample_mask(sample_mask),
+    .sample_full(sample_full)
   );
 
   wdb_drain drain (
@@ -397,6 +402,7 @@ module wdb #(
     .pick_entry(pick_entry),
     .drain_tag(drain_tag),
     .sample_mask(sample_mask),
+    .sample_full(sample_full),
     .decide_take(decide_take),
     .decide_entry(decide_entry),
     .decide_merge(decide_merge),
@@ -466,6 +472,7 @@ module wdb #(
     .merge_done(merge_done),
     .merge_bad(merge_bad),
     .fill_take(fill_take),
+    .fill_done_entry(fill_entry),
     .fill_valid(fill_valid),
     .fill_beat(fill_beat),
     .fill_entry(fill_slot_entry),

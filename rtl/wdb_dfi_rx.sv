@@ -19,6 +19,7 @@ module wdb_dfi_rx (
   output logic         merge_done,
   output logic         merge_bad,
   input  logic         fill_take,
+  input  logic [7:0]   fill_done_entry,
 
   output logic [1:0]   fill_valid,
   output logic [1:0]   fill_beat [2],
@@ -168,7 +169,7 @@ module wdb_dfi_rx (
     end
   end
 
-  // Set the whole mask with the last fill write
+  // Set the whole mask once the last fill is written
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       ones_pending <= 1'b0;
@@ -181,7 +182,7 @@ module wdb_dfi_rx (
 
   always_ff @(posedge clk_ck) begin
     if (fill_take) begin
-      mask_ones_entry <= head_entry;
+      mask_ones_entry <= fill_done_entry;
     end
   end
 

@@ -26,6 +26,7 @@ module wdb_drain (
   output logic [7:0]  pick_entry,
   input  logic [22:0] drain_tag,
   input  logic [63:0] sample_mask,
+  input  logic        sample_full,
   output logic        decide_take,
   output logic [7:0]  decide_entry,
   output logic        decide_merge,
@@ -69,6 +70,12 @@ module wdb_drain (
   localparam int RETIRE_DEPTH = 16;
 
   logic [15:0] now;
+  logic        closing;
+
+  // Mark the cycle that ends at slot 3, when grants, closes and decisions apply
+  always_ff @(posedge clk_ck) begin
+    closing <= phase == 2'd1;
+  end
 
   // Run the time base for retirement and merge timeouts
   always_ff @(posedge clk_ck) begin
@@ -111,31 +118,33 @@ module wdb_drain (
   end
 
   assign select_set = granted_set;
-  assign grant_take = phase == 2'd2 && selected && selected_found;
+  assign grant_take = closing && selected && selected_found;
   assign grant_entry = selected_entry;
-  assign grant_dropped = phase == 2'd2 && selected && !selected_found;
+  assign grant_dropped = closing && selected && !selected_found;
 
   logic [ISSUE_DEPTH-1:0] queue_valid;
   logic [7:0]             queue_entry [ISSUE_DEPTH];
   logic [1:0]             queue_passes [ISSUE_DEPTH];
-  logic [3:0]             queue_count;
   logic [1:0]             last_group;
   logic                   last_known;
   logic                   other_found;
   logic [2:0]             other_index;
-  logic [2:0]             pick_index;
+  logic [2:0]             choice_index;
+  logic                   choice_valid;
+  logic [ISSUE_DEPTH-1:0] pick_at_or_above;
+  logic [7:0]             pick_choice;
   logic                   room;
   logic [2:0]             write_count;
   logic [2:0]             merge_count;
+  logic                   finish_valid;
+  logic                   finish_bad;
+  logic [7:0]             finish_entry;
+  logic [22:0]            finish_tag;
+  logic [63:0]            finish_mask;
+  logic [1:0]             finish_tries;
 
-  always_comb begin
-    queue_count = 4'd0;
-    for (int k = 0; k < ISSUE_DEPTH; k++) begin
-      queue_count = queue_count + 4'(queue_valid[k]);
-    end
-  end
-
-  assign grant_room = queue_count <= 4'(ISSUE_DEPTH - 3);
+  // Take grants while at most five lines are queued, the valid bits filling up from slot 0
+  assign grant_room = !queue_valid[ISSUE_DEPTH - 3];
 
   // Prefer the oldest line of another bank group, unless the head was passed three times
   always_comb begin
@@ -149,20 +158,49 @@ module wdb_drain (
     end
   end
 
-  assign pick_index = (queue_passes[0] == 2'd3 || !other_found) ? 3'd0 : other_index;
-  assign room = 4'(write_count) + 4'(merge_count) + 4'(pick_valid) <= 4'd3;
-  assign pick_take = phase == 2'd2 && queue_valid[0] && room;
-  assign pick_next = queue_entry[pick_index];
+  assign choice_index = (queue_passes[0] == 2'd3 || !other_found) ? 3'd0 : other_index;
+
+  // Register the choice at slot 2. The queue and the last bank group change only at
+  // slot 3, so the choice still holds there, and the event reaches the 256 entries
+  // straight from a register.
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      choice_valid <= 1'b0;
+    end else if (phase == 2'd1) begin
+      choice_valid <= queue_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (phase == 2'd1) begin
+      pick_choice <= queue_entry[choice_index];
+      for (int k = 0; k < ISSUE_DEPTH; k++) begin
+        pick_at_or_above[k] <= 3'(k) >= choice_index;
+      end
+    end
+  end
+
+  // Register the room at slot 2. Up to slot 3 lines only move between the merge queue,
+  // the finish register and the write-notice queue, so the total it counts holds.
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      room <= 1'b0;
+    end else if (phase == 2'd1) begin
+      room <= 4'(write_count) + 4'(merge_count) + 4'(pick_valid) + 4'(finish_valid) <= 4'd3;
+    end
+  end
+  assign pick_take = closing && choice_valid && room;
+  assign pick_next = pick_choice;
 
   // Remove the picked line, count passes, append the granted one
   logic [ISSUE_DEPTH-1:0] shift_valid;
   logic [7:0]             shift_entry [ISSUE_DEPTH];
   logic [1:0]             shift_passes [ISSUE_DEPTH];
-  logic [3:0]             append_at;
+  logic [ISSUE_DEPTH-1:0] append_here;
 
   always_comb begin
     for (int k = 0; k < ISSUE_DEPTH; k++) begin
-      if (pick_take && 3'(k) >= pick_index) begin
+      if (pick_take && pick_at_or_above[k]) begin
         if (k + 1 < ISSUE_DEPTH) begin
           shift_valid[k] = queue_valid[k + 1];
           shift_entry[k] = queue_entry[k + 1];
@@ -175,19 +213,21 @@ module wdb_drain (
       end else begin
         shift_valid[k] = queue_valid[k];
         shift_entry[k] = queue_entry[k];
-        shift_passes[k] = queue_passes[k] + 2'(pick_take && 3'(k) < pick_index);
+        shift_passes[k] = queue_passes[k] + 2'(pick_take);
       end
     end
-    append_at = queue_count - 4'(pick_take);
+    for (int k = 0; k < ISSUE_DEPTH; k++) begin
+      append_here[k] = grant_take && !shift_valid[k] && (k == 0 || shift_valid[k == 0 ? 0 : k - 1]);
+    end
   end
 
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       queue_valid <= '0;
       last_known <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (closing) begin
       for (int k = 0; k < ISSUE_DEPTH; k++) begin
-        queue_valid[k] <= shift_valid[k] || (grant_take && append_at == 4'(k));
+        queue_valid[k] <= shift_valid[k] || append_here[k];
       end
       if (pick_take) begin
         last_known <= 1'b1;
@@ -196,9 +236,9 @@ module wdb_drain (
   end
 
   always_ff @(posedge clk_ck) begin
-    if (phase == 2'd2) begin
+    if (closing) begin
       for (int k = 0; k < ISSUE_DEPTH; k++) begin
-        if (grant_take && append_at == 4'(k)) begin
+        if (append_here[k]) begin
           queue_entry[k] <= grant_entry;
           queue_passes[k] <= 2'd0;
         end else begin
@@ -217,20 +257,20 @@ module wdb_drain (
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       pick_valid <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (closing) begin
       pick_valid <= pick_take;
     end
   end
 
   always_ff @(posedge clk_ck) begin
-    if (phase == 2'd2 && pick_take) begin
+    if (pick_take) begin
       pick_entry <= pick_next;
     end
   end
 
-  assign decide_take = phase == 2'd2 && pick_valid;
+  assign decide_take = closing && pick_valid;
   assign decide_entry = pick_entry;
-  assign decide_merge = !(&sample_mask) && (link_ecc_en || odecc_en);
+  assign decide_merge = !sample_full && (link_ecc_en || odecc_en);
 
   // Slots from head to accepted are outstanding merge reads, from accepted to
   // noticed sit in the clk_q port, and from noticed to tail wait for a notice.
@@ -249,8 +289,27 @@ module wdb_drain (
   logic        merge_late;
   logic        timeout_seen;
 
+  // A return leaves the queue with its fourth beat and is judged one edge later
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      finish_valid <= 1'b0;
+    end else begin
+      finish_valid <= merge_done;
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (merge_done) begin
+      finish_bad <= merge_bad;
+      finish_entry <= merge_entry[merge_head[1:0]];
+      finish_tag <= merge_tag[merge_head[1:0]];
+      finish_mask <= merge_mask[merge_head[1:0]];
+      finish_tries <= merge_tries[merge_head[1:0]];
+    end
+  end
+
   assign merge_push = decide_take && decide_merge;
-  assign merge_again = merge_done && merge_bad && merge_tries[merge_head[1:0]] != 2'd2;
+  assign merge_again = finish_valid && finish_bad && finish_tries != 2'd2;
   assign again_at = merge_tail[1:0] + 2'(merge_push);
   assign merge_count = merge_tail - merge_head;
 
@@ -282,10 +341,10 @@ module wdb_drain (
       merge_tries[merge_tail[1:0]] <= 2'd0;
     end
     if (merge_again) begin
-      merge_entry[again_at] <= merge_entry[merge_head[1:0]];
-      merge_tag[again_at] <= merge_tag[merge_head[1:0]];
-      merge_mask[again_at] <= merge_mask[merge_head[1:0]];
-      merge_tries[again_at] <= merge_tries[merge_head[1:0]] + 2'd1;
+      merge_entry[again_at] <= finish_entry;
+      merge_tag[again_at] <= finish_tag;
+      merge_mask[again_at] <= finish_mask;
+      merge_tries[again_at] <= finish_tries + 2'd1;
     end
     if (phase == 2'd0 && read_accept_q) begin
       merge_time[merge_accepted[1:0]] <= now;
@@ -299,10 +358,10 @@ module wdb_drain (
   assign merge_head_entry = merge_entry[merge_head[1:0]];
   assign merge_head_mask = merge_mask[merge_head[1:0]];
 
-  assign fill_take = merge_done && !merge_again;
-  assign fill_entry = merge_head_entry;
-  assign ecc_uncorrected = merge_done && merge_bad;
-  assign uncorr_err_set = merge_done && merge_bad && !merge_again;
+  assign fill_take = finish_valid && !merge_again;
+  assign fill_entry = finish_entry;
+  assign ecc_uncorrected = finish_valid && finish_bad;
+  assign uncorr_err_set = finish_valid && finish_bad && !merge_again;
 
   // Flag a merge read that is late, once, and keep waiting for it
   assign merge_late = merge_head_valid && !timeout_seen
@@ -352,8 +411,8 @@ module wdb_drain (
       notice_tag[notice_tail[1:0]] <= drain_tag;
     end
     if (fill_take) begin
-      notice_entry[filled_at] <= merge_head_entry;
-      notice_tag[filled_at] <= merge_tag[merge_head[1:0]];
+      notice_entry[filled_at] <= finish_entry;
+      notice_tag[filled_at] <= finish_tag;
     end
   end
 
@@ -371,15 +430,19 @@ module wdb_drain (
   end
 
   // An accepted notice moves one stage per clk_q. Its line is read at the slot 0
-  // that lets the serializer plus the remaining delay land beat 0 on WRLAT.
+  // that lets the serializer, the beat register and the remaining delay land beat 0 on WRLAT.
   logic       stage_valid [15];
   logic [7:0] stage_entry [15];
   logic [5:0] latency;
   logic [3:0] tap;
 
-  assign latency = wrlat < 6'd7 ? 6'd7 : wrlat;
-  assign tap = 4'((latency - 6'd7) >> 2);
-  assign drain_delay = 2'(latency - 6'd3);
+  assign latency = wrlat < 6'd8 ? 6'd8 : wrlat;
+
+  // Register the tap and the delay, since WRLAT changes only while the block is empty
+  always_ff @(posedge clk_ck) begin
+    tap <= 4'((latency - 6'd8) >> 2);
+    drain_delay <= latency[1:0];
+  end
 
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
@@ -410,22 +473,50 @@ module wdb_drain (
   logic [6:0]  retire_due [RETIRE_DEPTH];
   logic [4:0]  retire_head;
   logic [4:0]  retire_tail;
+  logic [4:0]  head_next;
+  logic [4:0]  tail_next;
+  logic [6:0]  due_new;
   logic        head_valid;
+  logic [7:0]  head_entry;
+  logic [6:0]  due_next;
   logic        head_expired;
   logic [6:0]  head_wait;
   logic        head_due;
   logic        expired;
   logic        blocked;
 
-  assign head_valid = retire_head != retire_tail;
-  assign head_wait = now[6:0] - retire_due[retire_head[3:0]];
-  assign head_due = head_wait < 7'd64;
+  assign head_next = retire_head + 5'(release_take);
+  assign tail_next = retire_tail + 5'(retire_take);
+  assign due_new = now[6:0] + 7'(twtr);
+
+  // Keep the head of the queue and whether it is due in the next cycle in registers,
+  // so that the release waits for no array read and no subtraction
+  assign due_next = (retire_take && head_next == retire_tail) ? due_new : retire_due[head_next[3:0]];
+  assign head_wait = now[6:0] + 7'd1 - due_next;
+
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_next != tail_next;
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (retire_take && head_next == retire_tail) begin
+      head_entry <= retire_entry;
+    end else begin
+      head_entry <= retire_index[head_next[3:0]];
+    end
+    head_due <= head_wait < 7'd64;
+  end
+
   assign expired = head_valid && (head_due || head_expired);
 
   // Keep the entry while a forward of it has not read the line, which is done by slot 2
-  assign blocked = lookup_hold && lookup_entry == retire_index[retire_head[3:0]] && phase != 2'd2;
+  assign blocked = lookup_hold && lookup_entry == head_entry && phase != 2'd2;
   assign release_take = expired && !blocked;
-  assign release_entry = retire_index[retire_head[3:0]];
+  assign release_entry = head_entry;
 
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
@@ -433,12 +524,8 @@ module wdb_drain (
       retire_tail <= 5'd0;
       head_expired <= 1'b0;
     end else begin
-      if (retire_take) begin
-        retire_tail <= retire_tail + 5'd1;
-      end
-      if (release_take) begin
-        retire_head <= retire_head + 5'd1;
-      end
+      retire_tail <= tail_next;
+      retire_head <= head_next;
       head_expired <= expired && !release_take;
     end
   end
@@ -446,7 +533,7 @@ module wdb_drain (
   always_ff @(posedge clk_ck) begin
     if (retire_take) begin
       retire_index[retire_tail[3:0]] <= retire_entry;
-      retire_due[retire_tail[3:0]] <= now[6:0] + 7'(twtr);
+      retire_due[retire_tail[3:0]] <= due_new;
     end
   end
 

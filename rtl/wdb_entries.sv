@@ -73,28 +73,40 @@ module wdb_entries #(
       localparam logic [7:0] INDEX = {5'(s), 3'(w)};
 
       if (w < WAYS) begin : present
-        logic write_here;
+        logic       write_here;
+        logic       alloc_here;
+        logic       grant_here;
+        logic       pick_here;
+        logic       decide_here;
+        logic       fill_here;
+        logic       retire_here;
+        logic       release_here;
+        logic [2:0] next_state;
 
         assign write_here = beat_write && beat_set == 5'(s) && beat_way == 3'(w);
+        assign alloc_here = write_here && beat_alloc;
+        assign grant_here = grant_take && grant_entry == INDEX;
+        assign pick_here = pick_take && pick_next == INDEX;
+        assign decide_here = decide_take && decide_entry == INDEX;
+        assign fill_here = fill_take && fill_entry == INDEX;
+        assign retire_here = retire_take && retire_entry == INDEX;
+        assign release_here = release_take && release_entry == INDEX;
 
-        // Step the entry through its states
+        // Step the entry through its states. Each event names an entry in its own
+        // state, so at most one applies and they are merged without priority.
+        assign next_state = ({3{alloc_here}} & OPEN)
+            | ({3{grant_here}} & QUEUED)
+            | ({3{pick_here}} & ISSUE)
+            | ({3{decide_here}} & (decide_merge ? MERGE_WAIT : DRAIN))
+            | ({3{fill_here}} & DRAIN)
+            | ({3{retire_here}} & RETIRE);
+
         always_ff @(posedge clk_ck) begin
           if (!rst_ck_n) begin
             state[s][w] <= FREE;
-          end else if (write_here && beat_alloc) begin
-            state[s][w] <= OPEN;
-          end else if (grant_take && grant_entry == INDEX) begin
-            state[s][w] <= QUEUED;
-          end else if (pick_take && pick_next == INDEX) begin
-            state[s][w] <= ISSUE;
-          end else if (decide_take && decide_entry == INDEX) begin
-            state[s][w] <= decide_merge ? MERGE_WAIT : DRAIN;
-          end else if (fill_take && fill_entry == INDEX) begin
-            state[s][w] <= DRAIN;
-          end else if (retire_take && retire_entry == INDEX) begin
-            state[s][w] <= RETIRE;
-          end else if (release_take && release_entry == INDEX) begin
-            state[s][w] <= FREE;
+          end else if (alloc_here || grant_here || pick_here || decide_here || fill_here || retire_here
+              || release_here) begin
+            state[s][w] <= next_state;
           end
         end
 

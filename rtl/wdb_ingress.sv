@@ -19,6 +19,7 @@ module wdb_ingress (
   input  logic         hold,
   output logic         next_valid,
   output logic [4:0]   next_set,
+  output logic [27:0]  next_addr,
   output logic [27:0]  hand_addr,
   output logic         hand_half,
   output logic         hand_full,
@@ -59,7 +60,8 @@ module wdb_ingress (
   assign take = slot && !hold && (skid_valid || in_valid);
 
   assign next_valid = hold || skid_valid || in_valid;
-  assign next_set = hold ? hand_addr[4:0] : (skid_valid ? skid_addr[4:0] : in_addr[4:0]);
+  assign next_addr = hold ? hand_addr : (skid_valid ? skid_addr : in_addr);
+  assign next_set = next_addr[4:0];
 
   // Hold the skid and front registers until the clk_ck side takes them
   assign accept = fe_valid && ready;

@@ -33,7 +33,8 @@ module wdb_line_store (
   output logic [63:0]  read_mask,
   output logic         read_drain,
   output logic [7:0]   read_entry,
-  output logic [63:0]  sample_mask
+  output logic [63:0]  sample_mask,
+  output logic         sample_full
 );
 
   function automatic logic [63:0] expand(input logic [7:0] bytes);
@@ -211,6 +212,7 @@ module wdb_line_store (
   always_ff @(posedge clk_ck) begin
     if (sample_done) begin
       sample_mask <= group_read ? mask_out[1] : mask_out[0];
+      sample_full <= group_read ? &mask_out[1] : &mask_out[0];
     end
   end
 

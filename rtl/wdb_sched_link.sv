@@ -116,10 +116,8 @@ module wdb_sched_link (
   end
 
   always_ff @(posedge clk_q) begin
-    if (sch_req_valid && lookup_ready) begin
-      lookup_addr <= sch_req_addr;
-      lookup_tag <= sch_req_tag;
-    end
+    lookup_addr <= sch_req_addr;
+    lookup_tag <= sch_req_tag;
   end
 
   assign sch_req_ready = lookup_ready && rst_q_n;

@@ -10,6 +10,7 @@ module wdb_tag_match #(
 
   input  logic        next_valid,
   input  logic [4:0]  next_set,
+  input  logic [27:0] next_addr,
   input  logic [27:0] hand_addr,
   input  logic        hand_half,
   input  logic        hand_full,
@@ -62,15 +63,18 @@ module wdb_tag_match #(
   logic [22:0] stored_tag [8];
   logic [22:0] beat_tag;
 
+  logic        lookup_live;
   logic [27:0] lookup_line;
   logic        late_in_valid;
   logic [27:0] late_in_addr;
   logic        late_skid_valid;
   logic [27:0] late_skid_addr;
   logic        compare_lookup;
+  logic [27:0] compare_key;
   logic [4:0]  compare_set;
   logic [22:0] compare_tag;
   logic [7:0]  bypass;
+  logic        bypass_same;
   logic [7:0]  same;
   logic [7:0]  busy;
   logic [7:0]  open;
@@ -100,12 +104,27 @@ module wdb_tag_match #(
     end
   end
 
+  // Copy the lookup into clk_ck at slot 1, ahead of its tag read
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      lookup_live <= 1'b0;
+    end else if (phase == 2'd0) begin
+      lookup_live <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (phase == 2'd0) begin
+      lookup_line <= lookup_addr;
+    end
+  end
+
   // Choose the slot owner: ingress reads at slots 1 and 3, the lookup at 2, the drain at 0
   always_comb begin
     case (phase)
       2'd1: begin
-        read_enable = lookup_valid;
-        read_set = lookup_addr[4:0];
+        read_enable = lookup_live;
+        read_set = lookup_line[4:0];
       end
       2'd3: begin
         read_enable = pick_valid;
@@ -142,23 +161,25 @@ module wdb_tag_match #(
     assign stored_tag[2 * m + 1] = tag_row[m][45:23];
   end
 
-  // Copy the lookup into clk_ck at slot 1, ahead of its compare
+
+  // Load the line to compare at each read, the lookup's at slot 2 and the beat's
+  // at slots 1 and 3, so that no select waits on the slot count in the compare cycle
   always_ff @(posedge clk_ck) begin
-    if (phase == 2'd0) begin
-      lookup_line <= lookup_addr;
-    end
+    compare_lookup <= phase == 2'd1;
+    compare_key <= phase == 2'd1 ? lookup_line : next_addr;
   end
 
-  // Compare against the beat in hand or the lookup
-  assign compare_lookup = phase == 2'd2;
-  assign compare_set = compare_lookup ? lookup_line[4:0] : hand_addr[4:0];
-  assign compare_tag = compare_lookup ? lookup_line[27:5] : hand_addr[27:5];
+  assign compare_set = compare_key[4:0];
+  assign compare_tag = compare_key[27:5];
   assign view_set = compare_set;
 
-  // Bypass the allocation that is written at this edge or the next one
+  // Bypass the allocation that is written at this edge or the next one.
+  // Its tag is compared on its own, so the select waits for no macro output.
+  assign bypass_same = beat_tag == compare_tag;
+
   for (genvar w = 0; w < 8; w++) begin : ways
     assign bypass[w] = beat_valid && beat_alloc && beat_set == compare_set && beat_way == 3'(w);
-    assign same[w] = WAY_PRESENT[w] && (bypass[w] ? beat_tag : stored_tag[w]) == compare_tag;
+    assign same[w] = WAY_PRESENT[w] && (bypass[w] ? bypass_same : stored_tag[w] == compare_tag);
     assign released[w] = compare_lookup && release_take && release_entry == {compare_set, 3'(w)};
   end
 

@@ -544,6 +544,10 @@ package wdb_model_pkg;
 
     function new();
       regs = new();
+      beats_accepted = 0;
+      open_total = 0;
+      lines_drained = 0;
+      lines_merged = 0;
     endfunction
 
     function line_record line(bit [27:0] addr);
@@ -766,7 +770,7 @@ package wdb_model_pkg;
           text = {text, $sformatf("; beat %0d at %0d half %0d strb %08h", i, record.beats[i].when,
                                   record.beats[i].half, record.beats[i].strb)};
       foreach (record.drains[d])
-        if (record.drains[d].end_edge > at - 200 && record.drains[d].notice_edge < at + 100)
+        if (record.drains[d].end_edge > at - 400 && record.drains[d].notice_edge < at + 400)
           text = {text, $sformatf("; entry of beats %0d-%0d noticed %0d written %0d free %0d", record.drains[d].first,
                                   record.drains[d].last - 1, record.drains[d].notice_edge, record.drains[d].end_edge,
                                   record.drains[d].free_edge)};

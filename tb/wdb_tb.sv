@@ -71,6 +71,8 @@ module wdb_tb;
   localparam real STROBE_NS = 0.02;
 
   wdb_model model;
+  longint trace_from = -1;
+  longint trace_to = -1;
 
   // Clock phase as the controller's clock control sees it. Edge e of
   // clk_ck is a clk_q edge when (e + phase) % 4 is 0 and a clk_h edge when
@@ -198,6 +200,7 @@ module wdb_tb;
   typedef struct {
     beat_t beat;
     int gap;
+    longint at_edge;
   } fe_item_t;
 
   fe_item_t fe_queue [$];
@@ -209,13 +212,14 @@ module wdb_tb;
   typedef struct {
     bit [27:0] addr;
     bit expect_retry;
+    longint at_edge;
   } lookup_item_t;
 
   lookup_item_t lookup_queue [$];
   lookup_t lookups [16];
-  bit tag_busy [16];
-  bit tag_accepted [16];
-  bit tag_expect_retry [16];
+  bit tag_busy [16] = '{default: 0};
+  bit tag_accepted [16] = '{default: 0};
+  bit tag_expect_retry [16] = '{default: 0};
   int next_tag = 0;
   longint answer_edge_q [$];
   int answer_tag_q [$];
@@ -310,7 +314,29 @@ module wdb_tb;
   always @(negedge clk_ck)
     drive_ck(edge_now);
 
+  // Print the handshakes of an edge window, for a failure's history
+  function automatic void trace(longint e);
+    if (e < trace_from || e > trace_to)
+      return;
+    if (h_edge(e) && fe_valid && fe_ready)
+      $display("trace %0d beat %07h half %0d strb %08h", e, fe_addr, fe_half, fe_strb);
+    if (q_edge(e)) begin
+      if (sch_req_valid && sch_req_ready)
+        $display("trace %0d lookup %07h tag %0d", e, sch_req_addr, sch_req_tag);
+      if (sch_rsp_valid)
+        $display("trace %0d answer tag %0d hit %0d retry %0d", e, sch_rsp_tag, sch_rsp_hit, sch_rsp_retry);
+      if (sch_grant_valid && sch_grant_ready)
+        $display("trace %0d grant set %0d", e, sch_grant_set);
+      if (sch_wr_valid && sch_wr_ready)
+        $display("trace %0d write notice %07h", e, sch_wr_addr);
+      if (sch_rd_valid && sch_rd_ready)
+        $display("trace %0d merge notice %07h", e, sch_rd_addr);
+      $display("trace %0d fe_ready %0d stall %0d set %0d pend %08h", e, fe_ready, sch_stall_valid, sch_stall_set, sch_pend);
+    end
+  endfunction
+
   function automatic void sample_ck(longint e);
+    trace(e);
     if (checks_on) begin
       check_quiet_in_reset();
       check_phase(e);
@@ -770,7 +796,7 @@ module wdb_tb;
     end
     if (fe_queue.size() == 0)
       make_traffic();
-    if (fe_queue.size() == 0)
+    if (fe_queue.size() == 0 || fe_queue[0].at_edge > e + 2)
       return;
     item = fe_queue.pop_front();
     fe_valid = 1;
@@ -789,6 +815,7 @@ module wdb_tb;
     item.beat.strb = strb;
     item.beat.when = 0;
     item.gap = gap;
+    item.at_edge = 0;
     fe_queue.push_back(item);
   endfunction
 
@@ -830,6 +857,7 @@ module wdb_tb;
     lookup_item_t item;
     item.addr = addr;
     item.expect_retry = expect_retry;
+    item.at_edge = 0;
     lookup_queue.push_back(item);
   endfunction
 
@@ -848,6 +876,18 @@ module wdb_tb;
     if (record.undrained() == 0 || model.grant_edges[set].size() == 0)
       return 0;
     return model.grant_edges[set][$] >= record.beats[record.open_first()].when;
+  endfunction
+
+  function automatic longint last_beat_edge(bit [27:0] addr);
+    line_record record = model.line(addr);
+    return (record.beats.size() > 0) ? record.beats[$].when : -1;
+  endfunction
+
+  function automatic bit retries_at_meet(bit [27:0] addr, longint at);
+    for (int tag = 0; tag < 16; tag++)
+      if (lookups[tag].addr == addr && lookups[tag].when == at && lookups[tag].answered)
+        return lookups[tag].retry;
+    return 0;
   endfunction
 
   function automatic int merges_of(bit [27:0] addr);
@@ -884,7 +924,7 @@ module wdb_tb;
       req_taken = 0;
     end
     if (!sch_req_valid)
-      pick_lookup();
+      pick_lookup(e);
     if (grant_taken) begin
       sch_grant_valid = 0;
       grant_taken = 0;
@@ -903,7 +943,7 @@ module wdb_tb;
     sch_merge_pend = (merge_queue.size() > 0) || phy_merge;
   endfunction
 
-  function automatic void pick_lookup();
+  function automatic void pick_lookup(longint e);
     lookup_item_t item;
     int tag = -1;
     for (int i = 0; i < 16 && tag < 0; i++)
@@ -911,7 +951,9 @@ module wdb_tb;
         tag = (next_tag + i) % 16;
     if (tag < 0)
       return;
-    if (lookup_queue.size() > 0) begin
+    if (lookup_queue.size() > 0 && lookup_queue[0].at_edge > e + 4) begin
+      return;
+    end else if (lookup_queue.size() > 0) begin
       item = lookup_queue.pop_front();
     end else if (random_chance(lookup_pct)) begin
       item.expect_retry = 0;
@@ -1435,6 +1477,7 @@ module wdb_tb;
     rst_n = 0;
     cfg_rst_n = 0;
     rst_fall_time = $realtime;
+    merge_synced = 0;
     sync_once = 1;
     wait_edges(24);
     #(period_ns * 0.3);
@@ -1570,7 +1613,6 @@ module wdb_tb;
     bit [27:0] addr;
     bit [27:0] late;
     bit [27:0] behind;
-    bit [31:0] value;
     need("DR-02");
     need("DR-05");
     need("merge-timeout-no-reissue");
@@ -1626,7 +1668,7 @@ module wdb_tb;
     progress("merge read past MERGE_TIMEOUT");
     reg_write(REG_CTRL, 32'h6, 0);
     flush();
-    reg_write(REG_MERGE_TIMEOUT, 96, 1);
+    reg_write(REG_MERGE_TIMEOUT, 128, 1);
     reg_write(REG_CTRL, 32'h7, 1);
     late = line_in_set(3);
     behind = line_in_set(4);
@@ -1663,6 +1705,7 @@ module wdb_tb;
     bit [27:0] newcomer;
     need("DR-07");
     need("forward-in-retire");
+    need("cut-edge-0");
     need("partial-hit-read-order");
     need("forwards");
     power_up();
@@ -1682,6 +1725,43 @@ module wdb_tb;
     wait (fe_accepts >= 600);
     flush();
     check_idle_registers();
+
+    // A beat taken at the lookup's own edge is in its entry by edge 3 and
+    // counts in the answer, with nothing waiting ahead of it
+    progress("beat and lookup of one line at one clk_q edge");
+    traffic = TRAFFIC_NONE;
+    lookup_pct = 0;
+    grant_policy = GRANT_NONE;
+    for (int trial = 0; trial < 6; trial++) begin
+      bit [27:0] line = line_in_set(16 + trial);
+      longint meet;
+      push_beat(line, trial % 2, random_half(), random_strobes());
+      wait_line_queued(line);
+      meet = edge_now + 24;
+      while (!q_edge(meet))
+        meet++;
+
+      // Precede the beat with a stream of other lines' beats in later trials
+      if (trial >= 2) begin
+        for (int n = 0; n < 4; n++)
+          push_beat(line_in_set(n), 0, random_half(), '1);
+        fe_queue[fe_queue.size() - 4].at_edge = meet - 8;
+      end
+      push_beat(line, 1, random_half(), random_strobes());
+      fe_queue[$].at_edge = meet;
+      add_lookup(line, 0);
+      lookup_queue[$].at_edge = meet;
+      while (edge_now < meet + 16)
+        @(negedge clk_ck);
+      if (open_of(line) != 2 || last_beat_edge(line) != meet)
+        progress("beat and lookup missed each other, fe_ready was low");
+      else
+        note("cut-edge-0");
+      if (open_of(line) == 2 && last_beat_edge(line) == meet && retries_at_meet(line, meet))
+        fail("cut-edge-0", $sformatf("lookup of line %07h answered retry for a beat taken at the lookup's own edge %0d",
+                                     line, meet));
+    end
+    flush();
 
     // Lookups across the end of RETIRE while a beat waits for that way
     for (int trial = 0; trial < 4; trial++) begin
@@ -1890,7 +1970,6 @@ module wdb_tb;
   endtask
 
   task automatic run_regs();
-    bit [31:0] value;
     bit [27:0] addr;
     need("DR-08");
     need("registers");
@@ -2067,7 +2146,6 @@ module wdb_tb;
 
   task automatic run_reset_cfg();
     bit [31:0] value;
-    bit done;
     need("cfg-reset");
     need("first-access-after-reset");
     power_up();
@@ -2218,6 +2296,8 @@ module wdb_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     random_seed(seed);
     if ($test$plusargs("no_read_order"))
       keep_read_order = 0;
