@@ -26,7 +26,7 @@ PLACE_VARS     := $(sort $(filter PLACE_%,$(.VARIABLES)) FLOW_VT FLOW_FREE_PORTS
 
 SYNTH_FILES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.v flow/synth*.tcl constraints/*.sdc))
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault picture model bench \
+.PHONY: all ci synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault picture model bench \
 	views signoff clean-flow FORCE
 
 all: place
@@ -150,3 +150,7 @@ clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(LOGS) $(REPORTS)
 
 FORCE:
+
+# Continuous integration, as .ci/run calls it
+ci:
+	scripts/ci.sh
