@@ -82,15 +82,18 @@ set_output_delay {*}$cfg_outside -max 5000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Test ports
-# scan_en and the scan ports carry no functional data, but the flow lifts the case analysis on scan_en
-# to repair the shift paths. They get no outside delay, so every path stays timed and the scan-enable
-# tree must reach its flops within one clk_ck period.
+# scan_en and the scan ports carry no function here, but the flow lifts the case analysis on scan_en
+# to repair the shift paths. They keep half a period of their shift clock, so every SE pin stays timed.
 set test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$ck_outside 0 $test_inputs
-set_output_delay {*}$ck_outside 0 $test_outputs
-set_input_delay {*}$cfg_outside 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$ck_outside -max 468.75 $test_inputs
+set_input_delay {*}$ck_outside -min 0 $test_inputs
+set_output_delay {*}$ck_outside -max 468.75 $test_outputs
+set_output_delay {*}$ck_outside -min 0 $test_outputs
+set_input_delay {*}$cfg_outside -max 5000 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_outside -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
 
 # clk_cfg crossings
 # The request, the acknowledge and the words that they qualify cross between clk_cfg and clk_ck

@@ -31,5 +31,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds the test inputs low"
 
+# Scan ports carry no function in func mode, where scan_en holds every SI
+# pin off. The flow lifts that case to repair shift paths, so they keep the
+# shift mode's half-period budget against their own clock and stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [power]
 workload = "test=workload"
