@@ -29,7 +29,7 @@ step function signoff run signoff/wdb.toml --only lock,design,bench,coverage,mut
 step flow make ci-flow
 
 # Judge constraints and taps on the placed database
-step early signoff run signoff/wdb.toml --early build/wdb/4_1_global_place.odb --out build/ci/signoff-early
+step early signoff run signoff/wdb.toml --early build/ci/wdb/4_1_global_place.odb --out build/ci/signoff-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
