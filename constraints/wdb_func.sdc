@@ -83,13 +83,15 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Test ports
 # scan_en and the scan ports carry no function here, but the flow lifts the case analysis on scan_en
-# to repair the shift paths. They keep half a period of their shift clock, so every SE pin stays timed.
-set test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$ck_outside -max 468.75 $test_inputs
-set_input_delay {*}$ck_outside -min 0 $test_inputs
-set_output_delay {*}$ck_outside -max 468.75 $test_outputs
-set_output_delay {*}$ck_outside -min 0 $test_outputs
+# to repair the shift paths. scan_en arrives with the clock edge, so its tree to every SE pin has a
+# whole clk_ck period. The scan ports keep half a period of their shift clock.
+set_input_delay {*}$ck_outside 0 [get_ports scan_en]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$ck_outside -max 468.75 $scan_inputs
+set_input_delay {*}$ck_outside -min 0 $scan_inputs
+set_output_delay {*}$ck_outside -max 468.75 $scan_outputs
+set_output_delay {*}$ck_outside -min 0 $scan_outputs
 set_input_delay {*}$cfg_outside -max 5000 [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$cfg_outside -max 5000 [get_ports {scan_out[7]}]

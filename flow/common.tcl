@@ -45,9 +45,9 @@ proc read_constraints {} {
     utl::teeStringBegin
     read_sdc $sdc
     set log [utl::teeStringEnd]
-    set misses [regexp -all -inline -line {^.*(not found|no valid objects).*$} $log]
-    if {[llength $misses] > 0} {
-      utl::error FLW 1 "[llength $misses] constraints in $sdc match nothing"
+    set misses [regexp -all -line {not found|no valid objects} $log]
+    if {$misses > 0} {
+      utl::error FLW 1 "$misses constraints in $sdc match nothing"
     }
   }
   foreach name $::env(FLOW_FREE_PORTS) {
@@ -55,6 +55,7 @@ proc read_constraints {} {
   }
 }
 
+# Estimate clock nets on M5, where the trees are routed
 proc set_parasitic_model {} {
   global platform
   source $platform/setRC.tcl

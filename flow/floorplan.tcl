@@ -11,9 +11,9 @@ suppress_message PPL 70
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-set site_width [expr {double([[$site getSite] getWidth]) / $dbu}]
-set row_height [expr {double([[$site getSite] getHeight]) / $dbu}]
+set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
 
 proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-6)) * $step}]
@@ -43,13 +43,15 @@ if {[llength $line_macros] != 18 || [llength $tag_macros] != 4} {
 }
 
 # Size the core for the starting utilization, inside a die that stands 1.6:1
-# north to south, on whole rows and sites
+# north to south, on whole rows and sites. The die width w solves
+# (w - 2 m) (a w - 2 m) = core area, for margin m and aspect a.
 set utilization $::env(FP_UTILIZATION)
 set aspect $::env(FP_ASPECT)
 set margin $::env(FP_CORE_MARGIN)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2 * $margin * (1 + $aspect)}]
-set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
+set linear [expr {2 * $margin * (1 + $aspect)}]
+set constant [expr {4 * $margin * $margin - $core_area}]
+set die_width [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
 set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {round(($die_height / $aspect - 2 * $margin) / $site_width) * $site_width}]

@@ -9,8 +9,11 @@ if {$::env(PLACE_STEP) eq "global"} {
   # Buffer the ports, so that each port sees one known load
   buffer_ports -inputs -outputs
 
-  set mode [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : "-disable_timing_driven"}]
-  global_placement $mode -routability_driven \
+  set modes -routability_driven
+  if {$::env(PLACE_TIMING_DRIVEN)} {
+    lappend modes -timing_driven
+  }
+  global_placement {*}$modes \
     -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
   global_connect

@@ -51,7 +51,10 @@ export PLACE_DONT_USE     ?= *x1p*_ASAP7* *xp*_ASAP7*
 export PLACE_DENSITY      ?= 0.60
 export PLACE_TIMING_DRIVEN ?= 1
 export PLACE_PAD          ?= 1
-export PLACE_SETUP_MARGIN ?= 0
+# Repair setup to 100 ps of margin. Global routing doubled the wire load of
+# wide fan-out nets over the placement estimate, and the margin halved the
+# endpoints that fail there for 0.1% of cell area.
+export PLACE_SETUP_MARGIN ?= 100
 export PLACE_TNS_PERCENT  ?= 100
 export PLACE_GLOBAL_ROUTE ?= 1
 export PLACE_LAYER_ADJUSTMENT ?= 0.25
