@@ -67,7 +67,8 @@
       "+test=reset_cfg +seed=7",
       "+test=reset_both +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=order +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,7 +38,7 @@ Each resource serves one requester per slot. Reads return the row as it was befo
      -
      - Beats
 
-The read register beside the macros loads at slot 1 for a drain and at slot 3 for a forward, so the two never meet. Every register that clk_h or clk_q samples from clk_ck is loaded at a slot at which that clock does not rise. Each crossing between the three clocks is therefore one clk_ck cycle from register to register, and it simulates the same way at the RTL and in the netlist.
+The read register beside the macros loads at slot 1 for a drain and at slot 3 for a forward, so the two never meet. Each read request is registered one edge before its slot, and each macro keeps its own copy of the slot parity for its write port. Every event that moves an entry (allocation, grant, close, decision, fill, retirement and release) reaches the entries as a one-hot set and way held in registers, so an entry's next state is decoded from nearby flops and no slot count. Every register that clk_h or clk_q samples from clk_ck is loaded at a slot at which that clock does not rise. Each crossing between the three clocks is therefore one clk_ck cycle from register to register, and it simulates the same way at the RTL and in the netlist.
 
 Beats
 ~~~~~
@@ -103,9 +103,9 @@ The lookup sees every beat accepted at clk_h edges up to and including edge 2, a
 Grants and the drain
 ~~~~~~~~~~~~~~~~~~~~
 
-A grant taken at clk_q edge n is registered in clk_ck at edge 1. Its set is examined as it is after edge 1, the choice is registered at edge 2, and at edge 3 the chosen entry becomes QUEUED and joins the issue queue, or the grant is dropped and counted. A QUEUED entry still takes beats.
+A grant taken at clk_q edge n is registered in clk_ck at edge 1. The OPEN entries, full flags and age order of its set are registered at edge 2 as they are after edge 1, the choice is registered at edge 3, and at edge 4, slot 0 of the next clk_q cycle, the chosen entry becomes QUEUED and joins the issue queue, or the grant is dropped and counted. A QUEUED entry still takes beats.
 
-At every slot 3 the sequencer closes one queued line, if the issue queue holds one and fewer than four lines are between their close and the loading of their write notice on the port. It takes the oldest line whose bank group differs from that of the previously closed line, or the oldest line when none differs or when the oldest has been passed three times. A line queued at a slot 3 can be closed at the next slot 3 at the earliest. Closing a line at edge p (slot 3) goes on as follows.
+At every slot 3 the sequencer closes one queued line, if the issue queue holds one and fewer than four lines are between their close and the loading of their write notice on the port. It takes the oldest line whose bank group differs from that of the previously closed line, or the oldest line when none differs or when the oldest has been passed three times. A line queued at a slot 0 can be closed at the slot 3 that follows it at the earliest. Closing a line at edge p (slot 3) goes on as follows.
 
 .. list-table::
    :header-rows: 1

@@ -108,15 +108,19 @@ module wdb #(
   logic        beat_valid;
   logic        beat_wait;
   logic        beat_alloc;
-  logic        beat_write;
   logic [4:0]  beat_set;
   logic [2:0]  beat_way;
   logic        beat_half;
   logic        beat_full;
+  logic [31:0] write_sets;
+  logic [7:0]  write_ways;
+  logic [7:0]  alloc_ways;
   logic [4:0]  view_set;
   logic [7:0]  view_busy;
   logic [7:0]  view_open;
   logic        lookup_hold;
+  logic [31:0] hold_sets;
+  logic [7:0]  hold_ways;
   logic        lookup_fwd;
   logic [7:0]  lookup_entry;
   logic        answer_valid;
@@ -147,25 +151,29 @@ module wdb #(
   logic        merge_pend_q;
 
   // Drain sequencing
-  logic [4:0]  select_set;
-  logic        select_found;
-  logic [2:0]  select_way;
-  logic        grant_take;
-  logic [7:0]  grant_entry;
-  logic        pick_take;
-  logic [7:0]  pick_next;
+  logic        slice_load;
+  logic        choose;
+  logic [31:0] select_sets;
+  logic        chosen_found;
+  logic [2:0]  chosen_way;
+  logic [31:0] pick_sets;
+  logic [7:0]  pick_ways;
   logic        pick_valid;
   logic [7:0]  pick_entry;
-  logic        decide_take;
-  logic [7:0]  decide_entry;
   logic        decide_merge;
-  logic        drain_read;
+  logic [31:0] decide_sets;
+  logic [7:0]  decide_ways;
+  logic        drain_due;
   logic [7:0]  drain_entry;
   logic [1:0]  drain_delay;
   logic        retire_take;
   logic [7:0]  retire_entry;
-  logic        release_take;
+  logic [31:0] retire_sets;
+  logic [7:0]  retire_ways;
+  logic        release_ready;
   logic [7:0]  release_entry;
+  logic [31:0] release_sets;
+  logic [7:0]  release_ways;
   logic        merge_head_valid;
   logic [7:0]  merge_head_entry;
   logic [63:0] merge_head_mask;
@@ -173,6 +181,8 @@ module wdb #(
   logic        merge_bad;
   logic        fill_take;
   logic [7:0]  fill_entry;
+  logic [31:0] fill_sets;
+  logic [7:0]  fill_ways;
 
   // Line store
   logic [511:0] read_data;
@@ -287,7 +297,7 @@ module wdb #(
     .view_set(view_set),
     .view_busy(view_busy),
     .view_open(view_open),
-    .release_take(release_take),
+    .release_ready(release_ready),
     .release_entry(release_entry),
     .pick_valid(pick_valid),
     .pick_entry(pick_entry),
@@ -295,12 +305,16 @@ module wdb #(
     .beat_valid(beat_valid),
     .beat_wait(beat_wait),
     .beat_alloc(beat_alloc),
-    .beat_write(beat_write),
     .beat_set(beat_set),
     .beat_way(beat_way),
     .beat_half(beat_half),
     .beat_full(beat_full),
+    .write_sets(write_sets),
+    .write_ways(write_ways),
+    .alloc_ways(alloc_ways),
     .lookup_hold(lookup_hold),
+    .hold_sets(hold_sets),
+    .hold_ways(hold_ways),
     .lookup_fwd(lookup_fwd),
     .lookup_entry(lookup_entry),
     .answer_valid(answer_valid),
@@ -315,31 +329,33 @@ module wdb #(
   ) entries (
     .clk_ck(clk_ck),
     .rst_ck_n(rst_ck_n),
-    .beat_write(beat_write),
-    .beat_alloc(beat_alloc),
-    .beat_set(beat_set),
-    .beat_way(beat_way),
+    .write_sets(write_sets),
+    .write_ways(write_ways),
+    .alloc_ways(alloc_ways),
     .beat_half(beat_half),
     .beat_full(beat_full),
-    .grant_take(grant_take),
-    .grant_entry(grant_entry),
-    .pick_take(pick_take),
-    .pick_next(pick_next),
-    .decide_take(decide_take),
-    .decide_entry(decide_entry),
+    .slice_load(slice_load),
+    .choose(choose),
+    .select_sets(select_sets),
+    .chosen_found(chosen_found),
+    .chosen_way(chosen_way),
+    .pick_sets(pick_sets),
+    .pick_ways(pick_ways),
+    .decide_sets(decide_sets),
+    .decide_ways(decide_ways),
     .decide_merge(decide_merge),
-    .fill_take(fill_take),
-    .fill_entry(fill_entry),
-    .retire_take(retire_take),
-    .retire_entry(retire_entry),
-    .release_take(release_take),
-    .release_entry(release_entry),
+    .fill_sets(fill_sets),
+    .fill_ways(fill_ways),
+    .retire_sets(retire_sets),
+    .retire_ways(retire_ways),
+    .release_ready(release_ready),
+    .release_sets(release_sets),
+    .release_ways(release_ways),
+    .hold_sets(hold_sets),
+    .hold_ways(hold_ways),
     .view_set(view_set),
     .view_busy(view_busy),
     .view_open(view_open),
-    .select_set(select_set),
-    .select_found(select_found),
-    .select_way(select_way),
     .pend(pend),
     .beat_pending(beat_pending),
     .status_empty(status_empty)
@@ -349,8 +365,10 @@ module wdb #(
     .clk_ck(clk_ck),
     .rst_ck_n(rst_ck_n),
     .scan_en(scan_en),
+    .slot_sync(slot_sync),
     .phase(phase),
-    .beat_write(beat_write),
+    .beat_valid(beat_valid),
+    .beat_wait(beat_wait),
     .beat_alloc(beat_alloc),
     .beat_set(beat_set),
     .beat_way(beat_way),
@@ -364,7 +382,7 @@ module wdb #(
     .fill_keep(fill_keep),
     .mask_ones(mask_ones),
     .mask_ones_entry(mask_ones_entry),
-    .drain_read(drain_read),
+    .drain_due(drain_due),
     .drain_entry(drain_entry),
     .lookup_fwd(lookup_fwd),
     .lookup_entry(lookup_entry),
@@ -390,22 +408,22 @@ module wdb #(
     .grant_valid_q(grant_valid_q),
     .grant_set_q(grant_set_q),
     .grant_room(grant_room),
-    .select_set(select_set),
-    .select_found(select_found),
-    .select_way(select_way),
-    .grant_take(grant_take),
-    .grant_entry(grant_entry),
+    .slice_load(slice_load),
+    .choose(choose),
+    .select_sets(select_sets),
+    .chosen_found(chosen_found),
+    .chosen_way(chosen_way),
     .grant_dropped(grant_dropped),
-    .pick_take(pick_take),
-    .pick_next(pick_next),
+    .pick_sets(pick_sets),
+    .pick_ways(pick_ways),
     .pick_valid(pick_valid),
     .pick_entry(pick_entry),
     .drain_tag(drain_tag),
     .sample_mask(sample_mask),
     .sample_full(sample_full),
-    .decide_take(decide_take),
-    .decide_entry(decide_entry),
     .decide_merge(decide_merge),
+    .decide_sets(decide_sets),
+    .decide_ways(decide_ways),
     .write_notice_valid(write_notice_valid),
     .write_notice_addr(write_notice_addr),
     .write_notice_entry(write_notice_entry),
@@ -416,15 +434,17 @@ module wdb #(
     .read_notice_addr(read_notice_addr),
     .read_took_q(read_took_q),
     .read_accept_q(read_accept_q),
-    .drain_read(drain_read),
+    .drain_due(drain_due),
     .drain_entry(drain_entry),
     .drain_delay(drain_delay),
     .retire_take(retire_take),
     .retire_entry(retire_entry),
     .lookup_hold(lookup_hold),
     .lookup_entry(lookup_entry),
-    .release_take(release_take),
+    .release_ready(release_ready),
     .release_entry(release_entry),
+    .release_sets(release_sets),
+    .release_ways(release_ways),
     .merge_head_valid(merge_head_valid),
     .merge_head_entry(merge_head_entry),
     .merge_head_mask(merge_head_mask),
@@ -432,6 +452,8 @@ module wdb #(
     .merge_bad(merge_bad),
     .fill_take(fill_take),
     .fill_entry(fill_entry),
+    .fill_sets(fill_sets),
+    .fill_ways(fill_ways),
     .ecc_uncorrected(ecc_uncorrected),
     .uncorr_err_set(uncorr_err_set),
     .merge_timeout_set(merge_timeout_set)
@@ -450,6 +472,8 @@ module wdb #(
     .read_entry(read_entry),
     .retire_take(retire_take),
     .retire_entry(retire_entry),
+    .retire_sets(retire_sets),
+    .retire_ways(retire_ways),
     .dfi_wrdata_en(dfi_wrdata_en),
     .dfi_wrdata(dfi_wrdata),
     .dfi_wrdata_dmi(dfi_wrdata_dmi)

@@ -15,6 +15,8 @@ module wdb_dfi_tx (
 
   output logic         retire_take,
   output logic [7:0]   retire_entry,
+  output logic [31:0]  retire_sets,
+  output logic [7:0]   retire_ways,
 
   output logic         dfi_wrdata_en,
   output logic [127:0] dfi_wrdata,
@@ -47,6 +49,9 @@ module wdb_dfi_tx (
   logic         out_next;
   logic         out_last;
   logic [7:0]   out_entry;
+  logic         ahead_valid;
+  logic         ahead_last;
+  logic [7:0]   ahead_entry;
   logic [127:0] out_data;
   logic [15:0]  out_dmi;
   logic         delay_clock;
@@ -216,6 +221,49 @@ module wdb_dfi_tx (
   // Retire the line as its fourth beat enters the output register
   assign retire_take = out_next && out_last;
   assign retire_entry = out_entry;
+
+  // Register the retirement for the entries one cycle ahead, from the stage
+  // before the one that the delay selects
+  always_comb begin
+    case (delay)
+      2'd1: begin
+        ahead_valid = stream_valid[1];
+        ahead_last = stream_last[1];
+        ahead_entry = stream_entry[1];
+      end
+      2'd2: begin
+        ahead_valid = stream_valid[2];
+        ahead_last = stream_last[2];
+        ahead_entry = stream_entry[2];
+      end
+      2'd3: begin
+        ahead_valid = stream_valid[3];
+        ahead_last = stream_last[3];
+        ahead_entry = stream_entry[3];
+      end
+      default: begin
+        ahead_valid = beat_valid;
+        ahead_last = beat_last;
+        ahead_entry = beat_entry;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      retire_sets <= '0;
+    end else begin
+      for (int s = 0; s < 32; s++) begin
+        retire_sets[s] <= ahead_valid && ahead_last && ahead_entry[7:3] == 5'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    for (int w = 0; w < 8; w++) begin
+      retire_ways[w] <= ahead_entry[2:0] == 3'(w);
+    end
+  end
 
   // Drive the pins from the output registers
   always_ff @(posedge clk_ck) begin

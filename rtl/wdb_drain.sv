@@ -13,23 +13,23 @@ module wdb_drain (
   input  logic        grant_valid_q,
   input  logic [4:0]  grant_set_q,
   output logic        grant_room,
-  output logic [4:0]  select_set,
-  input  logic        select_found,
-  input  logic [2:0]  select_way,
-  output logic        grant_take,
-  output logic [7:0]  grant_entry,
+  output logic        slice_load,
+  output logic        choose,
+  output logic [31:0] select_sets,
+  input  logic        chosen_found,
+  input  logic [2:0]  chosen_way,
   output logic        grant_dropped,
 
-  output logic        pick_take,
-  output logic [7:0]  pick_next,
+  output logic [31:0] pick_sets,
+  output logic [7:0]  pick_ways,
   output logic        pick_valid,
   output logic [7:0]  pick_entry,
   input  logic [22:0] drain_tag,
   input  logic [63:0] sample_mask,
   input  logic        sample_full,
-  output logic        decide_take,
-  output logic [7:0]  decide_entry,
   output logic        decide_merge,
+  output logic [31:0] decide_sets,
+  output logic [7:0]  decide_ways,
 
   output logic        write_notice_valid,
   output logic [27:0] write_notice_addr,
@@ -42,7 +42,7 @@ module wdb_drain (
   input  logic        read_took_q,
   input  logic        read_accept_q,
 
-  output logic        drain_read,
+  output logic        drain_due,
   output logic [7:0]  drain_entry,
   output logic [1:0]  drain_delay,
 
@@ -50,8 +50,10 @@ module wdb_drain (
   input  logic [7:0]  retire_entry,
   input  logic        lookup_hold,
   input  logic [7:0]  lookup_entry,
-  output logic        release_take,
+  output logic        release_ready,
   output logic [7:0]  release_entry,
+  output logic [31:0] release_sets,
+  output logic [7:0]  release_ways,
 
   output logic        merge_head_valid,
   output logic [7:0]  merge_head_entry,
@@ -60,6 +62,8 @@ module wdb_drain (
   input  logic        merge_bad,
   output logic        fill_take,
   output logic [7:0]  fill_entry,
+  output logic [31:0] fill_sets,
+  output logic [7:0]  fill_ways,
 
   output logic        ecc_uncorrected,
   output logic        uncorr_err_set,
@@ -71,8 +75,14 @@ module wdb_drain (
 
   logic [15:0] now;
   logic        closing;
+  logic        grant_take;
+  logic [7:0]  grant_entry;
+  logic        pick_take;
+  logic [7:0]  pick_next;
+  logic        decide_take;
+  logic        release_take;
 
-  // Mark the cycle that ends at slot 3, when grants, closes and decisions apply
+  // Mark the cycle that ends at slot 3, when closes and decisions apply
   always_ff @(posedge clk_ck) begin
     closing <= phase == 2'd1;
   end
@@ -86,41 +96,43 @@ module wdb_drain (
     end
   end
 
-  logic       granted;
-  logic [4:0] granted_set;
-  logic       selected;
-  logic       selected_found;
-  logic [7:0] selected_entry;
+  logic        granted;
+  logic [4:0]  granted_set;
+  logic [31:0] granted_sets;
+  logic        sliced;
+  logic        chosen;
 
-  // Take the clk_q grant at slot 1 and the set's choice at slot 2
+  // Take the clk_q grant at slot 1. The entries register the set's slice at slot 2
+  // and their choice at slot 3, and the grant applies at slot 0.
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       granted <= 1'b0;
-      selected <= 1'b0;
+      sliced <= 1'b0;
+      chosen <= 1'b0;
     end else begin
       if (phase == 2'd0) begin
         granted <= grant_valid_q;
       end
-      if (phase == 2'd1) begin
-        selected <= granted;
-      end
+      sliced <= slice_load;
+      chosen <= sliced;
     end
   end
 
   always_ff @(posedge clk_ck) begin
     if (phase == 2'd0) begin
       granted_set <= grant_set_q;
-    end
-    if (phase == 2'd1) begin
-      selected_found <= select_found;
-      selected_entry <= {granted_set, select_way};
+      for (int s = 0; s < 32; s++) begin
+        granted_sets[s] <= grant_set_q == 5'(s);
+      end
     end
   end
 
-  assign select_set = granted_set;
-  assign grant_take = closing && selected && selected_found;
-  assign grant_entry = selected_entry;
-  assign grant_dropped = closing && selected && !selected_found;
+  assign slice_load = phase == 2'd1 && granted;
+  assign choose = sliced;
+  assign select_sets = granted_sets;
+  assign grant_take = chosen && chosen_found;
+  assign grant_entry = {granted_set, chosen_way};
+  assign grant_dropped = chosen && !chosen_found;
 
   logic [ISSUE_DEPTH-1:0] queue_valid;
   logic [7:0]             queue_entry [ISSUE_DEPTH];
@@ -130,10 +142,12 @@ module wdb_drain (
   logic                   other_found;
   logic [2:0]             other_index;
   logic [2:0]             choice_index;
+  logic [7:0]             choice_entry;
   logic                   choice_valid;
   logic [ISSUE_DEPTH-1:0] pick_at_or_above;
   logic [7:0]             pick_choice;
   logic                   room;
+  logic                   room_now;
   logic [2:0]             write_count;
   logic [2:0]             merge_count;
   logic                   finish_valid;
@@ -159,40 +173,65 @@ module wdb_drain (
   end
 
   assign choice_index = (queue_passes[0] == 2'd3 || !other_found) ? 3'd0 : other_index;
+  assign choice_entry = queue_entry[choice_index];
 
-  // Register the choice at slot 2. The queue and the last bank group change only at
-  // slot 3, so the choice still holds there, and the event reaches the 256 entries
-  // straight from a register.
+  // Count the lines between their close and their notice. Up to slot 3 lines only move
+  // between the merge queue, the finish register and the write-notice queue, so the
+  // total taken at slot 2 holds.
+  assign room_now = 4'(write_count) + 4'(merge_count) + 4'(pick_valid) + 4'(finish_valid) <= 4'd3;
+
+  // Register the choice at slot 1 and the room at slot 2. The queue changes only at
+  // slots 3 and 0, and the last bank group only at slot 3, so the choice holds at slot 3.
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       choice_valid <= 1'b0;
-    end else if (phase == 2'd1) begin
-      choice_valid <= queue_valid[0];
+      room <= 1'b0;
+    end else begin
+      if (phase == 2'd0) begin
+        choice_valid <= queue_valid[0];
+      end
+      if (phase == 2'd1) begin
+        room <= room_now;
+      end
     end
   end
 
   always_ff @(posedge clk_ck) begin
-    if (phase == 2'd1) begin
-      pick_choice <= queue_entry[choice_index];
+    if (phase == 2'd0) begin
+      pick_choice <= choice_entry;
       for (int k = 0; k < ISSUE_DEPTH; k++) begin
         pick_at_or_above[k] <= 3'(k) >= choice_index;
       end
     end
   end
 
-  // Register the room at slot 2. Up to slot 3 lines only move between the merge queue,
-  // the finish register and the write-notice queue, so the total it counts holds.
-  always_ff @(posedge clk_ck) begin
-    if (!rst_ck_n) begin
-      room <= 1'b0;
-    end else if (phase == 2'd1) begin
-      room <= 4'(write_count) + 4'(merge_count) + 4'(pick_valid) + 4'(finish_valid) <= 4'd3;
-    end
-  end
   assign pick_take = closing && choice_valid && room;
   assign pick_next = pick_choice;
 
-  // Remove the picked line, count passes, append the granted one
+  // Give the entries the close and, one clk_q cycle later, the decision as one-hot
+  // sets and ways that are live only in the cycle before slot 3
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      pick_sets <= '0;
+      decide_sets <= '0;
+    end else begin
+      for (int s = 0; s < 32; s++) begin
+        pick_sets[s] <= phase == 2'd1 && choice_valid && room_now && pick_choice[7:3] == 5'(s);
+        decide_sets[s] <= phase == 2'd1 && pick_valid && pick_entry[7:3] == 5'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (phase == 2'd1) begin
+      for (int w = 0; w < 8; w++) begin
+        pick_ways[w] <= pick_choice[2:0] == 3'(w);
+        decide_ways[w] <= pick_entry[2:0] == 3'(w);
+      end
+    end
+  end
+
+  // Remove the picked line and count passes at slot 3, append the granted line at slot 0
   logic [ISSUE_DEPTH-1:0] shift_valid;
   logic [7:0]             shift_entry [ISSUE_DEPTH];
   logic [1:0]             shift_passes [ISSUE_DEPTH];
@@ -217,7 +256,7 @@ module wdb_drain (
       end
     end
     for (int k = 0; k < ISSUE_DEPTH; k++) begin
-      append_here[k] = grant_take && !shift_valid[k] && (k == 0 || shift_valid[k == 0 ? 0 : k - 1]);
+      append_here[k] = !queue_valid[k] && (k == 0 || queue_valid[k == 0 ? 0 : k - 1]);
     end
   end
 
@@ -226,28 +265,30 @@ module wdb_drain (
       queue_valid <= '0;
       last_known <= 1'b0;
     end else if (closing) begin
-      for (int k = 0; k < ISSUE_DEPTH; k++) begin
-        queue_valid[k] <= shift_valid[k] || append_here[k];
-      end
+      queue_valid <= shift_valid;
       if (pick_take) begin
         last_known <= 1'b1;
       end
+    end else if (grant_take) begin
+      queue_valid <= queue_valid | append_here;
     end
   end
 
   always_ff @(posedge clk_ck) begin
     if (closing) begin
       for (int k = 0; k < ISSUE_DEPTH; k++) begin
-        if (append_here[k]) begin
-          queue_entry[k] <= grant_entry;
-          queue_passes[k] <= 2'd0;
-        end else begin
-          queue_entry[k] <= shift_entry[k];
-          queue_passes[k] <= shift_passes[k];
-        end
+        queue_entry[k] <= shift_entry[k];
+        queue_passes[k] <= shift_passes[k];
       end
       if (pick_take) begin
         last_group <= pick_next[4:3];
+      end
+    end else if (grant_take) begin
+      for (int k = 0; k < ISSUE_DEPTH; k++) begin
+        if (append_here[k]) begin
+          queue_entry[k] <= grant_entry;
+          queue_passes[k] <= 2'd0;
+        end
       end
     end
   end
@@ -269,7 +310,6 @@ module wdb_drain (
   end
 
   assign decide_take = closing && pick_valid;
-  assign decide_entry = pick_entry;
   assign decide_merge = !sample_full && (link_ecc_en || odecc_en);
 
   // Slots from head to accepted are outstanding merge reads, from accepted to
@@ -280,7 +320,9 @@ module wdb_drain (
   logic [1:0]  merge_tries [4];
   logic [15:0] merge_time [4];
   logic [2:0]  merge_head;
+  logic [2:0]  merge_head_next;
   logic [2:0]  merge_accepted;
+  logic [2:0]  merge_accepted_next;
   logic [2:0]  merge_noticed;
   logic [2:0]  merge_tail;
   logic        merge_push;
@@ -298,6 +340,26 @@ module wdb_drain (
     end
   end
 
+  // Register the fill for the entries as one-hot set and way, live in the judging cycle
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      fill_sets <= '0;
+    end else begin
+      for (int s = 0; s < 32; s++) begin
+        fill_sets[s] <= merge_done && !(merge_bad && merge_tries[merge_head[1:0]] != 2'd2)
+            && merge_entry[merge_head[1:0]][7:3] == 5'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (merge_done) begin
+      for (int w = 0; w < 8; w++) begin
+        fill_ways[w] <= merge_entry[merge_head[1:0]][2:0] == 3'(w);
+      end
+    end
+  end
+
   always_ff @(posedge clk_ck) begin
     if (merge_done) begin
       finish_bad <= merge_bad;
@@ -312,23 +374,25 @@ module wdb_drain (
   assign merge_again = finish_valid && finish_bad && finish_tries != 2'd2;
   assign again_at = merge_tail[1:0] + 2'(merge_push);
   assign merge_count = merge_tail - merge_head;
+  assign merge_head_next = merge_head + 3'(merge_done);
+  assign merge_accepted_next = merge_accepted + 3'(phase == 2'd0 && read_accept_q);
 
+  // Keep whether a merge read is outstanding in a register, since it gates
+  // the store of every returned beat
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       merge_head <= 3'd0;
       merge_accepted <= 3'd0;
+      merge_head_valid <= 1'b0;
       merge_noticed <= 3'd0;
       merge_tail <= 3'd0;
     end else begin
       merge_tail <= merge_tail + 3'(merge_push) + 3'(merge_again);
-      if (merge_done) begin
-        merge_head <= merge_head + 3'd1;
-      end
+      merge_head <= merge_head_next;
+      merge_accepted <= merge_accepted_next;
+      merge_head_valid <= merge_head_next != merge_accepted_next;
       if (phase == 2'd0 && read_took_q) begin
         merge_noticed <= merge_noticed + 3'd1;
-      end
-      if (phase == 2'd0 && read_accept_q) begin
-        merge_accepted <= merge_accepted + 3'd1;
       end
     end
   end
@@ -354,7 +418,6 @@ module wdb_drain (
   assign read_notice_valid = merge_noticed != merge_tail;
   assign read_notice_addr = {merge_tag[merge_noticed[1:0]], merge_entry[merge_noticed[1:0]][7:3]};
 
-  assign merge_head_valid = merge_head != merge_accepted;
   assign merge_head_entry = merge_entry[merge_head[1:0]];
   assign merge_head_mask = merge_mask[merge_head[1:0]];
 
@@ -429,8 +492,9 @@ module wdb_drain (
     end
   end
 
-  // An accepted notice moves one stage per clk_q. Its line is read at the slot 0
-  // that lets the serializer, the beat register and the remaining delay land beat 0 on WRLAT.
+  // An accepted notice moves one stage per clk_q. Its line is due for the read at the
+  // slot 0 that lets the serializer, the beat register and the remaining delay land
+  // beat 0 on WRLAT.
   logic       stage_valid [15];
   logic [7:0] stage_entry [15];
   logic [5:0] latency;
@@ -466,49 +530,70 @@ module wdb_drain (
     end
   end
 
-  assign drain_read = phase == 2'd3 && stage_valid[tap];
+  assign drain_due = stage_valid[tap];
   assign drain_entry = stage_entry[tap];
 
   logic [7:0]  retire_index [RETIRE_DEPTH];
   logic [6:0]  retire_due [RETIRE_DEPTH];
   logic [4:0]  retire_head;
   logic [4:0]  retire_tail;
+  logic [4:0]  head_after;
   logic [4:0]  head_next;
   logic [4:0]  tail_next;
   logic [6:0]  due_new;
   logic        head_valid;
   logic [7:0]  head_entry;
-  logic [6:0]  due_next;
+  logic        stay_new;
+  logic        move_new;
+  logic [7:0]  stay_entry;
+  logic [7:0]  move_entry;
+  logic [6:0]  stay_due;
+  logic [6:0]  move_due;
+  logic        stay_soon;
+  logic        move_soon;
   logic        head_expired;
-  logic [6:0]  head_wait;
   logic        head_due;
   logic        expired;
   logic        blocked;
 
-  assign head_next = retire_head + 5'(release_take);
+  assign head_after = retire_head + 5'd1;
+  assign head_next = release_take ? head_after : retire_head;
   assign tail_next = retire_tail + 5'(retire_take);
   assign due_new = now[6:0] + 7'(twtr);
 
   // Keep the head of the queue and whether it is due in the next cycle in registers,
-  // so that the release waits for no array read and no subtraction
-  assign due_next = (retire_take && head_next == retire_tail) ? due_new : retire_due[head_next[3:0]];
-  assign head_wait = now[6:0] + 7'd1 - due_next;
+  // so that the release waits for no array read and no subtraction. Both possible
+  // heads are prepared, because the release itself is known late in the cycle.
+  assign stay_new = retire_take && retire_head == retire_tail;
+  assign move_new = retire_take && head_after == retire_tail;
+  assign stay_entry = stay_new ? retire_entry : retire_index[retire_head[3:0]];
+  assign move_entry = move_new ? retire_entry : retire_index[head_after[3:0]];
+  assign stay_due = stay_new ? due_new : retire_due[retire_head[3:0]];
+  assign move_due = move_new ? due_new : retire_due[head_after[3:0]];
+  assign stay_soon = 7'(now[6:0] + 7'd1 - stay_due) < 7'd64;
+  assign move_soon = 7'(now[6:0] + 7'd1 - move_due) < 7'd64;
 
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= head_next != tail_next;
+      head_valid <= release_take ? head_after != tail_next : retire_head != tail_next;
     end
   end
 
   always_ff @(posedge clk_ck) begin
-    if (retire_take && head_next == retire_tail) begin
-      head_entry <= retire_entry;
-    end else begin
-      head_entry <= retire_index[head_next[3:0]];
+    head_entry <= release_take ? move_entry : stay_entry;
+    head_due <= release_take ? move_soon : stay_soon;
+  end
+
+  // Keep a one-hot copy of the head for the entries
+  always_ff @(posedge clk_ck) begin
+    for (int s = 0; s < 32; s++) begin
+      release_sets[s] <= release_take ? move_entry[7:3] == 5'(s) : stay_entry[7:3] == 5'(s);
     end
-    head_due <= head_wait < 7'd64;
+    for (int w = 0; w < 8; w++) begin
+      release_ways[w] <= release_take ? move_entry[2:0] == 3'(w) : stay_entry[2:0] == 3'(w);
+    end
   end
 
   assign expired = head_valid && (head_due || head_expired);
@@ -516,6 +601,7 @@ module wdb_drain (
   // Keep the entry while a forward of it has not read the line, which is done by slot 2
   assign blocked = lookup_hold && lookup_entry == head_entry && phase != 2'd2;
   assign release_take = expired && !blocked;
+  assign release_ready = expired;
   assign release_entry = head_entry;
 
   always_ff @(posedge clk_ck) begin

@@ -6,34 +6,36 @@ module wdb_entries #(
   input  logic        clk_ck,
   input  logic        rst_ck_n,
 
-  input  logic        beat_write,
-  input  logic        beat_alloc,
-  input  logic [4:0]  beat_set,
-  input  logic [2:0]  beat_way,
+  input  logic [31:0] write_sets,
+  input  logic [7:0]  write_ways,
+  input  logic [7:0]  alloc_ways,
   input  logic        beat_half,
   input  logic        beat_full,
 
-  input  logic        grant_take,
-  input  logic [7:0]  grant_entry,
-  input  logic        pick_take,
-  input  logic [7:0]  pick_next,
-  input  logic        decide_take,
-  input  logic [7:0]  decide_entry,
+  input  logic        slice_load,
+  input  logic        choose,
+  input  logic [31:0] select_sets,
+  output logic        chosen_found,
+  output logic [2:0]  chosen_way,
+
+  input  logic [31:0] pick_sets,
+  input  logic [7:0]  pick_ways,
+  input  logic [31:0] decide_sets,
+  input  logic [7:0]  decide_ways,
   input  logic        decide_merge,
-  input  logic        fill_take,
-  input  logic [7:0]  fill_entry,
-  input  logic        retire_take,
-  input  logic [7:0]  retire_entry,
-  input  logic        release_take,
-  input  logic [7:0]  release_entry,
+  input  logic [31:0] fill_sets,
+  input  logic [7:0]  fill_ways,
+  input  logic [31:0] retire_sets,
+  input  logic [7:0]  retire_ways,
+  input  logic        release_ready,
+  input  logic [31:0] release_sets,
+  input  logic [7:0]  release_ways,
+  input  logic [31:0] hold_sets,
+  input  logic [7:0]  hold_ways,
 
   input  logic [4:0]  view_set,
   output logic [7:0]  view_busy,
   output logic [7:0]  view_open,
-
-  input  logic [4:0]  select_set,
-  output logic        select_found,
-  output logic [2:0]  select_way,
 
   output logic [31:0] pend,
   input  logic        beat_pending,
@@ -55,6 +57,8 @@ module wdb_entries #(
   logic [7:0]  opened [32];
   logic [7:0]  accepting [32];
   logic [7:0]  complete [32];
+  logic [31:0] grant_sets;
+  logic [7:0]  grant_ways;
 
   // Bit of the age order for ways i < j, set when way i is the older
   function automatic int pair(input int i, input int j);
@@ -68,10 +72,11 @@ module wdb_entries #(
     return !order[pair(j, i)];
   endfunction
 
+  // Every event arrives as a registered set and way, one-hot, so each entry
+  // decodes its own events from two local flops. The release of the retire head
+  // waits while a forward holds the same entry.
   for (genvar s = 0; s < 32; s++) begin : sets
     for (genvar w = 0; w < 8; w++) begin : ways
-      localparam logic [7:0] INDEX = {5'(s), 3'(w)};
-
       if (w < WAYS) begin : present
         logic       write_here;
         logic       alloc_here;
@@ -83,14 +88,15 @@ module wdb_entries #(
         logic       release_here;
         logic [2:0] next_state;
 
-        assign write_here = beat_write && beat_set == 5'(s) && beat_way == 3'(w);
-        assign alloc_here = write_here && beat_alloc;
-        assign grant_here = grant_take && grant_entry == INDEX;
-        assign pick_here = pick_take && pick_next == INDEX;
-        assign decide_here = decide_take && decide_entry == INDEX;
-        assign fill_here = fill_take && fill_entry == INDEX;
-        assign retire_here = retire_take && retire_entry == INDEX;
-        assign release_here = release_take && release_entry == INDEX;
+        assign write_here = write_sets[s] && write_ways[w];
+        assign alloc_here = write_sets[s] && alloc_ways[w];
+        assign grant_here = grant_sets[s] && grant_ways[w];
+        assign pick_here = pick_sets[s] && pick_ways[w];
+        assign decide_here = decide_sets[s] && decide_ways[w];
+        assign fill_here = fill_sets[s] && fill_ways[w];
+        assign retire_here = retire_sets[s] && retire_ways[w];
+        assign release_here = release_ready && release_sets[s] && release_ways[w]
+            && !(hold_sets[s] && hold_ways[w]);
 
         // Step the entry through its states. Each event names an entry in its own
         // state, so at most one applies and they are merged without priority.
@@ -112,14 +118,12 @@ module wdb_entries #(
 
         // Track halves written with every strobe set
         always_ff @(posedge clk_ck) begin
-          if (write_here) begin
-            if (beat_alloc) begin
-              full[s][w] <= beat_half ? {beat_full, 1'b0} : {1'b0, beat_full};
-            end else if (beat_half) begin
-              full[s][w][1] <= full[s][w][1] || beat_full;
-            end else begin
-              full[s][w][0] <= full[s][w][0] || beat_full;
-            end
+          if (alloc_here) begin
+            full[s][w] <= beat_half ? {beat_full, 1'b0} : {1'b0, beat_full};
+          end else if (write_here && beat_half) begin
+            full[s][w][1] <= full[s][w][1] || beat_full;
+          end else if (write_here) begin
+            full[s][w][0] <= full[s][w][0] || beat_full;
           end
         end
       end else begin : absent
@@ -135,14 +139,12 @@ module wdb_entries #(
 
     // Make a new allocation the youngest of its set
     always_ff @(posedge clk_ck) begin
-      if (beat_write && beat_alloc && beat_set == 5'(s)) begin
-        for (int i = 0; i < 8; i++) begin
-          for (int j = 0; j < 8; j++) begin
-            if (i < j && beat_way == 3'(j)) begin
-              age[s][pair(i, j)] <= 1'b1;
-            end else if (i < j && beat_way == 3'(i)) begin
-              age[s][pair(i, j)] <= 1'b0;
-            end
+      for (int i = 0; i < 8; i++) begin
+        for (int j = i + 1; j < 8; j++) begin
+          if (write_sets[s] && alloc_ways[j]) begin
+            age[s][pair(i, j)] <= 1'b1;
+          end else if (write_sets[s] && alloc_ways[i]) begin
+            age[s][pair(i, j)] <= 1'b0;
           end
         end
       end
@@ -155,24 +157,47 @@ module wdb_entries #(
   assign view_busy = busy[view_set];
   assign view_open = accepting[view_set];
 
-  // Pick the oldest full OPEN entry of a granted set, else the oldest OPEN one
-  logic [7:0]  select_open;
-  logic [7:0]  select_full;
-  logic [7:0]  candidate;
-  logic [7:0]  oldest;
-  logic [27:0] select_age;
+  // Register the granted set's OPEN entries, full flags and age order at slot 2
+  logic [7:0]  selected_open;
+  logic [7:0]  selected_full;
+  logic [27:0] selected_age;
+  logic [7:0]  slice_open;
+  logic [7:0]  slice_full;
+  logic [27:0] slice_age;
 
-  assign select_open = opened[select_set];
-  assign select_full = select_open & complete[select_set];
-  assign select_age = age[select_set];
-  assign candidate = |select_full ? select_full : select_open;
-  assign select_found = |candidate;
+  always_comb begin
+    selected_open = '0;
+    selected_full = '0;
+    selected_age = '0;
+    for (int s = 0; s < 32; s++) begin
+      if (select_sets[s]) begin
+        selected_open = selected_open | opened[s];
+        selected_full = selected_full | (opened[s] & complete[s]);
+        selected_age = selected_age | age[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (slice_load) begin
+      slice_open <= selected_open;
+      slice_full <= selected_full;
+      slice_age <= selected_age;
+    end
+  end
+
+  // Pick the oldest full OPEN entry of the slice, else the oldest OPEN one
+  logic [7:0] candidate;
+  logic [7:0] oldest;
+  logic [2:0] oldest_way;
+
+  assign candidate = |slice_full ? slice_full : slice_open;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       oldest[i] = candidate[i];
       for (int j = 0; j < 8; j++) begin
-        if (j != i && candidate[j] && !older(select_age, i, j)) begin
+        if (j != i && candidate[j] && !older(slice_age, i, j)) begin
           oldest[i] = 1'b0;
         end
       end
@@ -180,11 +205,32 @@ module wdb_entries #(
   end
 
   always_comb begin
-    select_way = 3'd0;
+    oldest_way = 3'd0;
     for (int w = 7; w >= 0; w--) begin
       if (oldest[w]) begin
-        select_way = 3'(w);
+        oldest_way = 3'(w);
       end
+    end
+  end
+
+  // Register the choice at slot 3, for the entries and for the drain queue
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      grant_sets <= '0;
+    end else begin
+      for (int s = 0; s < 32; s++) begin
+        grant_sets[s] <= choose && |candidate && select_sets[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    for (int w = 0; w < 8; w++) begin
+      grant_ways[w] <= oldest_way == 3'(w);
+    end
+    if (choose) begin
+      chosen_found <= |candidate;
+      chosen_way <= oldest_way;
     end
   end
 

@@ -4,9 +4,11 @@ module wdb_line_store (
   input  logic         clk_ck,
   input  logic         rst_ck_n,
   input  logic         scan_en,
+  input  logic         slot_sync,
   input  logic [1:0]   phase,
 
-  input  logic         beat_write,
+  input  logic         beat_valid,
+  input  logic         beat_wait,
   input  logic         beat_alloc,
   input  logic [4:0]   beat_set,
   input  logic [2:0]   beat_way,
@@ -22,7 +24,7 @@ module wdb_line_store (
   input  logic         mask_ones,
   input  logic [7:0]   mask_ones_entry,
 
-  input  logic         drain_read,
+  input  logic         drain_due,
   input  logic [7:0]   drain_entry,
   input  logic         lookup_fwd,
   input  logic [7:0]   lookup_entry,
@@ -43,10 +45,12 @@ module wdb_line_store (
     end
   endfunction
 
-  logic        fill_cycle;
   logic [7:0]  access_entry;
-  logic        data_read;
-  logic        mask_read;
+  logic [1:0]  data_read;
+  logic [1:0]  mask_read;
+  logic        drain_access;
+  logic        sample_access;
+  logic        forward_access;
   logic        group_read;
   logic        drain_done;
   logic        forward_done;
@@ -58,32 +62,34 @@ module wdb_line_store (
   logic        read_clock;
   logic [63:0] mask_placed;
 
-  // Fills and the mask set write at slots 0 and 2, beats at slots 1 and 3
-  assign fill_cycle = phase[0];
+  // Register each read one cycle ahead of its slot: the drain at slot 0, the mask
+  // sample at slot 1, the forward at slot 2. Every request is steady a cycle early.
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      drain_access <= 1'b0;
+      sample_access <= 1'b0;
+      forward_access <= 1'b0;
+      data_read <= 2'b00;
+      mask_read <= 2'b00;
+    end else begin
+      drain_access <= phase == 2'd2 && drain_due;
+      sample_access <= phase == 2'd3 && pick_valid;
+      forward_access <= phase == 2'd0 && lookup_fwd;
+      for (int g = 0; g < 2; g++) begin
+        data_read[g] <= (phase == 2'd2 && drain_due && drain_entry[2] == 1'(g))
+            || (phase == 2'd0 && lookup_fwd && lookup_entry[2] == 1'(g));
+        mask_read[g] <= (phase == 2'd2 && drain_due && drain_entry[2] == 1'(g))
+            || (phase == 2'd3 && pick_valid && pick_entry[2] == 1'(g))
+            || (phase == 2'd0 && lookup_fwd && lookup_entry[2] == 1'(g));
+      end
+    end
+  end
 
-  // Choose the reader: drain at slot 0, sample at slot 1, forward at slot 2
-  always_comb begin
+  always_ff @(posedge clk_ck) begin
     case (phase)
-      2'd3: begin
-        access_entry = drain_entry;
-        data_read = drain_read;
-        mask_read = drain_read;
-      end
-      2'd0: begin
-        access_entry = pick_entry;
-        data_read = 1'b0;
-        mask_read = pick_valid;
-      end
-      2'd1: begin
-        access_entry = lookup_entry;
-        data_read = lookup_fwd;
-        mask_read = lookup_fwd;
-      end
-      default: begin
-        access_entry = drain_entry;
-        data_read = 1'b0;
-        mask_read = 1'b0;
-      end
+      2'd2: access_entry <= drain_entry;
+      2'd3: access_entry <= pick_entry;
+      default: access_entry <= lookup_entry;
     endcase
   end
 
@@ -93,13 +99,22 @@ module wdb_line_store (
     for (genvar k = 0; k < 8; k++) begin : slices
       localparam int S = (k >> 1) & 1;
 
+      logic        fill_cycle;
       logic        write_beat;
       logic        write_fill;
       logic [6:0]  write_address;
       logic [63:0] write_data;
       logic [63:0] write_mask;
 
-      assign write_beat = beat_write && beat_way[2] == 1'(g) && beat_half == 1'(k >> 2);
+      // Keep a copy of the slot parity at each macro, since one flop cannot reach
+      // the write-port selects of 18 macros in a cycle. Each copy toggles on its
+      // own, so synthesis keeps them apart. Fills write at slots 0 and 2, beats at 1 and 3.
+      always_ff @(posedge clk_ck) begin
+        fill_cycle <= slot_sync ? 1'b0 : !fill_cycle;
+      end
+
+      assign write_beat = !fill_cycle && beat_valid && !beat_wait && beat_way[2] == 1'(g)
+          && beat_half == 1'(k >> 2);
       assign write_fill = fill_cycle && fill_valid[S] && fill_beat[S] == 2'(k >> 1)
           && fill_entry[S][2] == 1'(g);
 
@@ -118,7 +133,7 @@ module wdb_line_store (
 
       wdb_sram_128x64 data (
         .clk(clk_ck),
-        .read_enable(data_read && access_entry[2] == 1'(g)),
+        .read_enable(data_read[g]),
         .read_address({access_entry[7:3], access_entry[1:0]}),
         .read_data(data_out[g][k]),
         .write_enable(write_beat || write_fill),
@@ -128,18 +143,24 @@ module wdb_line_store (
       );
     end
 
+    logic        mask_cycle;
     logic        mask_write_beat;
     logic        mask_write_ones;
     logic [6:0]  mask_address;
     logic [63:0] mask_data;
     logic [63:0] mask_bits;
 
+    // Copy the slot parity for this macro too
+    always_ff @(posedge clk_ck) begin
+      mask_cycle <= slot_sync ? 1'b0 : !mask_cycle;
+    end
+
     // Write the whole mask on allocation, set strobes on a merge, set all after a fill
-    assign mask_write_beat = beat_write && beat_way[2] == 1'(g);
-    assign mask_write_ones = fill_cycle && mask_ones && mask_ones_entry[2] == 1'(g);
+    assign mask_write_beat = !mask_cycle && beat_valid && !beat_wait && beat_way[2] == 1'(g);
+    assign mask_write_ones = mask_cycle && mask_ones && mask_ones_entry[2] == 1'(g);
 
     always_comb begin
-      if (fill_cycle) begin
+      if (mask_cycle) begin
         mask_address = {mask_ones_entry[7:3], mask_ones_entry[1:0]};
         mask_data = '1;
         mask_bits = '1;
@@ -152,7 +173,7 @@ module wdb_line_store (
 
     wdb_sram_128x64 mask (
       .clk(clk_ck),
-      .read_enable(mask_read && access_entry[2] == 1'(g)),
+      .read_enable(mask_read[g]),
       .read_address({access_entry[7:3], access_entry[1:0]}),
       .read_data(mask_out[g]),
       .write_enable(mask_write_beat || mask_write_ones),
@@ -164,7 +185,7 @@ module wdb_line_store (
 
   // Remember what each read was for
   always_ff @(posedge clk_ck) begin
-    if (mask_read) begin
+    if (|mask_read) begin
       group_read <= access_entry[2];
       entry_done <= access_entry;
     end
@@ -176,9 +197,9 @@ module wdb_line_store (
       forward_done <= 1'b0;
       sample_done <= 1'b0;
     end else begin
-      drain_done <= phase == 2'd3 && drain_read;
-      forward_done <= phase == 2'd1 && lookup_fwd;
-      sample_done <= phase == 2'd0 && pick_valid;
+      drain_done <= drain_access;
+      forward_done <= forward_access;
+      sample_done <= sample_access;
     end
   end
 

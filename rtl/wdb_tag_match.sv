@@ -27,7 +27,7 @@ module wdb_tag_match #(
   input  logic [7:0]  view_busy,
   input  logic [7:0]  view_open,
 
-  input  logic        release_take,
+  input  logic        release_ready,
   input  logic [7:0]  release_entry,
 
   input  logic        pick_valid,
@@ -37,13 +37,17 @@ module wdb_tag_match #(
   output logic        beat_valid,
   output logic        beat_wait,
   output logic        beat_alloc,
-  output logic        beat_write,
   output logic [4:0]  beat_set,
   output logic [2:0]  beat_way,
   output logic        beat_half,
   output logic        beat_full,
+  output logic [31:0] write_sets,
+  output logic [7:0]  write_ways,
+  output logic [7:0]  alloc_ways,
 
   output logic        lookup_hold,
+  output logic [31:0] hold_sets,
+  output logic [7:0]  hold_ways,
   output logic        lookup_fwd,
   output logic [7:0]  lookup_entry,
 
@@ -56,6 +60,7 @@ module wdb_tag_match #(
 
   localparam logic [7:0] WAY_PRESENT = 8'((16'd1 << WAYS) - 16'd1);
 
+  logic        beat_write;
   logic        read_enable;
   logic [4:0]  read_set;
   logic        read_done;
@@ -74,6 +79,7 @@ module wdb_tag_match #(
   logic [4:0]  compare_set;
   logic [22:0] compare_tag;
   logic [7:0]  bypass;
+  logic        bypass_set;
   logic        bypass_same;
   logic [7:0]  same;
   logic [7:0]  busy;
@@ -83,6 +89,8 @@ module wdb_tag_match #(
   logic [7:0]  free;
   logic [2:0]  match_way;
   logic [2:0]  free_way;
+  logic [7:0]  match_first;
+  logic [7:0]  free_first;
   logic        hit;
   logic        hit_open;
   logic        any_free;
@@ -173,14 +181,23 @@ module wdb_tag_match #(
   assign compare_tag = compare_key[27:5];
   assign view_set = compare_set;
 
+  // Compare the sets of the next beat decision and the next compare ahead of time
+  always_ff @(posedge clk_ck) begin
+    bypass_set <= (phase[0] ? hand_addr[4:0] : beat_set)
+        == (phase == 2'd1 ? lookup_line[4:0] : next_addr[4:0]);
+  end
+
   // Bypass the allocation that is written at this edge or the next one.
   // Its tag is compared on its own, so the select waits for no macro output.
   assign bypass_same = beat_tag == compare_tag;
 
   for (genvar w = 0; w < 8; w++) begin : ways
-    assign bypass[w] = beat_valid && beat_alloc && beat_set == compare_set && beat_way == 3'(w);
+    assign bypass[w] = bypass_set && alloc_ways[w];
     assign same[w] = WAY_PRESENT[w] && (bypass[w] ? bypass_same : stored_tag[w] == compare_tag);
-    assign released[w] = compare_lookup && release_take && release_entry == {compare_set, 3'(w)};
+
+    // A lookup compares in the cycle before slot 3, in which no forward holds the
+    // retire head, so a due head is released there and must not hit
+    assign released[w] = compare_lookup && release_ready && release_entry == {compare_set, 3'(w)};
   end
 
   assign busy = view_busy | bypass;
@@ -206,6 +223,14 @@ module wdb_tag_match #(
       if (free[w]) begin
         free_way = 3'(w);
       end
+    end
+  end
+
+  // Keep the same lowest ways one-hot for the entries
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      match_first[w] = match[w] && !(|(match & ((8'd1 << w) - 8'd1)));
+      free_first[w] = free[w] && !(|(free & ((8'd1 << w) - 8'd1)));
     end
   end
 
@@ -257,6 +282,28 @@ module wdb_tag_match #(
 
   assign beat_write = beat_valid && !beat_wait && !phase[0];
 
+  // Give the entries the written set for one cycle and the way, one-hot.
+  // The allocated way also serves the bypass of the next two compares.
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      write_sets <= '0;
+      alloc_ways <= '0;
+    end else begin
+      for (int s = 0; s < 32; s++) begin
+        write_sets[s] <= phase[0] && read_done && hand_addr[4:0] == 5'(s);
+      end
+      if (phase[0]) begin
+        alloc_ways <= (read_done && !hit) ? free_first : 8'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (phase[0]) begin
+      write_ways <= hit ? (hit_open ? match_first : 8'd0) : free_first;
+    end
+  end
+
   // Register the lookup result after slot 2
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
@@ -282,6 +329,26 @@ module wdb_tag_match #(
   assign lookup_hold = lookup_done && lookup_hit;
   assign lookup_fwd = lookup_done && lookup_hit && !lookup_retry;
   assign lookup_entry = {lookup_set, lookup_way};
+
+  // Give the entries the held line one-hot, from the compare until slot 2,
+  // by which the forward has read the line. A miss leaves the ways empty.
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      hold_sets <= '0;
+    end else if (phase == 2'd2) begin
+      for (int s = 0; s < 32; s++) begin
+        hold_sets[s] <= read_done && compare_set == 5'(s);
+      end
+    end else if (phase == 2'd1) begin
+      hold_sets <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_ck) begin
+    if (phase == 2'd2) begin
+      hold_ways <= match_first;
+    end
+  end
 
   // Stage the answer at slot 1 so that clk_q and clk_h sample it steady
   always_ff @(posedge clk_ck) begin

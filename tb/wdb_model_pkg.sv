@@ -537,6 +537,11 @@ package wdb_model_pkg;
     longint grant_edges [SETS][$];
     longint stall_edges [SETS][$];
     longint any_stall_edges [$];
+
+    // Lines of each set with beats not yet written on DFI, and the release
+    // edge of each line's last write
+    bit open_lines [SETS][bit [27:0]];
+    longint free_edges [SETS][bit [27:0]];
     int beats_accepted;
     int open_total;
     int lines_drained;
@@ -567,6 +572,7 @@ package wdb_model_pkg;
       record.beats.push_back(beat);
       beats_accepted++;
       open_total++;
+      open_lines[set_of(beat.addr)][beat.addr] = 1;
     endfunction
 
     function int open_beats();
@@ -589,6 +595,8 @@ package wdb_model_pkg;
       foreach (lines[addr])
         lines[addr].lose_open();
       open_total = 0;
+      foreach (open_lines[s])
+        open_lines[s].delete();
       regs.reset();
     endfunction
 
@@ -713,6 +721,9 @@ package wdb_model_pkg;
       record.drains.push_back(drain);
       record.clear_merge();
       open_total -= chosen - first;
+      if (record.undrained() == 0)
+        open_lines[set_of(addr)].delete(addr);
+      free_edges[set_of(addr)][addr] = drain.free_edge;
       lines_drained++;
       if (merged)
         lines_merged++;
@@ -741,6 +752,58 @@ package wdb_model_pkg;
         end
       end
       return text;
+    endfunction
+
+    // A line may still hold its entry this many edges after the release
+    // that its write predicts
+    localparam int HELD_SLACK = 24;
+
+    function bit recently_freed(bit [4:0] set, bit [27:0] addr, longint at);
+      return free_edges[set].exists(addr) && free_edges[set][addr] + HELD_SLACK >= at;
+    endfunction
+
+    function bit granted_since(bit [4:0] set, longint since);
+      return grant_edges[set].size() > 0 && grant_edges[set][$] >= since;
+    endfunction
+
+    // Whether a beat of the set can be waiting at an edge: more lines than
+    // ways hold or want an entry, or a line has beats behind its own granted
+    // or retiring entry
+    function bit wait_possible(bit [4:0] set, longint at);
+      int held = 0;
+      bit [27:0] stale [$];
+      foreach (free_edges[set][addr])
+        if (free_edges[set][addr] + HELD_SLACK < at)
+          stale.push_back(addr);
+      foreach (stale[i])
+        free_edges[set].delete(stale[i]);
+      foreach (open_lines[set][addr]) begin
+        line_record record = lines[addr];
+        held++;
+        if (recently_freed(set, addr, at))
+          return 1;
+        if (granted_since(set, record.beats[record.open_first()].when - 16))
+          return 1;
+      end
+      foreach (free_edges[set][addr])
+        if (!open_lines[set].exists(addr))
+          held++;
+      return held > WAYS;
+    endfunction
+
+    // Whether a set surely holds an OPEN entry: a line whose beats all
+    // settled, with no grant of the set and no wait since its first beat
+    function bit surely_open(bit [4:0] set, longint at);
+      foreach (open_lines[set][addr]) begin
+        line_record record = lines[addr];
+        longint first = record.beats[record.open_first()].when;
+        if (record.beats[$].when + 16 > at || granted_since(set, first - 16) || recently_freed(set, addr, first))
+          continue;
+        if (any_stall_edges.size() > 0 && any_stall_edges[$] >= first - WAIT_EDGES)
+          continue;
+        return 1;
+      end
+      return 0;
     endfunction
 
     // Judge a lookup once every beat of its cut is in a written entry

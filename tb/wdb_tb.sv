@@ -173,6 +173,7 @@ module wdb_tb;
   int drop_grant_pct = 0;
   int lookup_pct = 0;
   int lookup_recent_pct = 60;
+  bit lookup_noticed = 0;
   int wr_ready_pct = 100;
   int rd_ready_pct = 100;
   int ordinary_pct = 0;
@@ -235,6 +236,22 @@ module wdb_tb;
   longint grant_last_edge = -1;
   bit grant_directed = 0;
   int fwd_latency = -1;
+
+  // Lines of the grant-choice sweep, oldest first in each set, with the
+  // halves written by a beat with every strobe set
+  typedef struct {
+    bit [27:0] addr;
+    bit [1:0] full;
+  } held_line_t;
+
+  held_line_t held [SETS][$];
+  bit [27:0] choice_expect [SETS][$];
+  bit choice_on = 0;
+
+  // Loop bounds of the sweep, kept in variables so that Verilator does not
+  // unroll the loops around large tasks
+  int set_count = SETS;
+  int way_count = WAYS;
 
   typedef struct {
     bit [27:0] addr;
@@ -552,7 +569,27 @@ module wdb_tb;
       progress("sch_merge_pend seen low after the reset");
     end
     check_req_ready(e);
+    check_status_outputs(e);
     judge_ready_lookups();
+  endfunction
+
+  // A reported wait needs a set with more lines than ways or a line behind
+  // its own closed entry, and sch_pend follows the OPEN lines of each set
+  function automatic void check_status_outputs(longint e);
+    if (!checks_on || !rst_n || rst_low_seen || release_edge < 0 || e - release_edge < 24)
+      return;
+    if (sch_stall_valid) begin
+      note("stall-report");
+      if (!model.wait_possible(sch_stall_set, e))
+        fail("stall-report", $sformatf("sch_stall_valid for set %0d, where no beat can be waiting", sch_stall_set));
+    end
+    note("pending-sets");
+    for (int s = 0; s < set_count; s++) begin
+      if (sch_pend[s] && model.open_lines[s].num() == 0)
+        fail("pending-sets", $sformatf("sch_pend[%0d] high with no line of the set open", s));
+      else if (!sch_pend[s] && model.open_lines[s].num() > 0 && model.surely_open(s[4:0], e))
+        fail("pending-sets", $sformatf("sch_pend[%0d] low with an open line that no grant has reached", s));
+    end
   endfunction
 
   // The answer register loads at edge n+2, so the scheduler samples it at n+3
@@ -649,6 +686,8 @@ module wdb_tb;
     write_queue.push_back(expect_write);
     notice_log.push_back(sch_wr_addr);
     write_notices++;
+    if (choice_on)
+      check_choice(sch_wr_addr);
     foreach (partial_reads[i])
       if (partial_reads[i].addr == sch_wr_addr && partial_reads[i].created < e && keep_read_order)
         fail("partial-hit-read-order", $sformatf("write notice of line %07h taken before the read of its partial hit",
@@ -766,7 +805,58 @@ module wdb_tb;
     if (q_edge(e))
       drive_scheduler(e);
     drive_phy(e);
+    drive_filler();
   endfunction
+
+  // Inputs whose valid is low carry random values. They come from a stream
+  // of their own, so that a seed gives the same traffic with or without them.
+  longint unsigned filler_state = 64'h6A09_E667_F3BC_C909;
+
+  function automatic bit [31:0] filler_word();
+    filler_state ^= filler_state << 13;
+    filler_state ^= filler_state >> 7;
+    filler_state ^= filler_state << 17;
+    return filler_state[47:16];
+  endfunction
+
+  function automatic void drive_filler();
+    bit [31:0] word;
+    if (!fe_valid) begin
+      word = filler_word();
+      fe_addr = word[27:0];
+      fe_half = word[31];
+      for (int i = 0; i < 8; i++)
+        fe_data[32*i +: 32] = filler_word();
+      fe_strb = filler_word();
+    end
+    if (!sch_req_valid) begin
+      word = filler_word();
+      sch_req_addr = word[27:0];
+      sch_req_tag = word[31:28];
+    end
+    if (!sch_grant_valid) begin
+      word = filler_word();
+      sch_grant_set = word[4:0];
+    end
+    if (!dfi_rddata_valid) begin
+      for (int i = 0; i < 4; i++)
+        dfi_rddata[32*i +: 32] = filler_word();
+      word = filler_word();
+      dfi_rddata_dmi = word[15:0];
+      dfi_rddata_merge = word[16];
+    end
+    word = filler_word();
+    scan_in = word[7:0];
+  endfunction
+
+  always @(negedge clk_cfg) begin
+    if (!cfg_req) begin
+      bit [31:0] word = filler_word();
+      cfg_we = word[6];
+      cfg_addr = word[5:0];
+      cfg_wdata = filler_word();
+    end
+  end
 
   // A pulse sampled at edge x makes x+1 a clk_q edge
   function automatic void drive_sync(longint e);
@@ -957,7 +1047,11 @@ module wdb_tb;
       item = lookup_queue.pop_front();
     end else if (random_chance(lookup_pct)) begin
       item.expect_retry = 0;
-      if (recent.size() > 0 && random_chance(lookup_recent_pct))
+
+      // Aim at the lines whose release is due, six to eight notices back
+      if (lookup_noticed && notice_log.size() > 8)
+        item.addr = notice_log[notice_log.size() - random_range(6, 8)];
+      else if (recent.size() > 0 && random_chance(lookup_recent_pct))
         item.addr = recent[random_below(recent.size())];
       else if (pool.size() > 0 && random_chance(50))
         item.addr = pool[random_below(pool.size())];
@@ -1810,6 +1904,7 @@ module wdb_tb;
     need("close-race");
     need("full-set-stall");
     need("write-order");
+    need("stall-report");
     power_up();
     sync_period = 64;
     reg_write(REG_CTRL, 32'h7, 1);
@@ -2267,6 +2362,288 @@ module wdb_tb;
     end
   endtask
 
+
+  // Grants of the sweep: the oldest full line of the set, else the oldest line
+  function automatic void grant_choice(int set);
+    int pick = 0;
+    for (int i = held[set].size() - 1; i >= 0; i--)
+      if (held[set][i].full == 2'b11)
+        pick = i;
+    choice_expect[set].push_back(held[set][pick].addr);
+    held[set].delete(pick);
+    grant_queue.push_back(set);
+  endfunction
+
+  function automatic void check_choice(bit [27:0] addr);
+    bit [4:0] set = set_of(addr);
+    note("grant-choice");
+    if (choice_expect[set].size() == 0) begin
+      fail("grant-choice", $sformatf("write notice of line %07h, which no grant of set %0d chose", addr, set));
+      return;
+    end
+    if (choice_expect[set][0] != addr)
+      fail("grant-choice", $sformatf("grant %0d of set %0d took line %07h, expected %07h", grants, set, addr,
+                                     choice_expect[set][0]));
+    void'(choice_expect[set].pop_front());
+  endfunction
+
+  fe_item_t later_beats [$];
+
+  function automatic void sweep_beat(int set, int index, bit half, bit [31:0] strb, bit first);
+    fe_item_t item;
+    item.beat.addr = held[set][index].addr;
+    item.beat.half = half;
+    item.beat.data = random_half();
+    item.beat.strb = strb;
+    item.beat.when = 0;
+    item.gap = 0;
+    item.at_edge = 0;
+    if (&strb)
+      held[set][index].full[half] = 1;
+    if (first)
+      fe_queue.push_back(item);
+    else
+      later_beats.push_back(item);
+  endfunction
+
+  // Plan a new line: its first beat allocates now, the others merge later.
+  // Two partial kinds fill the whole mask without a beat of 32 strobes.
+  function automatic void sweep_line(int set, bit full);
+    held_line_t line;
+    bit [31:0] part = partial_strobes();
+    bit half = random_below(2);
+    int index;
+    line.addr = line_in_set(set);
+    line.full = 2'b00;
+    held[set].push_back(line);
+    index = held[set].size() - 1;
+    if (full) begin
+      case (random_below(3))
+        0: begin
+          sweep_beat(set, index, half, '1, 1);
+          sweep_beat(set, index, !half, '1, 0);
+        end
+        1: begin
+          sweep_beat(set, index, half, part, 1);
+          sweep_beat(set, index, !half, '1, 0);
+          sweep_beat(set, index, half, '1, 0);
+        end
+        default: begin
+          sweep_beat(set, index, half, '1, 1);
+          sweep_beat(set, index, !half, part, 0);
+          sweep_beat(set, index, !half, '1, 0);
+        end
+      endcase
+    end else begin
+      case (random_below(4))
+        0: sweep_beat(set, index, half, '1, 1);
+        1: begin
+          sweep_beat(set, index, half, '1, 1);
+          sweep_beat(set, index, !half, part, 0);
+        end
+        2: begin
+          sweep_beat(set, index, half, part, 1);
+          sweep_beat(set, index, half, ~part, 0);
+          sweep_beat(set, index, !half, '1, 0);
+        end
+        default: begin
+          sweep_beat(set, index, half, part, 1);
+          sweep_beat(set, index, !half, ~part, 0);
+          sweep_beat(set, index, half, ~part, 0);
+          sweep_beat(set, index, !half, part, 0);
+        end
+      endcase
+    end
+  endfunction
+
+  // A later beat into an older line: partial, or completing the line
+  function automatic void sweep_extra(int set, int index);
+    if (random_chance(50)) begin
+      sweep_beat(set, index, random_below(2), partial_strobes(), 0);
+      return;
+    end
+    for (int half = 0; half < 2; half++)
+      if (!held[set][index].full[half])
+        sweep_beat(set, index, half, '1, 0);
+  endfunction
+
+  // Send the later beats in random order, after every first beat
+  task automatic send_later_beats();
+    while (later_beats.size() > 0) begin
+      int pick = random_below(later_beats.size());
+      fe_queue.push_back(later_beats[pick]);
+      later_beats.delete(pick);
+    end
+    wait_fe_idle();
+    wait_edges(24);
+  endtask
+
+  task automatic wait_choices();
+    int waited = 0;
+    for (int s = 0; s < set_count; s++)
+      while (choice_expect[s].size() > 0 || write_queue.size() > 0 || grant_queue.size() > 0) begin
+        @(negedge clk_ck);
+        if (++waited > 8000) begin
+          fail("grant-choice", $sformatf("%0d lines of set %0d granted and never noticed", choice_expect[s].size(), s));
+          choice_expect[s].delete();
+        end
+      end
+    wait_edges(model.regs.twtr + 40);
+  endtask
+
+  // Fill every way of every set, grant half of each set, refill the freed
+  // ways and grant the rest. Lines of one class are taken oldest first, and
+  // after the refill the age no longer follows the way number.
+  task automatic sweep_pass(bit odd_full);
+    int old_lines;
+    progress($sformatf("grant choice in every set and way, %s lines full first", odd_full ? "odd" : "even"));
+    for (int s = 0; s < set_count; s++) begin
+      held[s].delete();
+      for (int n = 0; n < way_count; n++)
+        sweep_line(s, (n % 2 == 1) == odd_full);
+    end
+    send_later_beats();
+    for (int g = 0; g < way_count / 2; g++)
+      for (int s = 0; s < set_count; s++)
+        grant_choice(s);
+    wait_choices();
+
+    // Refill, with more beats into the older lines
+    for (int s = 0; s < set_count; s++) begin
+      old_lines = held[s].size();
+      for (int n = 0; n < way_count / 2; n++)
+        sweep_line(s, !odd_full);
+      for (int n = 0; n < old_lines; n++)
+        if (random_chance(50))
+          sweep_extra(s, n);
+    end
+    send_later_beats();
+    for (int g = 0; g < way_count; g++)
+      for (int s = 0; s < set_count; s++)
+        grant_choice(s);
+    wait_choices();
+  endtask
+
+  // Keep every set full of partial lines and replace its oldest line eight
+  // times. Each way is then the oldest once, ahead of lower and higher ways.
+  task automatic rotate_pass();
+    progress("age order in every set, each way the oldest once");
+    for (int s = 0; s < set_count; s++) begin
+      held[s].delete();
+      for (int n = 0; n < way_count; n++)
+        sweep_line(s, 0);
+    end
+    send_later_beats();
+
+    // Look up the lines whose release is due, so that a pending forward holds
+    // a release and the next one follows in the next cycle
+    lookup_pct = 100;
+    lookup_noticed = 1;
+    for (int step = 0; step < way_count; step++) begin
+      for (int s = 0; s < set_count; s++)
+        grant_choice(s);
+      wait_choices();
+      for (int s = 0; s < set_count; s++)
+        sweep_line(s, 0);
+      send_later_beats();
+    end
+    lookup_pct = 0;
+    lookup_noticed = 0;
+    for (int g = 0; g < way_count; g++)
+      for (int s = 0; s < set_count; s++)
+        grant_choice(s);
+    wait_choices();
+  endtask
+
+  task automatic run_order();
+    bit [27:0] fillers [5];
+    bit [27:0] heads [4];
+    bit [27:0] others [4];
+    bit [27:0] expected [8];
+    int first;
+    int waited = 0;
+    need("grant-choice");
+    need("issue-passes");
+    need("pending-sets");
+    power_up();
+    sync_period = 64;
+
+    // With both ECC modes off every closed line gets a plain write notice,
+    // so the notices come in close order. A TWTR of 17 puts the releases
+    // between the slots that a pending forward waits for.
+    reg_write(REG_TWTR, 17, 1);
+    reg_write(REG_CTRL, 32'h1, 1);
+    grant_policy = GRANT_NONE;
+    choice_on = 1;
+    sweep_pass(1);
+    sweep_pass(0);
+    rotate_pass();
+    choice_on = 0;
+    check_idle_registers();
+
+    // One line in each set, alone in the buffer. The compare keeps running on
+    // the last beat after its entry is released, and must not take a way.
+    progress("one line in each set, drained alone");
+    for (int s = 0; s < set_count; s++) begin
+      bit [27:0] line = line_in_set(s);
+      push_beat(line, random_below(2), random_half(), random_strobes());
+      wait_line_queued(line);
+      grant_queue.push_back(s);
+      wait_drained(line);
+      wait_edges(model.regs.twtr + 24);
+    end
+    check_idle_registers();
+
+    // Four lines of bank group 0 ahead of lines of group 1 that are granted
+    // one by one: the fourth is passed three times and then goes first
+    progress("no line passed more than three times");
+    foreach (fillers[i]) begin
+      fillers[i] = line_in_set(16 + 4 * (i % 4));
+      push_line(fillers[i]);
+    end
+    foreach (heads[i]) begin
+      heads[i] = line_in_set(4 * i);
+      others[i] = line_in_set(4 * i + 1);
+      push_line(heads[i]);
+      push_line(others[i]);
+    end
+    wait_line_queued(others[3]);
+
+    // Hold the notices, so that the fillers fill the four places between
+    // close and notice and the six lines behind them stay queued
+    wr_ready_pct = 0;
+    first = notice_log.size();
+    foreach (fillers[i])
+      grant_queue.push_back(set_of(fillers[i]));
+    wait (grant_queue.size() == 0);
+    wait_edges(40);
+    foreach (heads[i])
+      grant_queue.push_back(set_of(heads[i]));
+    grant_queue.push_back(set_of(others[0]));
+    grant_queue.push_back(set_of(others[1]));
+    wait (grant_queue.size() == 0);
+    wait_edges(40);
+    grant_queue.push_back(set_of(others[2]));
+    grant_queue.push_back(set_of(others[3]));
+    wr_ready_pct = 100;
+    expected = '{others[0], heads[0], others[1], heads[1], others[2], heads[2], heads[3], others[3]};
+    while (notice_log.size() < first + 13 && waited < 2000) begin
+      @(negedge clk_ck);
+      waited++;
+    end
+    note("issue-passes");
+    if (notice_log.size() < first + 13)
+      fail("issue-passes", "write notices missing");
+    else
+      foreach (expected[k])
+        if (notice_log[first + 5 + k] != expected[k])
+          fail("issue-passes", $sformatf("write notice %0d is line %07h of set %0d, expected set %0d", k + 6,
+                                         notice_log[first + 5 + k], set_of(notice_log[first + 5 + k]),
+                                         set_of(expected[k])));
+    flush();
+    check_idle_registers();
+  endtask
+
   // Summary and verdict
   function automatic void finish_run();
     foreach (judge_queue[i])
@@ -2299,6 +2676,7 @@ module wdb_tb;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     random_seed(seed);
+    filler_state ^= longint'(seed) * 64'hD1B5_4A32_D192_ED03;
     if ($test$plusargs("no_read_order"))
       keep_read_order = 0;
     phase = random_below(4);
@@ -2319,6 +2697,10 @@ module wdb_tb;
       "reset_cfg": run_reset_cfg();
       "reset_both": run_reset_both();
       "random": run_random();
+      "order": begin
+        time_limit_ns = 30000.0;
+        run_order();
+      end
       default: fail("bench", {"unknown test ", test_name});
     endcase
     finish_run();
