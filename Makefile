@@ -124,12 +124,17 @@ check-floorplan-fault: $(FLOW_NETLIST)
 	  echo "check_floorplan failed on the deliberate fault, as it must"; \
 	fi
 
+# Layout picture: OpenROAD lists the shapes of the database, and KLayout's
+# Python module draws them without a display
 PICTURE_ODB ?= $(BUILD)/4_place.odb
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 picture:
 	@mkdir -p $(REPORTS)
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(REPORTS)/layout.png PICTURE_WIDTH=600 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_SHAPES=$(REPORTS)/layout_shapes.txt \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_SHAPES=$(REPORTS)/layout_shapes.txt PICTURE_PNG=$(REPORTS)/layout.png PICTURE_WIDTH=600 \
+	  $(PICTURE_PYTHON) scripts/layout_picture.py
 
 # Protocol models and the testbench
 model:

@@ -171,15 +171,10 @@ proc clock_gates {nets} {
   return $gates
 }
 
-# The inputs of a clock cell that carry the clock: the clock pin of a gate,
-# else its only input
+# The inputs of a clock cell that carry the clock: those on clock nets
 proc clock_inputs {inst} {
-  set inputs [signal_inputs $inst]
-  if {[llength $inputs] == 1} {
-    return $inputs
-  }
-  return [lmap iterm $inputs {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set iterm } else continue
+  return [lmap iterm [signal_inputs $inst] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set iterm } else continue
   }]
 }
 

@@ -55,11 +55,15 @@ proc read_constraints {} {
   }
 }
 
-# Estimate clock nets on M5, where the trees are routed
+# Estimate wires per um as the global router lays them out on the placed
+# design. Signal nets over 20 um came out 1.27 times their Steiner length.
+# The clock value serves the nets above the leaves, which the router puts on
+# M5 to M7 with a via stack at each end. Leaf nets take the signal value.
 proc set_parasitic_model {} {
   global platform
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -resistance 0.0416 -capacitance 0.216
+  set_wire_rc -clock -resistance 0.038 -capacitance 0.222
 }
 
 proc load_stage {odb} {
@@ -208,11 +212,15 @@ proc report_cell_counts {} {
 }
 
 # Sum the negative slack of each endpoint that a clock captures, at one
-# corner. Path groups follow the capture clock.
-proc clock_slack {clock scene delay} {
+# corner, from every clock or from one. Path groups follow the capture clock.
+proc clock_slack {clock scene delay {from ""}} {
+  set launch {}
+  if {$from ne ""} {
+    set launch [list -from [get_clocks $from]]
+  }
   set worst ""
   set total 0.0
-  set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $scene \
+  set paths [find_timing_paths {*}$launch -path_group $clock -path_delay $delay -scenes $scene \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   foreach path $paths {
     set slack [expr {[$path slack] * 1e12}]
@@ -222,7 +230,7 @@ proc clock_slack {clock scene delay} {
     }
   }
   if {$worst eq ""} {
-    set path [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $scene] 0]
+    set path [lindex [find_timing_paths {*}$launch -path_group $clock -path_delay $delay -scenes $scene] 0]
     if {$path ne ""} {
       set worst [expr {[$path slack] * 1e12}]
     }
@@ -251,6 +259,17 @@ proc report_stage {name} {
         }
         set check [expr {$delay eq "max" ? "setup" : "hold"}]
         puts [format "%-8s %-6s %-6s %10s %12.1f %10d" [get_name $clock] $scene $check $worst $total $count]
+      }
+    }
+  }
+  puts ""
+  puts "Setup at ss by clock pair"
+  puts [format "%-8s %-8s %10s %12s %10s" from to "WNS (ps)" "TNS (ps)" failing]
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      lassign [clock_slack [get_name $to] ss max [get_name $from]] worst total count
+      if {$worst ne ""} {
+        puts [format "%-8s %-8s %10.1f %12.1f %10d" [get_name $from] [get_name $to] $worst $total $count]
       }
     }
   }

@@ -260,23 +260,6 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# The sinks that a clock reaches, dividers left out. all_registers -clock
-# also returns the registers of clocks generated from the one named.
-proc domain_sinks {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[lsearch -exact $::dividers [sta::sta_to_db_inst [get_cells -of_objects $pin]]] < 0 &&
-        $clock in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Measure with test_mode low, as in functional mode, so that clk_ck does not
-# reach the divided trees through the mux bypass
-set_case_analysis 0 [get_ports test_mode]
-
 # Size each macro buffer to the registers of the leaf beside it
 foreach buffer $macro_buffers {
   set pins [get_pins -of_objects [get_nets [[output_net $buffer] getName]] -filter "direction == input"]
@@ -295,40 +278,7 @@ foreach buffer $macro_buffers {
   puts [format "Macro clock %s: %s, %+.1f ps from its leaf" [$buffer getName] $best_cell $best]
 }
 
-# Delay the earlier trees at their roots until the three means agree
-set roots [dict create clk_ck [output_net $ck_root_buffer]]
-dict for {clock parts} $structure {
-  dict set roots $clock [output_net [dict get $parts mux]]
-}
-set step $::env(CTS_BALANCE_STEP)
-for {set round 0} {$round < 24} {incr round} {
-  set means [dict create]
-  dict for {clock net} $roots {
-    dict set means $clock [mean_arrival [domain_sinks $clock]]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  puts "Balance round $round: [dict map {clock mean} $means {format %.1f $mean}]"
-  set added 0
-  dict for {clock net} $roots {
-    if {$latest - [dict get $means $clock] > $step / 2} {
-      set driver [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      set buffer [clock_buffer $::env(CTS_DELAY_BUFFER) clock_${clock}_delay_$round \
-        [microns $x] [expr {[microns $y] + 2.0}] $net [net_loads $net]]
-      dict set roots $clock [output_net $buffer]
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-
-# Delay early branches until their latest sink reaches the latest sink of
-# the three trees. The tree builder balances gated branches only roughly. The
-# delay buffers go in front of the branch's driver, where each drives one
-# input and adds a known step.
+# The latest sink arrival below a clock net, cached for one round of edits
 proc latest_below {net} {
   global latest_at
   if {[info exists latest_at($net)]} {
@@ -352,6 +302,37 @@ proc latest_below {net} {
   return $latest
 }
 
+# Delay the earlier trees at their roots until their latest sinks agree
+set roots [dict create clk_ck [output_net $ck_root_buffer]]
+dict for {clock parts} $structure {
+  dict set roots $clock [output_net [dict get $parts mux]]
+}
+set step $::env(CTS_BALANCE_STEP)
+for {set round 0} {$round < 24} {incr round} {
+  array unset latest_at
+  set latests [dict create]
+  dict for {clock net} $roots {
+    dict set latests $clock [latest_below $net]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latests]]
+  puts "Balance round $round: [dict map {clock time} $latests {format %.1f $time}]"
+  set added 0
+  dict for {clock net} $roots {
+    if {$latest - [dict get $latests $clock] > $step / 2} {
+      set driver [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set buffer [clock_buffer $::env(CTS_DELAY_BUFFER) clock_${clock}_delay_$round \
+        [microns $x] [expr {[microns $y] + 2.0}] $net [net_loads $net]]
+      dict set roots $clock [output_net $buffer]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Take the step from the delay buffers already placed at the roots
 set steps {}
 foreach inst [$block getInsts] {
@@ -366,6 +347,11 @@ if {[llength $steps] > 0} {
 }
 puts [format "Delay step: %.1f ps" $step]
 
+# Delay early branches until their latest sink reaches the latest sink of
+# the three trees. The tree builder balances gated branches only roughly. The
+# delay buffers go in front of the branch's driver, where each drives one
+# input and adds a known step.
+array unset latest_at
 set target 0.0
 dict for {clock net} $roots {
   set target [expr {max($target, [latest_below $net])}]
@@ -378,10 +364,11 @@ for {set round 0} {$round < 3} {incr round} {
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set count [expr {int(($target - [latest_below $net]) / $step)}]
-    if {$count > 0} {
-      set driver [[$net getFirstOutput] getInst]
-      set input [lindex [clock_inputs $driver] 0]
+    set latest [latest_below $net]
+    set count [expr {int(($target - $latest) / $step)}]
+    set driver [[$net getFirstOutput] getInst]
+    set input [lindex [clock_inputs $driver] 0]
+    if {$count > 0 && $latest > 0.0 && $input ne ""} {
       lassign [$driver getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
         clock_buffer $::env(CTS_DELAY_BUFFER) clock_pad_${round}_$padding \
@@ -422,9 +409,12 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 set_dont_use $::env(CTS_HOLD_CELLS)
 
-# Legalize
+# Legalize, searching further where the hold buffers crowd the edges
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  puts "Detailed placement: $message, trying again with a wider search"
+  detailed_placement -max_displacement $::env(CTS_PLACE_DISPLACEMENT)
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -45,22 +45,52 @@ set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Route globally and return the overflow from the router's last congestion table
+proc route_globally {args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set log [utl::teeStringEnd]
+  set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log]
+  if {[llength $rows] == 0} {
+    utl::error FLW 22 "global_route printed no congestion table"
+  }
+  set overflow [lindex $rows end]
+  puts "Global route: overflow $overflow"
+  return $overflow
+}
+
+# Repair again on global-route parasitics. Long nets that cross the macro
+# columns detour through the channels and over M5 to M7, so they come out
+# longer than any placement estimate.
+if {$::env(PLACE_GLOBAL_ROUTE)} {
+  set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(PLACE_LAYER_ADJUSTMENT)
+  route_globally -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $reports/4_place_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage 4_place_global_route_before_repair
+
+  # Repair setup at both corners, hold is left to the clock tree stage
+  repair_design -verbose
+  repair_timing -setup -verbose \
+    -setup_margin $::env(PLACE_GLOBAL_ROUTE_MARGIN) \
+    -repair_tns $::env(PLACE_TNS_PERCENT)
+
+  # Legalize and route the moved nets again
+  global_route -start_incremental
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  route_globally -end_incremental -verbose -congestion_report_file $reports/4_place_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage 4_place_global_route
+}
+
 global_connect
 estimate_parasitics -placement
-
 check_unconstrained
 check_macros
 check_supply_pins
 report_stage 4_place
 write_stage 4_place
-
-# Route globally for a congestion map and wire parasitics, without keeping
-# the routes in the database
-if {$::env(PLACE_GLOBAL_ROUTE)} {
-  set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
-  set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(PLACE_LAYER_ADJUSTMENT)
-  global_route -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $reports/4_place_congestion.rpt
-  estimate_parasitics -global_routing
-  report_stage 4_place_global_route
-}

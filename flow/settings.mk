@@ -58,6 +58,7 @@ export PLACE_SETUP_MARGIN ?= 100
 export PLACE_TNS_PERCENT  ?= 100
 export PLACE_GLOBAL_ROUTE ?= 1
 export PLACE_LAYER_ADJUSTMENT ?= 0.25
+export PLACE_GLOBAL_ROUTE_MARGIN ?= 50
 
 # Floorplan check
 export CHECK_NONSCAN_FLOPS ?= clocks.half_phase_reg clocks.quarter_phase_reg clocks.sync_load_reg

@@ -131,6 +131,8 @@ proc measure_corner {odb corner result} {
     }
   }
 
+  puts "clock_report: $corner: [dict size $arrival] sinks timed"
+
   # Insertion delay by segment
   set figures [dict create corner $corner odb $odb dividers $divider_names]
   set trunk 0.0
@@ -155,6 +157,8 @@ proc measure_corner {odb corner result} {
   }
   dict set figures total $total
 
+  puts "clock_report: $corner: measuring skew and spread"
+
   # Skew within each domain
   foreach clock $domains {
     set times [lmap name [dict get $members $clock] {dict get $arrival $name}]
@@ -169,28 +173,33 @@ proc measure_corner {odb corner result} {
     dict set figures extremes $clock [list {*}[lrange $ranked 0 1] {*}[lrange $ranked end-1 end]]
   }
 
-  # Spread between the sinks of two domains that exchange data
+  # Spread between the sinks of two domains that exchange data: the clock
+  # pins at both ends of each endpoint's worst path between them
+  set domain_of [dict create]
+  dict for {clock names} $members {
+    foreach name $names {
+      dict lappend domain_of $name $clock
+    }
+  }
   foreach pair $pairs {
     lassign $pair first second
     set exchanging [dict create]
     foreach {from to} [list $first $second $second $first] {
       set ends {}
       foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                          -group_path_count 1000000 -endpoint_path_count 1] {
         lappend ends [$path_end pin]
+        set name [get_full_name [[[$path_end path] start_path] pin]]
+        if {[dict exists $domain_of $name] && $from in [dict get $domain_of $name]} {
+          dict set exchanging $name 1
+        }
       }
       if {[llength $ends] == 0} {
         continue
       }
       foreach pin [get_pins -of_objects [get_cells -of_objects $ends] -filter "is_clock"] {
         set name [get_full_name $pin]
-        if {[dict exists $arrival $name]} {
-          dict set exchanging $name 1
-        }
-      }
-      foreach pin [get_fanin -to $ends -startpoints_only -flat] {
-        set name [get_full_name $pin]
-        if {[dict exists $arrival $name] && $name in [dict get $members $from]} {
+        if {[dict exists $domain_of $name] && $to in [dict get $domain_of $name]} {
           dict set exchanging $name 1
         }
       }

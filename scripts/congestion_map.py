@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Congestion map of a global route
 
+import os
 import re
 import struct
 import sys
@@ -49,7 +50,10 @@ def read_outline(path):
 
 def read_congestion(path):
     # Each entry of the router's report gives the overflow and the box of one cell
+    # The router writes no report when nothing overflows
     cells = []
+    if not os.path.exists(path):
+        return cells
     with open(path) as report:
         text = report.read()
     for entry in text.split("violation type:")[1:]:

@@ -1,20 +1,48 @@
-# Layout picture of a placed or routed database
+# Layout picture shapes
 
 set odb $::env(PICTURE_ODB)
-set picture $::env(PICTURE_PNG)
+set shapes $::env(PICTURE_SHAPES)
 puts "layout_picture: reading $odb"
 read_db $odb
 
-# Draw cells, macros, pins and blockages without the supply grid. The batch
-# session takes its display settings with the picture, since the gui
-# commands exist only in a window.
-save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  $picture
-if {![file exists $picture]} {
-  puts "layout_picture: FAIL, no picture written"
-  exit 1
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+proc box_line {kind box} {
+  global dbu
+  format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
 }
-puts "layout_picture: wrote $picture"
+
+set channel [open $shapes w]
+puts $channel [box_line die [$block getDieArea]]
+puts $channel [box_line core [$block getCoreArea]]
+
+# Write macros and standard cells, leaving out taps and fill
+set counts [dict create macro 0 cell 0 pin 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[$master getType] eq "CORE"} {
+    set kind cell
+  } else {
+    continue
+  }
+  puts $channel [box_line $kind [$inst getBBox]]
+  dict incr counts $kind
+}
+
+# Write each port by direction
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set kind [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+  foreach bpin [$bterm getBPins] {
+    puts $channel [box_line $kind [$bpin getBBox]]
+    dict incr counts pin
+  }
+}
+close $channel
+puts "layout_picture: [dict get $counts macro] macros, [dict get $counts cell] cells, [dict get $counts pin] pins in $shapes"
