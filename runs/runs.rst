@@ -1,0 +1,59 @@
+####
+Runs
+####
+
+Each row is a run of the project's flow that decided something. Slack is at SS with ideal clocks, OCV derates and the specification's uncertainty. Area is the standard-cell area without macros, taps or fill. Runs that stop before routing have no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_ck WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, 6 to 8 ways
+     - 07f1dd9
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 5,364 to 6,037
+     - ``trial_synthesis.rst``
+   * - First placement
+     - between 26c1adc and 07f1dd9
+     - placement and a quick global route
+     - -1.4 (estimate), -245.9 (global route)
+     - -35,108 (global route)
+     - -8.7 (FF)
+     - 0
+     - none
+     - 6,356
+     - ``placement_first.rst``
+   * - CI placement, not timing-driven
+     - c774d58
+     - global placement
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - none
+     - not recorded
+     - ``placement_final.rst``
+   * - Final placement
+     - c774d58
+     - global route after repair at placement (repair pass not recorded)
+     - +21.4 (global placement), -114.7 (global route)
+     - -1,184 (global route)
+     - -13.6 (FF)
+     - 0
+     - none
+     - 6,556
+     - ``placement_final.rst``
