@@ -49,11 +49,11 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - ``placement_final.rst``
    * - Final placement
      - c774d58
-     - global route after repair at placement (repair pass not recorded)
-     - +21.4 (global placement), -114.7 (global route)
-     - -1,184 (global route)
+     - placement, repaired on global-route parasitics
+     - +55.8 (global route, after repair)
+     - 0
      - -13.6 (FF)
      - 0
      - none
-     - 6,556
+     - 6,598
      - ``placement_final.rst``

@@ -12,13 +12,13 @@ Figures come from commit c774d58 (flow) with the RTL of eccdc66, unless a row sa
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_ck setup at SS, 937.5 ps | met at sign-off | +21.4 ps at global placement; -114.7 ps, 72 endpoints, with global-route parasitics before repair | `runs/placement_final.rst` |
-| clk_h and clk_q setup at SS | met at sign-off | clk_h -68.0 ps (scan_en tree only, which func mode holds), clk_q +116.8 ps, with global-route parasitics | `runs/placement_final.rst` |
+| clk_ck setup at SS, 937.5 ps | met at sign-off | +55.8 ps at placement with global-route parasitics (placement goal: within 5% of the period) | `runs/placement_final.rst` |
+| clk_h and clk_q setup at SS | met at sign-off | clk_h +106.3 ps, clk_q +161.8 ps, with global-route parasitics | `runs/placement_final.rst` |
 | Hold at SS and FF | met at sign-off | -6.1 ps (SS), -13.6 ps (FF) with ideal clocks, not yet repaired | `runs/placement_final.rst` |
 | Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | bench workload run, CI on c774d58 |
-| Size | about 49,000 cells as placed | 47,312 placed cells before the clock tree, 8 ways | `runs/trial_synthesis.rst`, `runs/placement_final.rst` |
+| Size | about 49,000 cells as placed | 47,547 placed cells before the clock tree, 8 ways | `runs/trial_synthesis.rst`, `runs/placement_final.rst` |
 | Outline and starting utilization | 1.6:1, 54% | die 120.15 x 192.24 um (1.600:1), 53.94% | CI floorplan check on c774d58 |
-| SLVT share | at most 25% of cells | 0.2% (placement, before the clock tree) | `runs/placement_final.rst` |
+| SLVT share | at most 25% of cells | 0.3% (placement, before the clock tree) | `runs/placement_final.rst` |
 | Port budgets, derates, uncertainty | as locked | sdc, constrained and exceptions pass in both modes | `signoff run --early`, CI on c774d58 |
 | Global-route overflow, M2 to M7 | none | 0 | `runs/placement_final.rst` |
 | Coverage | 90% of lines and branches | passes | CI on c774d58 |
