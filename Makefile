@@ -210,6 +210,8 @@ SIGNOFF_CHAINS    ?= $(BUILD)/scan_chains.txt
 SIGNOFF_REPORTS   ?= $(REPORTS)
 SIGNOFF_WORK      ?= $(BUILD)/signoff_scripts
 SIGNOFF_THREADS   ?= 4
+# Options of the sign-off command, --record for the closing run
+SIGNOFF_ARGS      ?=
 
 # Time the clock-path slew in the modes of the sign-off configuration, each
 # from its own SDC files and any given here after them
@@ -220,7 +222,7 @@ slew_modes = $(shell python3 -c 'import sys, tomllib; \
 	$(SIGNOFF_CONFIG) $(1))
 CLOCK_SLEW_MODES  ?= $(call slew_modes)
 
-SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ODB=$(SIGNOFF_ODB) SIGNOFF_NETLIST=$(SIGNOFF_NETLIST) \
+SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_ODB=$(SIGNOFF_ODB) SIGNOFF_NETLIST=$(SIGNOFF_NETLIST) \
 	SIGNOFF_FLOORPLAN=$(SIGNOFF_FLOORPLAN) SIGNOFF_CHAINS=$(SIGNOFF_CHAINS) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) \
 	SIGNOFF_WORK=$(SIGNOFF_WORK) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CLOCK_SLEW_MODES="$(CLOCK_SLEW_MODES)"
 SIGNOFF_OPENROAD := FLOW_THREADS=$(SIGNOFF_THREADS) openroad -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)

@@ -45,7 +45,12 @@ export CTS_HOLD_CELLS          ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp6
 export SHIFT_HOLD_MARGIN ?= 5
 
 # Routing
-export ROUTE_LAYER_ADJUSTMENTS     ?= M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.2
+# M5 to M7 keep less in reserve than the lower layers: M6 is the only
+# east-west layer over the macro columns, and with 0.2 on M5 and M7 and 0.1
+# on M6 the overflow iterations detoured clock branches round the columns.
+# On the first closure run's tree these values gave 592 mm of global route
+# against 649 mm, with M6 at 28% and M7 at 3% of their tracks.
+export ROUTE_LAYER_ADJUSTMENTS     ?= M2 0.3 M3 0.25 M4 0.25 M5 0.1 M6 0 M7 0.05
 export ROUTE_CONGESTION_ITERATIONS ?= 30
 export ROUTE_ALLOWED_OVERFLOW      ?= 0
 export ROUTE_REPAIR                ?= 1

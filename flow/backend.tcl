@@ -88,6 +88,18 @@ proc repair_clock_leaves {reach cell} {
       incr x $load_x
       incr y $load_y
     }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    # Where every load of a buffer's net lies far, move the buffer to them.
+    # A sibling would take every pin and leave the buffer driving nothing.
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+    if {[llength $far] == $loads && [is_buffer [$driver getInst]]} {
+      set inst [$driver getInst]
+      lassign [box_centre [$inst getBBox]] centre_x centre_y
+      lassign [$inst getLocation] location_x location_y
+      $inst setLocation [expr {$x - ($centre_x - $location_x)}] [expr {$y - ($centre_y - $location_y)}]
+      continue
+    }
     while {[$block findInst clock_leaf_$::clock_leaf_index] ne "NULL" ||
            [$block findNet clock_leaf_${::clock_leaf_index}_net] ne "NULL"} {
       incr ::clock_leaf_index
@@ -112,7 +124,7 @@ proc repair_clock_leaves {reach cell} {
         $iterm connect $leaf_net
       }
     }
-    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
   }

@@ -57,8 +57,9 @@ proc read_constraints {} {
 
 # Estimate wires per um as the global router lays them out on the placed
 # design. Signal nets over 20 um came out 1.27 times their Steiner length.
-# The clock value serves the nets above the leaves, which the router puts on
-# M5 to M7 with a via stack at each end. Leaf nets take the signal value.
+# The clock value serves the nets above the leaves. It was fitted when clock
+# nets were routed on M5 to M7 only, with a via stack at each end. Leaf nets
+# take the signal value.
 proc set_parasitic_model {} {
   global platform
   source $platform/setRC.tcl

@@ -58,7 +58,7 @@ proc route_globally {args} {
 }
 
 # Repair again on global-route parasitics. Long nets that cross the macro
-# columns detour through the channels and over M5 to M7, so they come out
+# columns detour through the channels and over M6, so they come out
 # longer than any placement estimate.
 if {$::env(PLACE_GLOBAL_ROUTE)} {
   set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)

@@ -5,9 +5,15 @@ export FLOW_THREADS       ?= 8
 export FLOW_VT            ?= L R SL
 export FLOW_SDC           ?= constraints/wdb_func.sdc
 
-# Keep signals, clocks included, within M2 to M7
+# Keep signals, clocks included, within M2 to M7. Clock nets take the same
+# layers as signals. Held to M5 to M7, the nets above the leaves that cross
+# the macro columns detoured in the global router's overflow iterations (a
+# line-store read-clock branch 446 um of guides for 126 um of pins, 126.5 ps
+# of wire at SS, clk_ck insertion 505 ps on the global route of the first
+# closure run's tree); on M2 to M7, with the lower M5 to M7 adjustments
+# below, the same tree's worst branch wire was 40 ps and clk_ck 394 ps.
 export FLOW_SIGNAL_LAYERS ?= M2-M7
-export FLOW_CLOCK_LAYERS  ?= M5-M7
+export FLOW_CLOCK_LAYERS  ?= M2-M7
 
 # Leave scan_en free in the flow, so that shift paths get hold repair too.
 # Sign-off holds it by case analysis in each mode. test_mode stays at 0,

@@ -15,6 +15,8 @@ work=${SIGNOFF_WORK:-$build/signoff_scripts}
 jobs=${SIGNOFF_JOBS:-3}
 limit=${SIGNOFF_SCRIPT_TIMEOUT:-1800}
 threads=${FLOW_THREADS:-4}
+# Further options of the command, for example --record for the closing run
+args=${SIGNOFF_ARGS:-}
 openroad="openroad -no_init -no_splash -exit -threads $threads"
 
 case $what in
@@ -102,7 +104,7 @@ four_state() {
 # Run the sign-off command on the whole design. Only SIGNOFF PASS passes.
 signoff_command() {
   command -v signoff > /dev/null || { echo "signoff: the signoff command is not on PATH"; return 1; }
-  signoff run "$config"
+  signoff run $args "$config"
   local status=$?
   local verdict=$(grep -v '^[[:space:]]*$' "$reports/signoff_command.txt" | tail -n 1)
   echo "signoff: exit status $status, verdict '$verdict'"
