@@ -409,7 +409,7 @@ This grid was put in place of the first one on the first routed layout and analy
 Clocking
 --------
 
-``clk_ck`` enters at the middle of the east edge and is carried on M6 to the centre of the core, where the dividers and clock muxes are placed, so that all three trees start at one point. The clk_ck branch is given the delay of the divider and mux, so the three trees are balanced by construction. The divider, the clock muxes, the clock gates and the clock buffers are SLVT, and clock nets are estimated and routed on M5 and above.
+``clk_ck`` enters at the middle of the east edge and is carried on M6 to the centre of the core, where the dividers and clock muxes are placed, so that all three trees start at one point. The clk_ck branch is given the delay of the divider and mux, so the three trees are balanced by construction. The divider, the clock muxes, the clock gates and the clock buffers are SLVT. Clock nets are routed on the signal layers, M2 to M7. Held to M5 to M7, the branches that cross the macro columns were detoured by the global router round congested cells, up to three times their length.
 
 clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4. The block's requirements ask for generated clocks on the divider flops, but the SDC creates each one on the output of the AO22 gate in its clock mux (``clocks.half_mux.and_or/Y`` and ``clocks.quarter_mux.and_or/Y``), the first cell after the divider flop, with its source at the ``clk_ck`` port. The timer traces the waveform and the source latency of each clock from ``clk_ck`` through the divider flop and the mux, so every path is timed exactly as from a clock on the flop's output. The tree builder forces this placement. A generated clock on a divider flop's own output crashed it, and two generated clocks on one mux output stop it with CTS-0114, so each mux output carries one. No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
 

@@ -77,3 +77,13 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 7,059
      - ``closure_first.rst``
+   * - Clock routing trials at global route
+     - 78dd269 (flow of the trees), settings of 318dcfd
+     - global route of the first closure run's tree, five settings
+     - not timed
+     - not timed
+     - not timed
+     - 0 in each
+     - none
+     - not measured
+     - ``clock_layers.rst``
