@@ -145,9 +145,15 @@ bench:
 
 # Proof that drain's inverted fill choice changes no port, outside CI: the
 # entries step with a shadow state, then the premise that a judged return
-# names a lone MERGE_WAIT entry, each with its deliberate fault. An
+# names a lone MERGE_WAIT entry, each with its deliberate fault. The premise
+# is proved by 1-step induction in groups of invariants, each group checked
+# in the second step with every group taken as given in the first. An
 # undecided proof ends in a time-out and fails.
-FILL_PROOF := build/fill_choice
+FILL_PROOF  := build/fill_choice
+FILL_GROUPS := 0 1 2 3 4 5 6 7 8
+FILL_READ    = read_slang -D STRENGTHEN -D SPLIT --top done_top --single-unit --ignore-timing --timescale 1ns/1ps
+FILL_FILES   = wdb_entries.sv wdb_drain.sv done_top.sv
+FILL_STEP    = -seq 2 -prove-asserts -set-assumes -set-at 1 hypothesis 1 -set-at 2 hypothesis 0 -timeout 2700
 
 .PHONY: mutant-proof
 
@@ -158,10 +164,26 @@ mutant-proof:
 	cd $(FILL_PROOF)/step && sby -f -d ../step_prove step.sby prove
 	cd $(FILL_PROOF)/step && ! sby -f -d ../step_fault step.sby fault
 	mkdir -p $(FILL_PROOF)/done
-	cp rtl/wdb_entries.sv rtl/wdb_drain.sv tests/cases/fill_choice/done.sby tests/cases/fill_choice/done_top.sv \
-	  tests/cases/fill_choice/done_invariants.svh $(FILL_PROOF)/done/
-	cd $(FILL_PROOF)/done && ! sby -f -d ../done_fault done.sby fault
-	cd $(FILL_PROOF)/done && sby -f -d ../done_kind done.sby kind
+	cp rtl/wdb_entries.sv rtl/wdb_drain.sv tests/cases/fill_choice/done_top.sv \
+	  tests/cases/fill_choice/done_invariants.svh tests/cases/fill_choice/done_model.ys $(FILL_PROOF)/done/
+	cd $(FILL_PROOF)/done && yosys -q -l model.log -p "$(FILL_READ) $(FILL_FILES); script done_model.ys; write_rtlil done_model.il"
+	cd $(FILL_PROOF)/done && yosys -q -l fault_model.log -p "$(FILL_READ) -D FAULT $(FILL_FILES); script done_model.ys; write_rtlil fault_model.il"
+	@echo "mutant-proof: base case"
+	cd $(FILL_PROOF)/done && yosys -q -l base.log \
+	  -p "read_rtlil done_model.il; sat -verify -seq 1 -prove-asserts -set-assumes -set-at 1 hypothesis 0 done_top"
+	@echo "mutant-proof: hypothesis reaches a judged return"
+	cd $(FILL_PROOF)/done && yosys -q -l witness.log \
+	  -p "read_rtlil done_model.il; setattr -unset init w:*; sat -seq 2 -set-assumes -set goal 0 \
+	  -set-at 1 hypothesis 1 -set-at 2 hypothesis 0 -set-at 1 checking 1 -set-at 2 rst_ck_n 1 -set-at 2 done_seen 1 done_top"
+	grep -q "SAT solving finished - model found" $(FILL_PROOF)/done/witness.log
+	for group in $(FILL_GROUPS); do \
+	  echo "mutant-proof: induction step of group $$group"; \
+	  (cd $(FILL_PROOF)/done && yosys -q -l step_$$group.log \
+	    -p "read_rtlil done_model.il; setattr -unset init w:*; sat -verify $(FILL_STEP) -set goal $$group done_top") || exit 1; \
+	done
+	@echo "mutant-proof: fault model"
+	cd $(FILL_PROOF)/done && yosys -q -l fault_step.log \
+	  -p "read_rtlil fault_model.il; setattr -unset init w:*; sat -falsify $(FILL_STEP) -set goal 0 done_top"
 
 # Clock trees, routing and GDS
 include flow/backend.mk

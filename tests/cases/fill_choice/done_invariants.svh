@@ -9,10 +9,10 @@
   for (genvar k = 0; k < 8; k++) begin : queued
     always_comb begin
       if (checking && drain.queue_valid[k]) begin
-        assert (state[drain.queue_entry[k]] == QUEUED);
+        `HOLD(1, state[drain.queue_entry[k]] == QUEUED)
         for (int j = 0; j < k; j++) begin
-          assert (drain.queue_valid[j]);
-          assert (drain.queue_entry[j] != drain.queue_entry[k]);
+          `HOLD(1, drain.queue_valid[j])
+          `HOLD(1, drain.queue_entry[j] != drain.queue_entry[k])
         end
       end
     end
@@ -21,7 +21,7 @@
   // Keep the closed line in ISSUE until its decision
   always_comb begin
     if (checking && drain.pick_valid) begin
-      assert (state[drain.pick_entry] == ISSUE);
+      `HOLD(2, state[drain.pick_entry] == ISSUE)
     end
   end
 
@@ -41,15 +41,15 @@
 
   always_comb begin
     if (checking) begin
-      assert (line_count <= 4'd4);
-      assert (write_count <= 3'd4);
-      assert (merge_count <= 3'd4);
-      assert (accepted_count <= noticed_count);
-      assert (noticed_count <= merge_count);
-      assert (drain.merge_head_valid == (drain.merge_head != drain.merge_accepted));
-      assert (done_seen == drain.finish_valid);
+      `HOLD(3, line_count <= 4'd4)
+      `HOLD(3, write_count <= 3'd4)
+      `HOLD(3, merge_count <= 3'd4)
+      `HOLD(3, accepted_count <= noticed_count)
+      `HOLD(3, noticed_count <= merge_count)
+      `HOLD(3, drain.merge_head_valid == (drain.merge_head != drain.merge_accepted))
+      `HOLD(3, done_seen == drain.finish_valid)
       if (done_seen) begin
-        assert (done_entry == drain.finish_entry);
+        `HOLD(3, done_entry == drain.finish_entry)
       end
     end
   end
@@ -64,13 +64,14 @@
 
     always_comb begin
       if (checking && merge_live[i]) begin
-        assert (state[drain.merge_entry[i]] == MERGE_WAIT);
+        `HOLD(4, state[drain.merge_entry[i]] == MERGE_WAIT)
+        `HOLD(4, drain.merge_tries[i] != 2'd3)
         if (drain.finish_valid) begin
-          assert (drain.finish_entry != drain.merge_entry[i]);
+          `HOLD(4, drain.finish_entry != drain.merge_entry[i])
         end
         for (int j = 0; j < i; j++) begin
           if (merge_live[j]) begin
-            assert (drain.merge_entry[j] != drain.merge_entry[i]);
+            `HOLD(4, drain.merge_entry[j] != drain.merge_entry[i])
           end
         end
       end
@@ -79,7 +80,10 @@
 
   always_comb begin
     if (checking && drain.finish_valid) begin
-      assert (state[drain.finish_entry] == MERGE_WAIT);
+      `HOLD(4, state[drain.finish_entry] == MERGE_WAIT)
+      `HOLD(4, drain.finish_tries != 2'd3)
+      `HOLD(4, drain.fill_sets == ((drain.finish_bad && drain.finish_tries != 2'd2) ? 32'd0
+          : 32'd1 << drain.finish_entry[7:3]))
     end
   end
 
@@ -93,12 +97,12 @@
 
   always_comb begin
     if (checking) begin
-      assert (retire_count <= 5'd16);
-      assert (drain.head_valid == (drain.retire_head != drain.retire_tail));
-      assert (drain.release_sets == 32'd1 << drain.head_entry[7:3]);
-      assert (drain.release_ways == 8'd1 << drain.head_entry[2:0]);
+      `HOLD(5, retire_count <= 5'd16)
+      `HOLD(5, drain.head_valid == (drain.retire_head != drain.retire_tail))
+      `HOLD(5, drain.release_sets == 32'd1 << drain.head_entry[7:3])
+      `HOLD(5, drain.release_ways == 8'd1 << drain.head_entry[2:0])
       if (drain.head_valid) begin
-        assert (drain.head_entry == drain.retire_index[drain.retire_head[3:0]]);
+        `HOLD(5, drain.head_entry == drain.retire_index[drain.retire_head[3:0]])
       end
     end
   end
@@ -109,10 +113,10 @@
 
     always_comb begin
       if (checking && retire_live[i]) begin
-        assert (state[drain.retire_index[i]] == RETIRE);
+        `HOLD(5, state[drain.retire_index[i]] == RETIRE)
         for (int j = 0; j < i; j++) begin
           if (retire_live[j]) begin
-            assert (drain.retire_index[j] != drain.retire_index[i]);
+            `HOLD(5, drain.retire_index[j] != drain.retire_index[i])
           end
         end
       end
@@ -128,10 +132,10 @@
           always_comb begin
             if (checking && state[8 * s + i] != FREE && state[8 * s + j] != FREE
                 && state[8 * s + k] != FREE) begin
-              assert (!(entries.age[s][pair(i, j)] && entries.age[s][pair(j, k)]
-                  && !entries.age[s][pair(i, k)]));
-              assert (!(!entries.age[s][pair(i, j)] && !entries.age[s][pair(j, k)]
-                  && entries.age[s][pair(i, k)]));
+              `HOLD(6, !(entries.age[s][pair(i, j)] && entries.age[s][pair(j, k)]
+                  && !entries.age[s][pair(i, k)]))
+              `HOLD(6, !(!entries.age[s][pair(i, j)] && !entries.age[s][pair(j, k)]
+                  && entries.age[s][pair(i, k)]))
             end
           end
         end
@@ -148,23 +152,24 @@
 
   always_comb begin
     if (checking) begin
-      assert (drain.closing == (phase == 2'd2));
+      `HOLD(7, drain.closing == (phase == 2'd2))
       if (drain.granted || drain.sliced || drain.chosen) begin
-        assert (drain.granted_sets == 32'd1 << drain.granted_set);
+        `HOLD(7, drain.granted_sets == 32'd1 << drain.granted_set)
       end
       if (drain.sliced) begin
-        assert (phase == 2'd2);
-        assert ((entries.slice_open & ~granted_open) == 8'd0);
+        `HOLD(7, phase == 2'd2)
+        `HOLD(7, (entries.slice_open & ~granted_open) == 8'd0)
+        `HOLD(7, (entries.slice_full & ~entries.slice_open) == 8'd0)
       end
       if (drain.chosen) begin
-        assert (phase == 2'd3);
+        `HOLD(7, phase == 2'd3)
       end
       if (drain.chosen && drain.chosen_found) begin
-        assert (entries.grant_sets == 32'd1 << drain.granted_set);
-        assert (entries.grant_ways == 8'd1 << drain.chosen_way);
-        assert (state[{drain.granted_set, drain.chosen_way}] == OPEN);
+        `HOLD(7, entries.grant_sets == 32'd1 << drain.granted_set)
+        `HOLD(7, entries.grant_ways == 8'd1 << drain.chosen_way)
+        `HOLD(7, state[{drain.granted_set, drain.chosen_way}] == OPEN)
       end else begin
-        assert (entries.grant_sets == 32'd0);
+        `HOLD(7, entries.grant_sets == 32'd0)
       end
     end
   end
@@ -173,7 +178,7 @@
     for (genvar j = i + 1; j < 8; j++) begin : slice_second
       always_comb begin
         if (checking && drain.sliced && entries.slice_open[i] && entries.slice_open[j]) begin
-          assert (entries.slice_age[pair(i, j)] == entries.age[drain.granted_set][pair(i, j)]);
+          `HOLD(7, entries.slice_age[pair(i, j)] == entries.age[drain.granted_set][pair(i, j)])
         end
       end
     end
@@ -191,23 +196,23 @@
   always_comb begin
     if (checking) begin
       if ((phase == 2'd1 || phase == 2'd2) && drain.choice_valid) begin
-        assert (choice_here != 8'd0);
+        `HOLD(8, choice_here != 8'd0)
       end
       if (phase == 2'd2) begin
-        assert (drain.pick_sets == ((drain.choice_valid && drain.room) ? 32'd1 << drain.pick_choice[7:3] : 32'd0));
-        assert (drain.decide_sets == (drain.pick_valid ? 32'd1 << drain.pick_entry[7:3] : 32'd0));
+        `HOLD(8, drain.pick_sets == ((drain.choice_valid && drain.room) ? 32'd1 << drain.pick_choice[7:3] : 32'd0))
+        `HOLD(8, drain.decide_sets == (drain.pick_valid ? 32'd1 << drain.pick_entry[7:3] : 32'd0))
         if (drain.choice_valid && drain.room) begin
-          assert (drain.pick_ways == 8'd1 << drain.pick_choice[2:0]);
+          `HOLD(8, drain.pick_ways == 8'd1 << drain.pick_choice[2:0])
         end
         if (drain.pick_valid) begin
-          assert (drain.decide_ways == 8'd1 << drain.pick_entry[2:0]);
+          `HOLD(8, drain.decide_ways == 8'd1 << drain.pick_entry[2:0])
         end
         if (drain.room) begin
-          assert (line_count <= 4'd3);
+          `HOLD(8, line_count <= 4'd3)
         end
       end else begin
-        assert (drain.pick_sets == 32'd0);
-        assert (drain.decide_sets == 32'd0);
+        `HOLD(8, drain.pick_sets == 32'd0)
+        `HOLD(8, drain.decide_sets == 32'd0)
       end
     end
   end

@@ -30,8 +30,25 @@ module done_top (
   input  logic        beat_half,
   input  logic        beat_full,
   input  logic [31:0] view_sets,
-  input  logic        beat_pending
+  input  logic        beat_pending,
+  input  logic        hypothesis,
+  input  logic [3:0]  goal
 );
+
+  // With SPLIT check only the invariants of group goal, and take every
+  // invariant as given wherever hypothesis is set
+`ifdef SPLIT
+`define HOLD(group, condition) \
+  if (goal == group) begin \
+    assert (condition); \
+  end \
+  if (hypothesis) begin \
+    assume (condition); \
+  end
+`else
+`define HOLD(group, condition) \
+  assert (condition);
+`endif
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] OPEN = 3'd1;
@@ -279,12 +296,12 @@ module done_top (
   always_comb begin
     if (checking && rst_ck_n) begin
       if (done_seen) begin
-        assert (state[done_entry] == MERGE_WAIT);
-        assert (!other_event[done_entry]);
-        assert (fill_ways == 8'd1 << done_entry[2:0]);
-        assert (fill_sets == 32'd0 || fill_sets == 32'd1 << done_entry[7:3]);
+        `HOLD(0, state[done_entry] == MERGE_WAIT)
+        `HOLD(0, !other_event[done_entry])
+        `HOLD(0, fill_ways == 8'd1 << done_entry[2:0])
+        `HOLD(0, fill_sets == 32'd0 || fill_sets == 32'd1 << done_entry[7:3])
       end else begin
-        assert (fill_sets == 32'd0);
+        `HOLD(0, fill_sets == 32'd0)
       end
     end
   end
