@@ -297,6 +297,30 @@ foreach leaf $leaves {
   }
 }
 puts "Far registers: $moved moved to other leaves, $added new leaf buffers"
+
+# Remove the clock buffers left driving nothing. Moving far registers can
+# take every pin of a small tree's leaf, and an empty clock net stays
+# unrouted to the end.
+set emptied 0
+while {true} {
+  set empty {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [llength [net_loads $net]] == 0 &&
+        [is_buffer [$driver getInst]]} {
+      lappend empty $net
+    }
+  }
+  if {[llength $empty] == 0} {
+    break
+  }
+  foreach net $empty {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "Empty clock nets: $emptied buffers removed"
 estimate_parasitics -placement
 
 # Delay each mux bypass input by about a divider's clock to output

@@ -9,6 +9,13 @@ if {$::env(PLACE_STEP) eq "global"} {
   # Buffer the ports, so that each port sees one known load
   buffer_ports -inputs -outputs
 
+  # Give every tie load a tie cell of its own, placed beside it. One TIELO
+  # drove nine port buffers along the north edge with 0.35 ns of slew.
+  foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+  }
+
   set modes -routability_driven
   if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend modes -timing_driven
