@@ -67,9 +67,9 @@ Resets
 Power
 =====
 
-``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 192 mW at the typical corner (0.70 V), about 274 mA for each instance.
+``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 189.9 mW at the typical corner (0.70 V), about 271 mA for each instance.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the last layout the block's own drop is 6.13% on VDD and 6.15% on VSS, which is a miss (see Misses).
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the final layout of the first closing run the block's own drop is 2.13% (14.9 mV).
 
 Scan
 ====
@@ -159,7 +159,7 @@ Every timing figure of the block, the models included, rests on the register fil
 Misses
 ======
 
-The block is not signed off. The misses below stand on the last sign-off run, and each is listed with its figure in ``signoff/pending``.
+The block is not signed off. The misses below stand on the first closing run (commit 318dcfd), and each is listed with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,20 @@ The block is not signed off. The misses below stand on the last sign-off run, an
    * - Check
      - Limit
      - Figure
-     - Run
-   * -
-     -
-     -
-     -
+     - What it means for the chip
+   * - Setup at SS, ``dfi_rddata[55]``
+     - 0 ps
+     - -10.4 ps
+     - one DFI read-data bit has 10.4 ps less input budget than the others
+   * - Hold at FF in shift mode, ``sch_merge_pend``
+     - 0 ps
+     - -6.3 ps
+     - shift mode only; the scheduler's output must hold 6.3 ps longer
+   * - Slew on the ``cfg_rdata`` buffers of constant bits
+     - 0.32 ns
+     - 0.358 ns
+     - the nine bits are constant 0, so no timing at the chip changes
+   * - Arrival spread clk_ck/clk_h inside the block
+     - 80 ps
+     - 84.3 ps at SS
+     - inside the block only; the paths between the two trees meet setup and hold with these arrivals

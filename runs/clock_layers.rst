@@ -2,7 +2,7 @@
 Clock routing trials: where the routed clock branches grew
 ###########################################################
 
-The first closure run's routed trees read 491.2 ps of insertion at SS against 404.4 ps on the tree stage's estimate (``closure_first.rst``). This record finds where the growth came from and chooses the routing settings of the next run. Every figure here was measured on that run's databases (flow of commit 78dd269, placement of the first closure run), with scratch scripts that are not part of the project.
+The first closure run's routed trees read 491.2 ps of insertion at SS against 404.4 ps on the tree stage's estimate. This record finds where the growth came from and chooses the routing settings of the next run. Every figure here was measured on that run's databases (flow of commit 78dd269, placement of the first closure run), with scratch scripts that are not part of the project.
 
 Where the wire went
 ===================

@@ -87,3 +87,13 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - none
      - not measured
      - ``clock_layers.rst``
+   * - First closing run, one make signoff from a fresh clone
+     - 318dcfd
+     - GDS and signoff run --record in both modes, own checks
+     - -10.4 (sign-off, extracted)
+     - -10.4
+     - -6.3 (FF, shift, sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,957
+     - ``closing_first.rst``

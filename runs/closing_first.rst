@@ -1,0 +1,132 @@
+###################
+First closing run
+###################
+
+This is the first run of the whole flow and sign-off as one command: ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`` in a fresh clone of commit 318dcfd with an empty build folder, on cores 0 to 11 of the machine. It started at 21:44 UTC and ended 9,952 s later (2 h 46 min). The clock routing chosen in the clock routing trials and the leaf repair's fix were its only changes against the first closure run.
+
+The verdict is SIGNOFF FAIL. The trees now meet the sign-off command's clock checks, and 25 of its checks pass, ir, rtl, drc, lvs and routing among them. Three small misses are left in slack and electrical, and the project's clock report misses the clk_ck/clk_h spread by 4.3 ps.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis
+     - 105
+     - 44,774 cells
+   * - Floorplan and power grid
+     - 33 and 64
+     - die 120.15 x 192.24 um, 54.05%
+   * - Global placement and placement
+     - 1,047 and 152
+     - 47,601 cells, clk_ck +98.2 ps at SS on the estimate
+   * - Clock trees
+     - 442
+     - 48,370 cells, balance target 399.2 ps at SS, 7,329 scan hops moved
+   * - Functional and shift-mode hold
+     - 171 and 108
+     - 2,041 and 27 endpoints, 50,524 cells
+   * - Global route and repair
+     - 355
+     - 0 overflow, 592 mm, clk_ck +7.2 ps at SS, 50,689 cells
+   * - Detailed route
+     - 3,094
+     - 0 violations, 0 antenna violations, 496 mm, 548,587 vias
+   * - ECO
+     - 2,266
+     - 3 hold buffers for 5 endpoints, 937 nets rerouted, 0 violations
+   * - Fill and GDS
+     - 115
+     -
+   * - ``signoff run --record``
+     - 1,662
+     - SIGNOFF FAIL, 25 checks pass
+   * - Own checks
+     - 333
+     - 5 pass, 4 fail
+
+The global route took 6 minutes against 17.5 in the first closure run, and it ended with the same 591,873 um as trial F of the clock routing trials. The ECO stage found 5 hold endpoints on the extracted route and added 3 buffers, and most of its 38 minutes went into the detailed router's passes over the whole die. Hold cells on the final layout, by ``scripts/hold_buffers.tcl``: 2,297 (95 on scan hops, 534 on port paths, 1,668 functional), 4.5% of the cells, against 3,048 on the first closure run's route.
+
+Sign-off
+========
+
+The command's lines and the own checks' are kept beside this record.
+
+.. code-block:: text
+
+    FAIL  clocks       22 of 23 items passed, 1081 s
+            fail pending/*: nothing fails under the pending row wdb:clocks: remove the row
+    OPEN  electrical   7 of 13 items passed, 241 s
+            fail slew/func/FF: 9 pins over; worst _76560_/A 0.3577 ns (at most 0.32), ...
+    OPEN  slack        40 of 42 items passed, 243 s
+            fail setup/func/SS: -0.010389 ns (at least 0), dfi_rddata[55] to dfi_rx.arrived_data[55]_reg/D; 1 of 20355 endpoints miss
+            fail hold/shift/FF: -0.006268 ns (at least 0), sch_merge_pend to sched_link.merge_pend_q_reg/D; 2 of 20353 endpoints miss
+    SIGNOFF FAIL wdb (not signed off): 25 passed; failed: clocks; open: slack, electrical
+
+``clocks`` fails only because its pending row no longer has anything to excuse, so the row is removed. The clock-pin slew and the port clock checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS unless named
+     - First closure run, before its ECO
+     - This run
+     - Limit
+   * - Insertion, dividers included (``clock_report``)
+     - 491.2
+     - 384.6
+     - 420
+   * - Skew clk_ck / clk_h / clk_q
+     - 172.3 / 137.8 / not listed
+     - 60.6 / 77.5 / 20.1
+     - 80
+   * - Spread clk_ck/clk_h, SS and FF
+     - 188.8 and not listed
+     - 84.3 and 68.5
+     - 80
+   * - Setup WNS (sign-off)
+     - -7.6
+     - -10.4 on one port input
+     - 0
+   * - Hold WNS at FF (sign-off)
+     - -20.1 on 33 macro inputs
+     - -6.3 on two shift-mode port inputs
+     - 0
+   * - Worst slew (sign-off)
+     - 0.3668 ns on a clock pad buffer
+     - 0.3577 ns on a tie net
+     - 0.32 ns
+   * - Static IR drop
+     - 2.13%
+     - 2.13% (14.9 mV)
+     - 3%
+   * - Power on the workload, TT
+     - 190.2 mW
+     - 189.9 mW
+     - reported
+
+The three misses of the command have these causes:
+
+- The setup miss is a DFI input. ``dfi_rddata[55]`` passes a HB4xp67 hold cell of 166.7 ps at SS before its input buffer, and its capture register's clock arrives 53.7 ps before the reference register's, so 10.4 ps are missing. The flow's own timing of the same extracted route gave +1.5 ps at the ECO stage, so the ECO saw nothing to repair.
+- The hold miss is in shift mode only, ``sch_merge_pend`` into ``sched_link.merge_pend_q_reg`` at FF. The ECO stage times the functional mode alone.
+- The slew miss is one TIELOx1 that drives the input of nine ``cfg_rdata`` port buffers along the north edge, 0.35 ns at every corner. No repair looks at a tie net.
+
+The own checks:
+
+- ``clock_report`` fails on two lines. The clk_ck/clk_h spread is 84.3 ps at SS, and the clk_ck tree takes 266.9 ps of its 230 ps segment. The clk_ck branch, which matches the divider and mux, uses 66.2 of its 100 ps, so branch and tree together are 3.1 ps over their 330 ps, and the total keeps 35.4 ps of its 30 ps margin.
+- ``clock_slew`` and ``clock_pairs`` stop on ``clknet_1_0__leaf_clock_h_root_net_regs``, a clock net with no load. The leaf repair's fix did not cover it. The tree builder made a two-leaf tree for the six registers of ``clock_h_root_net_regs``, and the far-register move took all of one leaf's registers to other leaves.
+- ``scan_shift``, ``four_state``, ``slvt_share`` (1.8%), ``outline`` (54.05%, 1.6000:1) and ``check_floorplan`` pass.
+
+Fixes that followed
+===================
+
+Commit 92ceebb runs ``repair_tie_fanout`` for TIELO and TIEHI in placement, after the ports are buffered. On this run's power-grid database it gave 28 tie cells with one load each. The tree stage now removes clock buffers that drive nothing, and on this run's ``5_cts.odb`` it removed exactly ``clkbuf_1_0__f_clock_h_root_net_regs``. Neither change has been through a full run. The slack misses need the ECO stage to time the shift mode too and to repair with a margin that covers the difference between its timing and sign-off's. That is not done.
+
+Not run
+=======
+
+``signoff run --release`` was not run, because this layout is not the release. ``make views`` and ``make signoff-faults`` ran on this layout afterwards, with the results below.
