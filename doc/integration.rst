@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the last routed layout (flow of commit a01bc2b), with extracted parasitics and one corner in each session:
+The mean latency was measured by ``make views`` on the final layout of the first closing run (commit 318dcfd), with extracted parasitics and one corner in each session:
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +27,21 @@ The mean latency was measured by ``make views`` on the last routed layout (flow 
      - TT
      - FF
    * - ``clk_ck``
-     - 400.7 ps
-     - 310.4 ps
-     - 261.7 ps
+     - 318.4 ps
+     - 249.6 ps
+     - 212.6 ps
    * - clk_h
-     - 399.5 ps
-     - 305.6 ps
-     - 255.4 ps
+     - 310.0 ps
+     - 238.8 ps
+     - 200.8 ps
    * - clk_q
-     - 401.5 ps
-     - 308.7 ps
-     - 258.9 ps
+     - 317.1 ps
+     - 249.8 ps
+     - 214.4 ps
    * - ``clk_cfg``
-     - 40.4 ps
-     - 32.9 ps
-     - 29.0 ps
+     - 40.5 ps
+     - 33.3 ps
+     - 29.4 ps
 
 Resets
 ======

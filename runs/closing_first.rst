@@ -126,7 +126,11 @@ Fixes that followed
 
 Commit 92ceebb runs ``repair_tie_fanout`` for TIELO and TIEHI in placement, after the ports are buffered. On this run's power-grid database it gave 28 tie cells with one load each. The tree stage now removes clock buffers that drive nothing, and on this run's ``5_cts.odb`` it removed exactly ``clkbuf_1_0__f_clock_h_root_net_regs``. Neither change has been through a full run. The slack misses need the ECO stage to time the shift mode too and to repair with a margin that covers the difference between its timing and sign-off's. That is not done.
 
-Not run
-=======
+Views and faults
+================
 
-``signoff run --release`` was not run, because this layout is not the release. ``make views`` and ``make signoff-faults`` ran on this layout afterwards, with the results below.
+``make views`` ran afterwards in the same checkout (352 s at 4 threads) and built every hand-off view from this layout: ``wdb.gds``, ``wdb.lef`` (120.15 x 192.24 um, 1,149 pins), ``wdb.v`` and ``wdb_physical.v``, ``wdb.spef``, ``wdb_ss.lib``, ``wdb_tt.lib`` and ``wdb_ff.lib`` (1,172 ports each, one corner a session), ``wdb_func.sdc`` and ``wdb_shift.sdc`` (44 and 20 constraints) and ``scan_chains.txt``. OpenROAD read the LEF and each Liberty back. The mean register clock arrivals it measured are in the *Integration notes* (Clocks).
+
+``make signoff-faults`` ran beside it and caught 5 of its 8 faults: scan_shift, four_state, slvt_share, outline and check_floorplan each failed on their fault. ``clock_pairs`` and ``clock_slew`` failed on the empty clock net before they reached theirs, so their faults are not shown on this layout. The clock report's fault stopped at once, because the two ``make`` runs raced on one stamp file; run again alone, it failed as it must, but since ``clock_report`` already fails on this layout, that run shows nothing about the fault.
+
+``signoff run --release`` was not run, because this layout is not the release.
