@@ -61,8 +61,11 @@ export ROUTE_ANTENNA_ROUNDS        ?= 3
 # detailed routing lengthens some nets
 export ROUTE_SLEW_MARGIN           ?= 10
 
-# Repair on the routed layout
-export ECO_SETUP_MARGIN ?= 0
+# Repair on the routed layout. The setup margin covers the difference
+# between this stage's timing and sign-off's: on the first closing run's
+# route the stage read +1.5 ps where sign-off read -10.4 ps on the same DFI
+# input path.
+export ECO_SETUP_MARGIN ?= 15
 export ECO_HOLD_MARGIN  ?= 5
 
 # Fill and GDS
@@ -123,9 +126,11 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 
 # Repair on extracted wires and route the repaired nets
 $(STAMPS)/eco: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(BUILD)/6_route.spef $(FLOW_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/eco.tcl,$(ECO_VARS))
+	$(call stamp,$< $(BUILD)/6_route.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl \
+	  flow/eco_shift.tcl flow/eco.tcl,$(ECO_VARS))
 
 $(BUILD)/6_2_eco.odb: $(STAMPS)/eco
+	$(call openroad_stage,eco_shift,6_2_eco_shift)
 	$(call openroad_stage,eco,6_2_eco)
 
 # Fill, database, DEF, netlist and GDS

@@ -5,7 +5,7 @@ source [file dirname [info script]]/backend.tcl
 
 set ::clock_tree_built 1
 set_dont_use $::env(PLACE_DONT_USE)
-load_stage $build/6_route.odb
+load_stage $build/6_2_eco_shift.odb
 set_propagated_clock [all_clocks]
 route_layers
 set block [ord::get_db_block]
@@ -28,17 +28,21 @@ foreach corner {ss ff} {
 }
 report_stage 6_2_eco_before
 
-# Note each cell's master and place, and each net's pins
+# Note each cell's master and place, and each net's pins, as routed. The
+# shift-mode repair before this session has already added its buffers.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/6_route.odb
 set cells_before [dict create]
-foreach inst [$block getInsts] {
+foreach inst [[[$routed getChip] getBlock] getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
 set pins_before [dict create]
-foreach net [$block getNets] {
+foreach net [[[$routed getChip] getBlock] getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+odb::dbDatabase_destroy $routed
 
 # Repair slew, setup and hold
 global_route -start_incremental
