@@ -126,6 +126,37 @@ Fixes that followed
 
 Commit 92ceebb runs ``repair_tie_fanout`` for TIELO and TIEHI in placement, after the ports are buffered. On this run's power-grid database it gave 28 tie cells with one load each. The tree stage now removes clock buffers that drive nothing, and on this run's ``5_cts.odb`` it removed exactly ``clkbuf_1_0__f_clock_h_root_net_regs``. Neither change has been through a full run. The slack misses need the ECO stage to time the shift mode too and to repair with a margin that covers the difference between its timing and sign-off's. That is not done.
 
+ECO trials on this run's route
+==============================
+
+Two trials repeated the ECO stage on a copy of this run's detailed route, each followed by the finish stage and ``signoff run --only slack,electrical,clocks`` on the result.
+
+Trial 1 ran the stage with ``repair_tie_fanout`` added before the repairs, a setup margin of 15 ps and a hold margin of 10 ps. ``electrical`` passed, 13 of 13 items, so a tie cell for each load removes the slew miss. ``slack`` still failed: setup -12.9 ps on ``dfi_rddata[55]`` (2 endpoints) and hold -6.2 ps in shift mode. The setup repair had swapped the input's hold cell (``hold11830``, HB4xp67) for a BUFx4, and the hold repair that follows put a new HB4xp67 in front of it.
+
+That hold cell is far larger than the path needs. Timed at FF alone on sign-off's parasitics, the path keeps 63.9 ps of hold slack with the cell, which adds 67.4 ps, so it needs about 4 ps of delay. With both corners loaded, as in the flow, the slack reads 58.4 ps. The delay cell that the repair chose costs 166.7 ps at SS, where the path misses setup by 10.4 ps. A hold repair that chooses the smallest delay cell covering the miss, or a setup repair that may downsize a delay cell while hold holds, would close the path. Neither is in the flow.
+
+Trial 2 ran the stage as it now stands (commit f09c2a2): a shift-mode hold repair in a session of its own, then the functional repair with a setup margin of 15 ps and a hold margin of 5 ps, which takes its before-state from ``6_route.odb`` and legalizes and routes the new cells of both sessions. The first session added 2 buffers (``sch_merge_pend`` and ``sch_rd_ready``), the second 6 hold buffers and 3 Vt swaps, and the detailed route of 950 nets ended with 0 violations. ``slack`` passed, 42 of 42 items, with ``dfi_rddata[55]`` at +2.6 ps. The hold cell there is still a HB4xp67, so that margin rests on the cell's load and not on a rule. ``electrical`` failed as on this run, since the tie fix sits in placement and this trial started from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - This run
+     - Trial 1
+     - Trial 2
+   * - Setup, func, SS
+     - -10.4 ps, 1 endpoint
+     - -12.9 ps, 2 endpoints
+     - pass
+   * - Hold, shift, FF
+     - -6.3 ps, 2 endpoints
+     - -6.2 ps, 2 endpoints
+     - pass
+   * - Slew, every corner and mode
+     - 0.358 ns, 9 pins
+     - pass
+     - 0.350 ns, 9 pins
+
 Views and faults
 ================
 

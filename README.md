@@ -47,8 +47,8 @@ The RTL is frozen at commit b256afa. One change followed with its reason: commit
 
 Open, each in `signoff/pending` with its figure:
 
-- Slack: one DFI input misses setup by 10.4 ps at SS behind a 166.7 ps hold cell, and two shift-mode paths from `sch_merge_pend` miss hold by 6.3 ps at FF. The ECO stage timed the first at +1.5 ps and times only the functional mode.
-- Electrical: one TIELO cell drives nine `cfg_rdata` port buffers along the north edge with 0.358 ns of slew. Commit 92ceebb gives each tie load its own tie cell in placement; it has not been through a full run.
+- Slack: one DFI input misses setup by 10.4 ps at SS behind a 166.7 ps hold cell, and two shift-mode paths from `sch_merge_pend` miss hold by 6.3 ps at FF. The ECO stage timed the first at +1.5 ps and timed only the functional mode. Commit f09c2a2 adds a shift-mode hold session and a 15 ps setup margin to the ECO stage; repeated on a copy of the run's route, it passed `slack` with 42 of 42 items, but not yet in a full run.
+- Electrical: one TIELO cell drives nine `cfg_rdata` port buffers along the north edge with 0.358 ns of slew. Commit 92ceebb gives each tie load its own tie cell in placement. The same command in an ECO trial on the run's route passed `electrical`, but the placement fix has not been through a full run.
 - The clk_ck/clk_h arrival spread of 84.3 ps at SS, and the clk_ck tree's 266.9 ps against its 230 ps segment of the insertion budget.
 - `clock_slew` and `clock_pairs` give no figure: a two-leaf tree lost one leaf's registers to the far-register move and left a clock buffer driving nothing. Commit 92ceebb removes such buffers in the tree stage; it has not been through a full run. For the same reason `make signoff-faults` could not show these two checks failing on their own faults.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
