@@ -97,3 +97,13 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,957
      - ``closing_first.rst``
+   * - ECO trials on the first closing run's route
+     - 318dcfd (route), f09c2a2 (trial 2's ECO)
+     - ECO, finish and signoff run --only slack, electrical, clocks
+     - -12.9 (trial 1), +2.6 on the same input (trial 2, sign-off)
+     - not listed
+     - -6.2 (trial 1), met (trial 2)
+     - none
+     - 0 router violations
+     - not measured
+     - ``closing_first.rst``
