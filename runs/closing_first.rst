@@ -135,7 +135,7 @@ Trial 1 ran the stage with ``repair_tie_fanout`` added before the repairs, a set
 
 That hold cell is far larger than the path needs. Timed at FF alone on sign-off's parasitics, the path keeps 63.9 ps of hold slack with the cell, which adds 67.4 ps, so it needs about 4 ps of delay. With both corners loaded, as in the flow, the slack reads 58.4 ps. The delay cell that the repair chose costs 166.7 ps at SS, where the path misses setup by 10.4 ps. A hold repair that chooses the smallest delay cell covering the miss, or a setup repair that may downsize a delay cell while hold holds, would close the path. Neither is in the flow.
 
-Trial 2 ran the stage as it now stands (commit f09c2a2): a shift-mode hold repair in a session of its own, then the functional repair with a setup margin of 15 ps and a hold margin of 5 ps, which takes its before-state from ``6_route.odb`` and legalizes and routes the new cells of both sessions. The first session added 2 buffers (``sch_merge_pend`` and ``sch_rd_ready``), the second 6 hold buffers and 3 Vt swaps, and the detailed route of 950 nets ended with 0 violations. ``slack`` passed, 42 of 42 items, with ``dfi_rddata[55]`` at +2.6 ps. The hold cell there is still a HB4xp67, so that margin rests on the cell's load and not on a rule. ``electrical`` failed as on this run, since the tie fix sits in placement and this trial started from the routed database.
+Trial 2 ran the stage as it now stands (commit f09c2a2): a shift-mode hold repair in a session of its own, then the functional repair with a setup margin of 15 ps and a hold margin of 5 ps, which takes its before-state from ``6_route.odb`` and legalizes and routes the new cells of both sessions. The first session added 2 buffers (``sch_merge_pend`` and ``sch_rd_ready``), the second 6 hold buffers and 3 Vt swaps, and the detailed route of 950 nets ended with 0 violations. ``slack`` passed, 42 of 42 items, with ``dfi_rddata[55]`` at +2.6 ps, and ``clocks`` passed, 22 of 22. The hold cell there is still a HB4xp67, so that margin rests on the cell's load and not on a rule. ``electrical`` failed as on this run, since the tie fix sits in placement and this trial started from the routed database.
 
 .. list-table::
    :header-rows: 1
