@@ -6,7 +6,7 @@ source [file dirname [info script]]/extracted.tcl
 
 set ::clock_tree_built 1
 set_dont_use $::env(PLACE_DONT_USE)
-load_stage $build/6_2_eco_shift.odb
+load_stage $build/6_2_eco_hold_ss.odb
 set_propagated_clock [all_clocks]
 route_layers
 set block [ord::get_db_block]
@@ -28,7 +28,7 @@ read_extracted $build/6_route.spef
 report_stage 6_2_eco_before
 
 # Note each cell's master and place, and each net's pins, as routed. The
-# shift-mode repair before this session has already added its buffers.
+# hold sessions before this one have already added their buffers.
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $build/6_route.odb
 set cells_before [dict create]
@@ -47,7 +47,7 @@ odb::dbDatabase_destroy $routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_hold $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) ports
 
 # Find the new and resized cells, and the nets whose pins changed
 set added 0
