@@ -71,6 +71,7 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set new_pins [dict values $touched]
 set summary [list "ECO: $added cells added, $resized resized, $removed removed, [dict size $touched] nets with new pins"]
 puts [lindex $summary 0]
 
@@ -234,6 +235,20 @@ foreach net [$block getNets] {
 lappend summary "ECO: [llength $stranded] untouched nets join a pin across a gcell line from its access point, $unjudged pins without a stored access point not judged"
 puts [lindex $summary end]
 
+# Have the global router route again every net whose pins changed. The
+# hold sessions before this one added their buffers before its incremental
+# route began, so the router took no note of those nets, and where the
+# legalization left a buffer in place it kept their old guides: in the
+# release run it routed 110 of 134 such nets again, and detailed routing
+# then left nets open. Connecting a pin again marks the net for it.
+foreach net $new_pins {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # Remove the wires of every net taken above
 set rewired 0
 dict for {name net} $touched {
@@ -260,6 +275,13 @@ for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
   detailed_route {*}$route_args
 }
 if {![design_is_routed]} {
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  puts "ECO: [llength $open] nets without a wire, first ones: [lrange $open 0 19]"
   utl::error FLW 63 "nets remain unrouted after the ECO"
 }
 lappend summary "ECO detailed route: [drc_markers $reports/6_2_eco_drc.rpt] router violations"
