@@ -432,7 +432,7 @@ Insertion delay, dividers included, must stay under 420 ps at the slow corner, t
    * - Total
      - 420 ps
 
-The fourth closing run measured 389.6 ps at SS on its extracted layout (second pass): 53.9 ps of trunk, 66.2 ps of clk_ck branch against the divider and mux's 91.8 (clk_h) and 82.4 ps (clk_q), and trees of 269.5 (clk_ck), 236.5 (clk_h) and 243.7 ps (clk_q), which leaves 30.4 ps of margin but puts all three trees over their segment. The trees are balanced to the latest sink of the three, so each tree's figure is what its clock's latest sink leaves after the trunk and the branch or divider. The clk_ck branch holds whole delay steps only, and on the tree stage's estimate about 36 ps of the clk_ck tree is balancing delay below its root; the split nets that keep the clock-path slew within its limit put a stage on the latest clk_h and clk_q paths. The third closing run, before those splits, measured 387.7 ps with trees of 271.8, 226.0 and 225.9 ps.
+The fourth closing run measured 389.6 ps at SS on its extracted layout (second pass): 53.9 ps of trunk, 66.2 ps of clk_ck branch against the divider and mux's 91.8 (clk_h) and 82.4 ps (clk_q), and trees of 269.5 (clk_ck), 236.5 (clk_h) and 243.7 ps (clk_q), which leaves 30.4 ps of margin but puts all three trees over their segment. The trees are balanced to the latest sink of the three, so each tree's figure is what its clock's latest sink leaves after the trunk and the branch or divider. The clk_ck branch holds whole delay steps only, and on the tree stage's estimate about 36 ps of the clk_ck tree is balancing delay below its root; the split nets that keep the clock-path slew within its limit put a stage on the latest clk_h and clk_q paths. The balancing target is too high for the trees' own depth: the tree stage takes it from clk_h's latest sink before any padding (410.0 ps on its estimate), and the padding then makes the nets above it lighter, so that on the routed layout the latest clk_ck and clk_h sinks less their delay buffers reach only 345.2 and 346.7 ps. Balanced at that depth, with the difference carried in front of the roots, every tree would fit its segment by these figures. A balance in two passes that aims at the depth measured after a first padding is not yet in the flow, because the tree stage's own estimate leaves out the wires of nets that the stage has just edited (run record *Fifth closing run*). The third closing run, before those splits, measured 387.7 ps with trees of 271.8, 226.0 and 225.9 ps.
 
 The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). Each clock gate is placed halfway from its root to the middle of its registers, so that neither the gate's input wire nor its own tree gets long. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. Every clock buffer and gate is then upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still over 75 ps on the estimate is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it. The split adds the same stage to every load of the net, so the tree below stays balanced, and it comes before the balancing, which sees the stage. Its threshold lies above the sizing's target, because a split costs a stage, and below the 80 ps limit, because on the third closing run's worst clock pins the routed layout read 0.63 to 0.97 times the estimate. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. On the third closing run, whose chains each stood at their pin, one clk_q root buffer drove 24 of them at 13 to 84 um, and 65 clock-path pins exceeded the constraints' 80 ps at SS (122.4 ps); on that run's placed database these steps leave one clock net over 70 ps at global route (74.8 ps), and on the fourth closing run's final layout the worst clock-path slew is 72.2 ps at SS.
 

@@ -167,3 +167,33 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,972
      - *Fourth closing run*
+   * - Trials before the fifth closing run: hold repaired by class of path, and a tree balanced in two passes (not committed), on the fourth closing run's placement
+     - b97b69c
+     - global route (hold split); tree stage (two passes)
+     - +14.8 (global route, hold split)
+     - 0
+     - +3.0 (FF alone, estimate, register paths)
+     - 0
+     - none
+     - not read
+     - *Fifth closing run* (Trials before the run)
+   * - Fifth closing run, one make signoff from a fresh clone, hold repaired by class of path (first pass)
+     - b97b69c
+     - detailed route; the ECO stopped with nets left unrouted (FLW-0063)
+     - +14.8 (global route); -1.1 (detailed route, SPEF before the ECO)
+     - -1.1 (detailed route)
+     - not read at sign-off
+     - 0
+     - 0 router violations; no GDS
+     - 6,870 (global route)
+     - *Fifth closing run*
+   * - Fifth closing run, ECO again in the same build (second pass)
+     - 3b9dbe8
+     - ECO; stopped again with 4 nets left unrouted
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - no GDS
+     - not reached
+     - *Fifth closing run*

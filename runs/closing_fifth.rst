@@ -1,0 +1,116 @@
+###################
+Fifth closing run
+###################
+
+The run was one ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`` in a fresh clone of commit b97b69c with an empty build folder, on cores 0 to 11, meant as the release run. It started at 15:45 UTC. Commit b97b69c repaired hold by class of path: register paths with one corner loaded at a time, port paths with both (see *Trials before the run*). The run's placement and tree repeat the fourth closing run's exactly (equal checksums of ``4_place.odb`` and ``5_cts.odb``).
+
+The run stopped in the ECO after 6,952 s with FLW-0063: nets remained without a wire after the ECO's detailed route, which itself reported 0 violations. Commit 3b9dbe8 tried a fix, and ``make signoff`` ran again in the same build, where make's content stamps re-ran only the ECO (1,900 s); it stopped the same way and named the nets: ``net12006``, ``net12013``, ``net12014`` and ``net12024``. Neither pass reached fill, GDS, the sign-off command or the own checks, so this run has no sign-off figures. Commit 938c830 takes the hold split out of the flow again, which returns the flow to the fourth closing run's (commit a6e4c8f, SIGNOFF PASS on its second pass). No view, fault run or layout picture was made from this run.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis, floorplan, power grid
+     - 88, 24, 60
+     - as the fourth closing run
+   * - Global placement and placement
+     - 971 and 112
+     - ``4_place.odb`` equal to the fourth closing run's
+   * - Clock trees
+     - 419
+     - ``5_cts.odb`` equal to the fourth closing run's
+   * - Hold: register paths at FF alone, at SS alone, port paths at both
+     - 83, 82, 133
+     - 777 endpoints and 773 buffers, none, 519 endpoints and 508 buffers
+   * - Shift-mode hold
+     - 95
+     - 10 buffers
+   * - Global route and repair
+     - 295
+     - 0 overflow, 49,857 cells (50,824 in the fourth closing run), setup +14.8 ps at SS; repair: 25 slew buffers, 2 hold buffers on port paths
+   * - Detailed route
+     - 2,610
+     - 0 violations, 0 antenna violations
+   * - ECO hold sessions: shift mode, register paths at FF, at SS
+     - 119, 89, 89
+     - 41, 20 and 0 buffers
+   * - ECO session
+     - about 1,680
+     - 4 slew and 3 hold buffers; 68 cells added, 3 resized, 134 nets with new pins, 1,104 nets to route; FLW-0063
+   * - ECO again after commit 3b9dbe8 (second pass)
+     - 1,900 in all
+     - the same counts; FLW-0063, 4 nets without a wire
+
+The hold stages of this run left 1,291 hold buffers before routing, where the fourth closing run's left 2,137.
+
+The ECO failure
+===============
+
+The ECO session starts an incremental global route, repairs, legalizes the new and resized cells, removes the wires of every net whose pins changed since ``6_route.odb``, and ends the incremental route before the detailed route. The incremental route takes up only the nets that it sees change inside that session. The hold sessions that run before it (the shift mode in the fourth closing run; now also register paths at FF and at SS) add their buffers in sessions of their own, so the router learns of their nets only where the ECO's legalization moves a buffer; a net whose buffer stays where the repair put it keeps the guides of the routed layout, which do not reach the new pins. The global route took 110 of the 134 nets whose pins had changed (54 of 56 in the fourth closing run, whose ECO passed). Commit 3b9dbe8 connected one pin of each such net again inside the incremental route, meant to mark it for the router; the count stayed at 110, so that did not reach the router. Whether the 4 nets left open belong to the earlier hold sessions' buffers or to the ECO session's own 4 slew buffers was not traced: the stage stops before it writes its database. The next step is to list the nets that the incremental route leaves out, and to move each earlier session's buffer inside the incremental route or route those nets globally again.
+
+Trials before the run
+=====================
+
+All trials start from the fourth closing run's placed database (``4_place.odb``, equal to this run's by checksum) and use the flow of commit b97b69c unless stated.
+
+Hold repair by class of path
+----------------------------
+
+A session that loads both corners gives a divided clock the slow corner's latency up to its divider at FF too. Register paths were therefore repaired with one corner loaded at a time and port paths with both (commit b97b69c, taken out again by commit 938c830 after this run's ECO failure). On the fourth closing run's tree at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Endpoints missing
+     - Hold buffers added
+   * - Register paths, FF alone
+     - 777
+     - 773
+   * - Register paths, SS alone
+     - 0
+     - 0
+   * - Port paths, SS and FF
+     - 519
+     - 508
+   * - Shift mode, every path, SS and FF
+     - 10
+     - 10
+   * - The fourth closing run's hold and shift stages (every path, SS and FF)
+     - 1,888 and 3
+     - 2,137 in both
+
+Global route then had 0 overflow and +14.8 ps of setup at SS (+12.1 ps on the same tree before), and its repair added 2 hold buffers on port paths. Read at FF alone on the placement estimate, every register path of that database met hold (worst +3.0 ps). A first version removed the session's exceptions after the repair with ``unset_path_exceptions``; that session grew past 43 GB and was stopped, so in commit b97b69c the exceptions stayed for the session and the stage reports said that their hold figures covered one class.
+
+Clock tree balance
+------------------
+
+The fourth closing run's trees were balanced to 408.7 ps on the tree stage's estimate, while their latest sinks, less the balancing delay buffers on their paths, reached 346 to 347 ps on the routed layout (clk_ck 345.2, clk_h 346.7, clk_q about 306 ps): the latest sink of each tree carries 43 ps or more of balancing delay, and that delay lies below the roots, inside the tree segments. In the tree stage, clk_h's latest sink read 410.0 ps before any padding; once padded, the trees' latest sinks less their delay buffers reached only 376.5 ps on the same estimate.
+
+Trial of a balance in two passes (the first measures that depth, the second removes every delay buffer and balances to it) on the placement estimate, against the fourth closing run's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, placement estimate
+     - Fourth closing run's tree
+     - Two passes
+   * - Insertion delay (ps)
+     - 417.3
+     - 406.8
+   * - Trees, clk_ck / clk_h / clk_q (ps)
+     - 284.1 / 260.2 / 263.2
+     - 251.0 / 249.7 / 225.0
+   * - Skew, clk_ck / clk_h / clk_q (ps)
+     - 46.3 / 41.2 / 26.7
+     - 41.9 / 55.2 / 21.6
+   * - Clock-path slew over 70 ps
+     - 1 net, 77.1 ps
+     - 3 nets, worst 146.2 ps at ``clock_split_7/A``
+
+The two-pass tree left the BUFx12f above the forward.out_clock leaves driving 9 loads over 154 um (146.2 ps at ``clock_split_7/A``), which the first pass had hidden behind a delay buffer and which then set clk_h's latest sink. The split step should have split that net; it had read 14.9 ps there. Within the tree stage the placement estimate left out the wires of nets that the stage had edited through the database: a net read 14.9 ps of slew and identical arrivals at loads 106 um apart until a later estimate gave it 145.5 ps. Five remedies were tried on the split step and none held for every net: an estimate before each split round, propagated clocks from the tree builder on, a timing query before each estimate, a full invalidation of the delays after it, and two estimates in a row. Rebuilding the timing graph before each estimate (``sta::network_changed``) dropped wires instead: the balance aimed at 374.7 ps, and the fresh session's report then read 413.1 ps of insertion. In a fresh session on the tree database, moving ``clock_split_7`` onto that net through the database and estimating once gave 127.1 ps at once, so the missing wires belong to the tree stage's session, after the tree builder has run in it; the next step is to run the stage's own edits in a session of their own. Because the two-pass tree would very likely fail the clock-path slew limit on the routed layout, it was not put into the flow, and this run builds the fourth closing run's tree.

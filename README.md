@@ -4,7 +4,7 @@ The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It ta
 
 ![Final layout](runs/layout_closing_fourth.png)
 
-The picture is the final layout of the fourth closing run (run record *Fourth closing run* in `runs/`): line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. That run was one `make signoff` from a fresh clone of commit 902844b with an empty build folder; its sign-off command failed on one item, shift-mode hold at FF by 2.8 ps, whose cause was the ECO's choice of the port budgets' reference pin. With that fixed (commit 79c2c67), `make signoff` ran again in the same build, re-running only the ECO, fill and GDS, and sign-off, and the sign-off command gave **SIGNOFF PASS** on its layout. One of the project's own checks still misses (the clock trees' segments of the insertion budget), so the design is **not signed off**, and release 1.0 has not been cut.
+The picture is the final layout of the fourth closing run (run record *Fourth closing run* in `runs/`): line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. That run was one `make signoff` from a fresh clone of commit 902844b with an empty build folder; its sign-off command failed on one item, shift-mode hold at FF by 2.8 ps, whose cause was the ECO's choice of the port budgets' reference pin. With that fixed (commit 79c2c67), `make signoff` ran again in the same build, re-running only the ECO, fill and GDS, and sign-off, and the sign-off command gave **SIGNOFF PASS** on its layout. One of the project's own checks still misses (the clock trees' segments of the insertion budget), so the design is **not signed off**, and release 1.0 has not been cut. A fifth closing run, meant as the release run, repaired hold by class of path and stopped in its ECO with nets left unrouted (run record *Fifth closing run*); that change is out of the flow again (commit 938c830, whose flow equals the fourth closing run's), so the picture and the figures below are still the fourth closing run's.
 
 ## Targets and measured results
 
@@ -26,7 +26,7 @@ Figures come from the second pass of the fourth closing run (commit 79c2c67, sta
 | Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss**: trees clk_ck 269.5, clk_h 236.5, clk_q 243.7 ps at SS; trunk 53.9, clk_ck branch 66.2, margin 30.4 kept | own check, closing_fourth |
 | Skew in each domain | 80 ps | clk_ck 57.8, clk_h 48.7, clk_q 28.0 ps at SS; 40.3, 29.1, 16.1 at FF | own check, closing_fourth |
 | Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 45.8, 33.8, 21.2 ps at SS and 34.8, 23.6, 14.6 at FF (pair report) | own checks, closing_fourth |
-| Hold cells | well under 2,000 after the tree | 2,287 on the final layout (58 on scan hops, 529 on port paths, 1,700 functional), against 2,505 on the third closing run and 9,642 on the first layout | `scripts/hold_buffers.tcl`, closing_fourth |
+| Hold cells | well under 2,000 after the tree | 2,287 on the final layout (58 on scan hops, 529 on port paths, 1,700 functional), against 2,505 on the third closing run and 9,642 on the first layout; 1,291 before routing with hold repaired by class of path, whose run stopped in the ECO | `scripts/hold_buffers.tcl`, closing_fourth; closing_fifth |
 | Scan shift through all 8 chains | flushes | pass on the final netlist | own check, closing_fourth |
 | Four-state reset simulation | no control output unknown | pass | own check, closing_fourth |
 | Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, closing_fourth; CI |
@@ -48,9 +48,9 @@ The RTL is frozen at commit b256afa. One change followed with its reason: commit
 
 Open, each own miss in `signoff/pending` with its figure:
 
-- The trees' segments of the plan's insertion budget: clk_ck 269.5, clk_h 236.5 and clk_q 243.7 ps at SS against 230 each, while the insertion (389.6 ps) keeps its 30 ps margin and every tree is within its segment at FF. The trees are balanced to one another, so each tree's segment is what its clock's latest sink leaves after the trunk and the branch or divider; about 36 ps of the clk_ck tree is balancing delay below its root, which the plan counts as tree, and the split nets that brought the clock-path slew within limits added a stage on the latest clk_h and clk_q paths. Attempts: the first closure run's rebuilt trees (305 to 324 ps), clock nets on M2 to M7 (266.9 ps for clk_ck), the 40 um buffer distance (271.8 ps), and the tree builder's own latency balancing turned off (a trial, 140 ps deeper, stopped). Not tried yet: moving the padding common to every clk_ck path up into the branch, and removing the tree builder's delay buffers from the free branches.
-- Hold cells: 2,287 against the goal of well under 2,000. The cause is found: the flow repairs hold in sessions that load both corners, where a divided clock takes the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. A trial that repaired register-to-register hold with one corner loaded and port paths with both met hold at both corners, read one corner at a time, with 1,281 hold cells at the hold stage where the flow used 2,134. The split is not yet in the flow, which also needs it at global route and in the ECO (run record *Fourth closing run*).
-- Release 1.0: the layout that passes the sign-off command comes from a second pass of `make signoff` in the closing run's build after the ECO fix, not from one run of a clean checkout, so it is not the release run. `signoff run --release` has not been run.
+- The trees' segments of the plan's insertion budget: clk_ck 269.5, clk_h 236.5 and clk_q 243.7 ps at SS against 230 each, while the insertion (389.6 ps) keeps its 30 ps margin and every tree is within its segment at FF. Cause, found on the fourth closing run's layout: the trees are balanced to a target that the tree stage takes from clk_h's latest sink before any padding (410.0 ps on its estimate); the padding then makes the nets above it lighter, and the latest sinks of clk_ck and clk_h less their delay buffers reach only 345.2 and 346.7 ps on the routed layout, so each tree's latest path carries 43 ps or more of balancing delay below its root, which the plan counts as tree. Attempts: the first closure run's rebuilt trees (305 to 324 ps), clock nets on M2 to M7 (266.9 ps for clk_ck), the 40 um buffer distance (271.8 ps), the tree builder's own latency balancing turned off (a trial, 140 ps deeper, stopped), and a balance in two passes that aims at the depth measured after a first padding (a trial: trees 251.0, 249.7 and 225.0 ps on the estimate against 284.1, 260.2 and 263.2, insertion 406.8 against 417.3 ps). The last left one clock net at 146 ps of slew, because within the tree stage the estimate leaves out the wires of nets that the stage has just edited, so it is not in the flow; running the stage's edits in a session of their own is the next step (run record *Fifth closing run*).
+- Hold cells: 2,287 against the goal of well under 2,000. The cause is found: the flow repairs hold in sessions that load both corners, where a divided clock takes the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. Repairing register paths with one corner loaded at a time and port paths with both left 1,291 hold buffers before routing in the fifth closing run (2,137 in the fourth), but its ECO then stopped twice with nets left unrouted: the ECO's incremental global route takes up only the nets that it sees change, and the hold sessions before it had added buffers on 134 nets, of which it took 110. The split is out of the flow until the ECO routes those nets (run record *Fifth closing run*).
+- Release 1.0: no run of a clean checkout has yet given a layout that passes the sign-off command. The fourth closing run passed only on a second pass in its own build, and the fifth stopped in the ECO. `signoff run --release` has not been run.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
