@@ -51,7 +51,7 @@ The hold stages of this run left 1,291 hold buffers before routing, where the fo
 The ECO failure
 ===============
 
-The ECO session starts an incremental global route, repairs, legalizes the new and resized cells, removes the wires of every net whose pins changed since ``6_route.odb``, and ends the incremental route before the detailed route. The incremental route takes up only the nets that it sees change inside that session. The hold sessions that run before it (the shift mode in the fourth closing run; now also register paths at FF and at SS) add their buffers in sessions of their own, so the router learns of their nets only where the ECO's legalization moves a buffer; a net whose buffer stays where the repair put it keeps the guides of the routed layout, which do not reach the new pins. The global route took 110 of the 134 nets whose pins had changed (54 of 56 in the fourth closing run, whose ECO passed). Commit 3b9dbe8 connected one pin of each such net again inside the incremental route, meant to mark it for the router; the count stayed at 110, so that did not reach the router. Whether the 4 nets left open belong to the earlier hold sessions' buffers or to the ECO session's own 4 slew buffers was not traced: the stage stops before it writes its database. The next step is to list the nets that the incremental route leaves out, and to move each earlier session's buffer inside the incremental route or route those nets globally again.
+The ECO session starts an incremental global route, repairs, legalizes the new and resized cells, removes the wires of every net whose pins changed since ``6_route.odb``, and ends the incremental route before the detailed route. The incremental route takes up only the nets that it sees change inside that session. The hold sessions that run before it (the shift mode in the fourth closing run; now also register paths at FF and at SS) add their buffers in sessions of their own, so the router learns of their nets only where the ECO's legalization moves a buffer; a net whose buffer stays where the repair put it keeps the guides of the routed layout, which do not reach the new pins. The global route took 110 of the 134 nets whose pins had changed (54 of 56 in the fourth closing run, whose ECO passed). Commit 3b9dbe8 connected one pin of each such net again inside the incremental route, meant to mark it for the router; the count stayed at 110, so that did not reach the router. The 4 nets left open are the outputs of 4 hold buffers that the FF session on register paths added (``hold12007``, ``hold12014``, ``hold12015`` and ``hold12025``), each placed within 1 um of the register that it feeds, near the west edge; read from that session's database, the nets have no guide. A third try, after this record's flow change and outside the flow, moved every added cell by one database unit and back inside the incremental route; the route still took 110 nets, so a move does not reach the router either. The next step is to give each net that has pins but no guide after the incremental route a guide of its own, or to route those nets globally again, and to check the guides before the detailed route.
 
 Trials before the run
 =====================

@@ -49,7 +49,7 @@ The RTL is frozen at commit b256afa. One change followed with its reason: commit
 Open, each own miss in `signoff/pending` with its figure:
 
 - The trees' segments of the plan's insertion budget: clk_ck 269.5, clk_h 236.5 and clk_q 243.7 ps at SS against 230 each, while the insertion (389.6 ps) keeps its 30 ps margin and every tree is within its segment at FF. Cause, found on the fourth closing run's layout: the trees are balanced to a target that the tree stage takes from clk_h's latest sink before any padding (410.0 ps on its estimate); the padding then makes the nets above it lighter, and the latest sinks of clk_ck and clk_h less their delay buffers reach only 345.2 and 346.7 ps on the routed layout, so each tree's latest path carries 43 ps or more of balancing delay below its root, which the plan counts as tree. Attempts: the first closure run's rebuilt trees (305 to 324 ps), clock nets on M2 to M7 (266.9 ps for clk_ck), the 40 um buffer distance (271.8 ps), the tree builder's own latency balancing turned off (a trial, 140 ps deeper, stopped), and a balance in two passes that aims at the depth measured after a first padding (a trial: trees 251.0, 249.7 and 225.0 ps on the estimate against 284.1, 260.2 and 263.2, insertion 406.8 against 417.3 ps). The last left one clock net at 146 ps of slew, because within the tree stage the estimate leaves out the wires of nets that the stage has just edited, so it is not in the flow; running the stage's edits in a session of their own is the next step (run record *Fifth closing run*).
-- Hold cells: 2,287 against the goal of well under 2,000. The cause is found: the flow repairs hold in sessions that load both corners, where a divided clock takes the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. Repairing register paths with one corner loaded at a time and port paths with both left 1,291 hold buffers before routing in the fifth closing run (2,137 in the fourth), but its ECO then stopped twice with nets left unrouted: the ECO's incremental global route takes up only the nets that it sees change, and the hold sessions before it had added buffers on 134 nets, of which it took 110. The split is out of the flow until the ECO routes those nets (run record *Fifth closing run*).
+- Hold cells: 2,287 against the goal of well under 2,000. The cause is found: the flow repairs hold in sessions that load both corners, where a divided clock takes the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. Repairing register paths with one corner loaded at a time and port paths with both left 1,291 hold buffers before routing in the fifth closing run (2,137 in the fourth), but its ECO then stopped twice with nets left unrouted: the ECO's incremental global route takes up only the nets that it sees change, and of the 134 nets whose pins the sessions before it had changed it took 110; the 4 nets left open join hold buffers from the FF session to the registers beside them, and have no guide. The split is out of the flow until the ECO routes those nets (run record *Fifth closing run*).
 - Release 1.0: no run of a clean checkout has yet given a layout that passes the sign-off command. The fourth closing run passed only on a second pass in its own build, and the fifth stopped in the ECO. `signoff run --release` has not been run.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
