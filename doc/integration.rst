@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the final layout of the fourth closing run (commit 79c2c67, second pass), with extracted parasitics and one corner in each session:
+The mean latency was measured by ``make views`` on the release layout (release 1.0, commit 20eef98), with extracted parasitics and one corner in each session:
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 189.8 mW at the typical corner (0.70 V), about 271 mA for each instance.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the final layout of the fourth closing run the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
 
 Scan
 ====
@@ -159,7 +159,7 @@ Every timing figure of the block, the models included, rests on the register fil
 Misses
 ======
 
-The block is not signed off. On the fourth closing run (commit 79c2c67, second pass) the sign-off command gives SIGNOFF PASS, timing in both modes included, and one of the project's own checks misses. It is listed with its figure in ``signoff/pending``.
+The block is not signed off. On the release layout (release 1.0, commit 20eef98) the sign-off command gives SIGNOFF PASS, timing in both modes included, and one of the project's own checks misses. It is listed with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

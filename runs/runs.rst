@@ -197,3 +197,13 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - no GDS
      - not reached
      - *Fifth closing run*
+   * - Release run, one make signoff from a fresh clone (release 1.0)
+     - 20eef98
+     - GDS and signoff run --record (SIGNOFF PASS), own checks, views, faults, signoff run --release (SIGNOFF PASS)
+     - +10.9 (sign-off, extracted)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,972
+     - *Release run (release 1.0)*

@@ -2,36 +2,36 @@
 
 The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It takes half-line write beats from the front end on clk_h, merges them into 64-byte lines in 256 entries (32 sets of `WAYS` ways), and drains each line to the DFI as four beats of 128 data and 16 DMI bits when the scheduler grants its set. Partial lines become a read-merge-write when on-die ECC or link ECC is on, and reads that hit a buffered line are forwarded. The block is RTL in SystemVerilog, built flat in ASAP7 at clk_ck 1,066.7 MHz (SS, 0.63 V, 100 C) with its own Yosys and OpenROAD scripts, 22 register-file macros and about 49,000 cells.
 
-![Final layout](runs/layout_closing_fourth.png)
+![Final layout](runs/layout_release.png)
 
-The picture is the final layout of the fourth closing run (run record *Fourth closing run* in `runs/`): line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. That run was one `make signoff` from a fresh clone of commit 902844b with an empty build folder; its sign-off command failed on one item, shift-mode hold at FF by 2.8 ps, whose cause was the ECO's choice of the port budgets' reference pin. With that fixed (commit 79c2c67), `make signoff` ran again in the same build, re-running only the ECO, fill and GDS, and sign-off, and the sign-off command gave **SIGNOFF PASS** on its layout. One of the project's own checks still misses (the clock trees' segments of the insertion budget), so the design is **not signed off**, and release 1.0 has not been cut. A fifth closing run, meant as the release run, repaired hold by class of path and stopped in its ECO with nets left unrouted (run record *Fifth closing run*); that change is out of the flow again (commit 938c830, whose flow equals the fourth closing run's), so the picture and the figures below are still the fourth closing run's.
+Release 1.0 is the layout of the release run (run record *Release run (release 1.0)* in `runs/`): one `make signoff` from a fresh clone of commit 20eef98 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too. One of the project's own checks misses, the clock trees' segments of the plan's insertion budget, so the design is **not signed off**. The release carries that miss, listed in `signoff/pending` and below. The run repeats the fourth closing run's second pass exactly (equal placement, tree, hold and final netlist), which passed the same checks only on a second pass in its own build.
 
 ## Targets and measured results
 
-Figures come from the second pass of the fourth closing run (commit 79c2c67, stages before the ECO from commit 902844b), through `signoff run --record` and the own checks of `make signoff` (run record *Fourth closing run*, with the command's lines of both passes, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
+Figures come from the release run (commit 20eef98), through `signoff run --record` and the own checks of `make signoff` (run record *Release run (release 1.0)*, with the command's lines, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +10.9 ps, hold +4.4 ps, worst over both modes and every corner (first pass: hold -2.8 ps, shift mode, FF) | signoff, closing_fourth |
-| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, closing_fourth |
-| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, closing_fourth |
-| Size | about 49,000 cells as placed | 47,731 placed cells before the clock tree, 50,852 after the ECO | closing_fourth |
-| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.15 x 192.24 um (1.6000:1, 23,097.6 um2), 54.05% | own check and signoff goals, closing_fourth |
-| SLVT share | at most 25% of cells | 1.95% | own check, closing_fourth |
-| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, closing_fourth |
-| Static IR drop | under 3% per rail | 2.13% (14.9 mV) on VSS, 1.67% on VDD | signoff, closing_fourth |
-| Final netlist against the RTL | proved | proved, with 3 of 29,475 compare points resting on 20,000 random cycles | signoff, closing_fourth |
-| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit) | met: sign-off's clock checks pass; 72.2 ps at SS and 67.7 ps at FF on the own check | signoff and own check, closing_fourth |
-| Insertion delay, dividers included | 420 ps at SS | 389.6 ps at SS, 255.3 ps at FF | own check, closing_fourth |
-| Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss**: trees clk_ck 269.5, clk_h 236.5, clk_q 243.7 ps at SS; trunk 53.9, clk_ck branch 66.2, margin 30.4 kept | own check, closing_fourth |
-| Skew in each domain | 80 ps | clk_ck 57.8, clk_h 48.7, clk_q 28.0 ps at SS; 40.3, 29.1, 16.1 at FF | own check, closing_fourth |
-| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 45.8, 33.8, 21.2 ps at SS and 34.8, 23.6, 14.6 at FF (pair report) | own checks, closing_fourth |
-| Hold cells | well under 2,000 after the tree | 2,287 on the final layout (58 on scan hops, 529 on port paths, 1,700 functional), against 2,505 on the third closing run and 9,642 on the first layout; 1,291 before routing with hold repaired by class of path, whose run stopped in the ECO | `scripts/hold_buffers.tcl`, closing_fourth; closing_fifth |
-| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, closing_fourth |
-| Four-state reset simulation | no control output unknown | pass | own check, closing_fourth |
-| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, closing_fourth; CI |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, closing_fourth; CI |
-| Power | reported | 189.8 mW on the workload at TT | signoff, closing_fourth |
+| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +10.9 ps, hold +4.4 ps, worst over both modes and every corner | signoff, release |
+| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, release |
+| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, release |
+| Size | about 49,000 cells as placed | 47,731 placed cells before the clock tree, 50,852 after the ECO | release |
+| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.15 x 192.24 um (1.6000:1, 23,097.6 um2), 54.05% | own check and signoff goals, release |
+| SLVT share | at most 25% of cells | 1.95% | own check, release |
+| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release |
+| Static IR drop | under 3% per rail | 2.13% (14.9 mV) on VSS, 1.67% on VDD | signoff, release |
+| Final netlist against the RTL | proved | proved, with 3 of 29,475 compare points resting on 20,000 random cycles | signoff, release |
+| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit) | met: sign-off's clock checks pass; 72.2 ps at SS and 67.7 ps at FF on the own check | signoff and own check, release |
+| Insertion delay, dividers included | 420 ps at SS | 389.6 ps at SS, 255.3 ps at FF | own check, release |
+| Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss**: trees clk_ck 269.5, clk_h 236.5, clk_q 243.7 ps at SS; trunk 53.9, clk_ck branch 66.2, margin 30.4 kept | own check, release |
+| Skew in each domain | 80 ps | clk_ck 57.8, clk_h 48.7, clk_q 28.0 ps at SS; 40.3, 29.1, 16.1 at FF | own check, release |
+| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 45.8, 33.8, 21.2 ps at SS and 34.8, 23.6, 14.6 at FF (pair report) | own checks, release |
+| Hold cells | well under 2,000 after the tree | 2,287 on the final layout (58 on scan hops, 529 on port paths, 1,700 functional), against 2,505 on the third closing run and 9,642 on the first layout; 1,291 before routing with hold repaired by class of path, whose run stopped in the ECO | `scripts/hold_buffers.tcl`, release; closing_fifth |
+| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release |
+| Four-state reset simulation | no control output unknown | pass | own check, release |
+| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release; CI |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release; CI |
+| Power | reported | 189.8 mW on the workload at TT | signoff, release |
 
 ## What is closed and what is open
 
@@ -40,22 +40,22 @@ Closed:
 - The specification (*Write data buffer specification*, with its Pipeline section), the interface (*Write data buffer interface*), the review table (*Design review*) and the *Integration notes*.
 - The entry protocol is model-checked in Murphi (`make model`), and each of eight deliberate protocol bugs gives a counterexample.
 - The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck.
-- The flow from RTL to GDS as one `make signoff`, with an ECO stage on the routed layout that times the extracted wires against the port budgets as sign-off does, repairs shift-mode hold and then functional setup and hold, and the hand-off views (`make views`), built from the fourth closing run's layout.
-- Every item of the sign-off command on the fourth closing run's layout: timing in both modes at every corner, slew and load, clocks, static IR drop, the proof of the final netlist against the RTL, routing, DRC, LVS, crossings, structure, equivalence, the gate-level runs, coverage and mutants (SIGNOFF PASS).
+- The flow from RTL to GDS as one `make signoff`, with an ECO stage on the routed layout that times the extracted wires against the port budgets as sign-off does, repairs shift-mode hold and then functional setup and hold, and the hand-off views (`make views`), built from the release layout.
+- Release 1.0: one `make signoff` from a clean checkout (commit 20eef98) whose layout passes every item of the sign-off command, and `signoff run --release` on it (SIGNOFF PASS, 29 checks).
+- Every item of the sign-off command on the release layout: timing in both modes at every corner, slew and load, clocks, static IR drop, the proof of the final netlist against the RTL, routing, DRC, LVS, crossings, structure, equivalence, the gate-level runs, coverage and mutants (SIGNOFF PASS).
 - The clock trees' insertion, skew, pair spread and clock-path slew at SS and FF. Clock nets are routed on M2 to M7 (run record *Clock routing trials*), every tree wire over 40 um is buffered, early registers on clock nets above the leaves get delay buffers of their own (run record *Second closing run, stopped after detailed routing*), and the delay buffers of the balancing run along the wire from their driver while overloaded clock nets are split (run record *Fourth closing run*).
 
 The RTL is frozen at commit b256afa. One change followed with its reason: commit 7b449bf packs `drain.stage_valid`, because synthesis numbered the flops of the unpacked array from its last element and the proof against the RTL paired them end for end.
 
 Open, each own miss in `signoff/pending` with its figure:
 
-- The trees' segments of the plan's insertion budget: clk_ck 269.5, clk_h 236.5 and clk_q 243.7 ps at SS against 230 each, while the insertion (389.6 ps) keeps its 30 ps margin and every tree is within its segment at FF. Cause, found on the fourth closing run's layout: the trees are balanced to a target that the tree stage takes from clk_h's latest sink before any padding (410.0 ps on its estimate); the padding then makes the nets above it lighter, and the latest sinks of clk_ck and clk_h less their delay buffers reach only 345.2 and 346.7 ps on the routed layout, so each tree's latest path carries 43 ps or more of balancing delay below its root, which the plan counts as tree. Attempts: the first closure run's rebuilt trees (305 to 324 ps), clock nets on M2 to M7 (266.9 ps for clk_ck), the 40 um buffer distance (271.8 ps), the tree builder's own latency balancing turned off (a trial, 140 ps deeper, stopped), and a balance in two passes that aims at the depth measured after a first padding (a trial: trees 251.0, 249.7 and 225.0 ps on the estimate against 284.1, 260.2 and 263.2, insertion 406.8 against 417.3 ps). The last left one clock net at 146 ps of slew, because within the tree stage the estimate leaves out the wires of nets that the stage has just edited, so it is not in the flow; running the stage's edits in a session of their own is the next step (run record *Fifth closing run*).
+- The trees' segments of the plan's insertion budget: clk_ck 269.5, clk_h 236.5 and clk_q 243.7 ps at SS against 230 each, while the insertion (389.6 ps) keeps its 30 ps margin and every tree is within its segment at FF. Cause, found on the fourth closing run's layout, which the release repeats: the trees are balanced to a target that the tree stage takes from clk_h's latest sink before any padding (410.0 ps on its estimate); the padding then makes the nets above it lighter, and the latest sinks of clk_ck and clk_h less their delay buffers reach only 345.2 and 346.7 ps on the routed layout, so each tree's latest path carries 43 ps or more of balancing delay below its root, which the plan counts as tree. Attempts: the first closure run's rebuilt trees (305 to 324 ps), clock nets on M2 to M7 (266.9 ps for clk_ck), the 40 um buffer distance (271.8 ps), the tree builder's own latency balancing turned off (a trial, 140 ps deeper, stopped), and a balance in two passes that aims at the depth measured after a first padding (a trial: trees 251.0, 249.7 and 225.0 ps on the estimate against 284.1, 260.2 and 263.2, insertion 406.8 against 417.3 ps). The last left one clock net at 146 ps of slew, because within the tree stage the estimate leaves out the wires of nets that the stage has just edited, so it is not in the flow; running the stage's edits in a session of their own is the next step (run record *Fifth closing run*).
 - Hold cells: 2,287 against the goal of well under 2,000. The cause is found: the flow repairs hold in sessions that load both corners, where a divided clock takes the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. Repairing register paths with one corner loaded at a time and port paths with both left 1,291 hold buffers before routing in the fifth closing run (2,137 in the fourth), but its ECO then stopped twice with nets left unrouted: the ECO's incremental global route takes up only the nets that it sees change, and of the 134 nets whose pins the sessions before it had changed it took 110; the 4 nets left open join hold buffers from the FF session to the registers beside them, and have no guide. The split is out of the flow until the ECO routes those nets (run record *Fifth closing run*).
-- Release 1.0: no run of a clean checkout has yet given a layout that passes the sign-off command. The fourth closing run passed only on a second pass in its own build, and the fifth stopped in the ECO. `signoff run --release` has not been run.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
-`make signoff-faults` on the fourth closing run's layout caught all 8 faults, the clock-pair fault among them (it now slows the clk_q tree with regular-Vt twins of its buffers, which keep their pins, so its copy extracts).
+`make signoff-faults` on the release layout caught all 8 faults, the clock-pair fault among them (it now slows the clk_q tree with regular-Vt twins of its buffers, which keep their pins, so its copy extracts).
 
 The block is flat, so there is no flat-timing script across levels.
 
