@@ -110,19 +110,28 @@ $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts,5_cts)
 
-# Hold in the functional mode
+# One hold session (flow/hold.tcl): the database read, the one written, the
+# class of paths, the mode, the margin, the corners loaded and, on a routed
+# database, its extraction
+hold_session = $(call openroad_stage,hold,$(2),HOLD_IN=$(1) HOLD_OUT=$(2) HOLD_CLASS=$(3) HOLD_MODE=$(4) \
+  HOLD_MARGIN=$(5) FLOW_CORNERS="$(6)" HOLD_SPEF=$(7))
+
+# Hold in the functional mode: register paths at each corner alone, then
+# port paths at both corners (see repair_hold in flow/common.tcl)
 $(STAMPS)/hold: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/hold.tcl,$(CTS_VARS))
+	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/extracted.tcl flow/hold.tcl,$(CTS_VARS))
 
 $(BUILD)/5_1_hold.odb: $(STAMPS)/hold
-	$(call openroad_stage,hold,5_1_hold)
+	$(call hold_session,5_cts,5_1_hold_ff,registers,func,$(CTS_HOLD_MARGIN),ff)
+	$(call hold_session,5_1_hold_ff,5_1_hold_ss,registers,func,$(CTS_HOLD_MARGIN),ss)
+	$(call hold_session,5_1_hold_ss,5_1_hold,ports,func,$(CTS_HOLD_MARGIN),ss ff)
 
-# Hold in the shift mode
+# Hold in the shift mode, every path at both corners
 $(STAMPS)/shift_hold: $(BUILD)/5_1_hold.odb FORCE
-	$(call stamp,$< $(FLOW_SHIFT_SDC) flow/common.tcl flow/shift_hold.tcl,$(SHIFT_VARS))
+	$(call stamp,$< $(FLOW_SHIFT_SDC) flow/common.tcl flow/extracted.tcl flow/hold.tcl,$(SHIFT_VARS))
 
 $(BUILD)/5_2_shift_hold.odb: $(STAMPS)/shift_hold
-	$(call openroad_stage,shift_hold,5_2_shift_hold)
+	$(call hold_session,5_1_hold,5_2_shift_hold,all,shift,$(SHIFT_HOLD_MARGIN),ss ff)
 
 # Global route, judged before detailed routing, with a picture of its
 # congestion
@@ -142,10 +151,15 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 # Repair on extracted wires and route the repaired nets
 $(STAMPS)/eco: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$< $(BUILD)/6_route.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl \
-	  flow/extracted.tcl flow/eco_shift.tcl flow/eco.tcl,$(ECO_VARS))
+	  flow/extracted.tcl flow/hold.tcl flow/eco.tcl,$(ECO_VARS))
 
+# Hold on the extracted wires first: the shift mode, then the functional
+# register paths at each corner alone. The ECO session places and routes
+# their buffers, and repairs slew, setup and the port paths' hold.
 $(BUILD)/6_2_eco.odb: $(STAMPS)/eco
-	$(call openroad_stage,eco_shift,6_2_eco_shift)
+	$(call hold_session,6_route,6_2_eco_shift,all,shift,$(ECO_HOLD_MARGIN),ss ff,6_route.spef)
+	$(call hold_session,6_2_eco_shift,6_2_eco_hold_ff,registers,func,$(ECO_HOLD_MARGIN),ff,6_route.spef)
+	$(call hold_session,6_2_eco_hold_ff,6_2_eco_hold_ss,registers,func,$(ECO_HOLD_MARGIN),ss,6_route.spef)
 	$(call openroad_stage,eco,6_2_eco)
 
 # Fill, database, DEF, netlist and GDS

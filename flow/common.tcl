@@ -9,6 +9,10 @@ file mkdir $reports
 
 suppress_message STA 1212
 
+# The corners that a session loads: both, or one alone where a repair must
+# see each corner's clock latency on its own (see repair_hold)
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss ff}}]
+
 proc read_physical_views {} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,8 +28,11 @@ proc read_physical_views {} {
 proc read_timing_views {} {
   global platform
   set lib $platform/lib/NLDM
-  define_corners ss ff
+  define_corners {*}$::corners
   foreach {corner tag} {ss SS ff FF} {
+    if {$corner ni $::corners} {
+      continue
+    }
     foreach vt $::env(FLOW_VT) {
       read_liberty -corner $corner $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
       read_liberty -corner $corner $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
@@ -79,12 +86,50 @@ proc write_stage {name} {
   write_db $build/$name.odb
 }
 
-# Repair hold with the delay cells freed
-proc repair_hold {margin} {
+# Repair hold with the delay cells freed, on one class of paths: all of
+# them, registers (between registers and macros, ports left out) or ports
+# (from inputs and to outputs). The class's exceptions stay for the rest
+# of the session, since removing them (unset_path_exceptions) grew one
+# session past 43 GB; the stage reports then say so.
+# With both corners in one session, a divided clock takes the slow corner's
+# latency up to its divider at the fast corner too, and the repair mends
+# misses that one corner alone doesn't have: on the fourth closing run's
+# tree, 1,841 endpoints missed with both corners loaded and 1,179 at the
+# fast corner alone. Register paths are therefore repaired with one corner
+# loaded, each in turn, and port paths with both, since their repair at the
+# fast corner alone broke setup at the slow corner on 43 DFI port paths
+# (-109 ps). On that tree the split took 1,281 hold buffers where one repair
+# of every path at both corners took 2,134, and hold and setup were met at
+# each corner read alone.
+proc repair_hold {margin {class all}} {
+  set exceptions {}
+  switch $class {
+    all {}
+    registers {
+      lappend exceptions [list -from [all_inputs]] [list -to [all_outputs]]
+    }
+    ports {
+      set registers [all_registers]
+      lappend exceptions [list -from $registers -to $registers]
+      set macros [get_cells -quiet -filter "is_macro == 1" *]
+      if {[llength $macros] > 0} {
+        lappend exceptions [list -from $registers -to $macros] [list -from $macros -to $registers]
+      }
+    }
+    default {
+      utl::error FLW 70 "unknown class of hold paths: $class"
+    }
+  }
+  foreach exception $exceptions {
+    set_false_path -hold {*}$exception
+  }
   unset_dont_use $::env(CTS_HOLD_CELLS)
   repair_timing -hold -hold_margin $margin \
     -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
   set_dont_use $::env(CTS_HOLD_CELLS)
+  if {$class ne "all"} {
+    set ::hold_class $class
+  }
 }
 
 # Legalize with the flow's padding and check the result. With -retry a
@@ -275,12 +320,15 @@ proc report_stage {name {lines {}}} {
   puts "Stage $name"
   puts ""
   report_cell_counts
+  if {[info exists ::hold_class]} {
+    puts "Hold below: [string trimright $::hold_class s] paths only, as repaired in this session"
+  }
   foreach line $lines {
     puts $line
   }
   puts ""
   puts [format "%-8s %-6s %-6s %10s %12s %10s" clock corner check "WNS (ps)" "TNS (ps)" failing]
-  foreach scene {ss ff} {
+  foreach scene $::corners {
     foreach delay {max min} {
       foreach clock [all_clocks] {
         lassign [clock_slack [get_name $clock] $scene $delay] worst total count
@@ -295,11 +343,13 @@ proc report_stage {name {lines {}}} {
     }
   }
   puts ""
-  puts "Setup at ss by clock pair"
+  # Break setup down at the slowest corner loaded
+  set slow [lindex $::corners 0]
+  puts "Setup at $slow by clock pair"
   puts [format "%-8s %-8s %10s %12s %10s" from to "WNS (ps)" "TNS (ps)" failing]
   foreach from [all_clocks] {
     foreach to [all_clocks] {
-      lassign [clock_slack [get_name $to] ss max [get_name $from]] worst total count
+      lassign [clock_slack [get_name $to] $slow max [get_name $from]] worst total count
       if {$worst ne ""} {
         puts [format "%-8s %-8s %10.1f %12.1f %10d" [get_name $from] [get_name $to] $worst $total $count]
       }
@@ -308,13 +358,13 @@ proc report_stage {name {lines {}}} {
   foreach from [all_clocks] {
     foreach to [all_clocks] {
       set group [get_name $to]
-      set paths [find_timing_paths -from $from -path_group $group -path_delay max -scenes ss]
+      set paths [find_timing_paths -from $from -path_group $group -path_delay max -scenes $slow]
       if {[llength $paths] == 0} {
         continue
       }
       puts ""
-      puts "Worst setup path from [get_name $from] to $group at ss"
-      report_checks -from $from -path_group $group -path_delay max -scenes ss -format full_clock_expanded \
+      puts "Worst setup path from [get_name $from] to $group at $slow"
+      report_checks -from $from -path_group $group -path_delay max -scenes $slow -format full_clock_expanded \
         -fields {fanout capacitance slew} -digits 1
     }
   }

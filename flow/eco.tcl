@@ -6,7 +6,7 @@ source [file dirname [info script]]/extracted.tcl
 
 set ::clock_tree_built 1
 set_dont_use $::env(PLACE_DONT_USE)
-load_stage $build/6_2_eco_shift.odb
+load_stage $build/6_2_eco_hold_ss.odb
 set_propagated_clock [all_clocks]
 route_layers
 set block [ord::get_db_block]
@@ -28,7 +28,7 @@ read_extracted $build/6_route.spef
 report_stage 6_2_eco_before
 
 # Note each cell's master and place, and each net's pins, as routed. The
-# shift-mode repair before this session has already added its buffers.
+# hold sessions before this one have already added their buffers.
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $build/6_route.odb
 set cells_before [dict create]
@@ -47,7 +47,7 @@ odb::dbDatabase_destroy $routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_hold $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) ports
 
 # Find the new and resized cells, and the nets whose pins changed
 set added 0
@@ -71,6 +71,7 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set new_pins [dict values $touched]
 set summary [list "ECO: $added cells added, $resized resized, $removed removed, [dict size $touched] nets with new pins"]
 puts [lindex $summary 0]
 
@@ -234,6 +235,20 @@ foreach net [$block getNets] {
 lappend summary "ECO: [llength $stranded] untouched nets join a pin across a gcell line from its access point, $unjudged pins without a stored access point not judged"
 puts [lindex $summary end]
 
+# Have the global router route again every net whose pins changed. The
+# hold sessions before this one added their buffers before its incremental
+# route began, so the router took no note of those nets, and where the
+# legalization left a buffer in place it kept their old guides: in the
+# release run it routed 110 of 134 such nets again, and detailed routing
+# then left nets open. Connecting a pin again marks the net for it.
+foreach net $new_pins {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # Remove the wires of every net taken above
 set rewired 0
 dict for {name net} $touched {
@@ -260,6 +275,13 @@ for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
   detailed_route {*}$route_args
 }
 if {![design_is_routed]} {
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  puts "ECO: [llength $open] nets without a wire, first ones: [lrange $open 0 19]"
   utl::error FLW 63 "nets remain unrouted after the ECO"
 }
 lappend summary "ECO detailed route: [drc_markers $reports/6_2_eco_drc.rpt] router violations"

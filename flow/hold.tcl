@@ -1,24 +1,56 @@
-# Functional hold repair
+# Hold repair, one session for each mode, class of paths and set of corners
+#
+# HOLD_IN and HOLD_OUT name the stage databases read and written,
+# HOLD_CLASS the paths repaired (all, registers or ports, see repair_hold),
+# HOLD_MODE the constraints (func or shift) and HOLD_MARGIN the margin in
+# ps. FLOW_CORNERS gives the corners loaded. With HOLD_SPEF the session
+# times the extracted wires of a routed database and leaves its new buffers
+# to the ECO, which places and routes them; without it the buffers are
+# legalized here.
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/extracted.tcl
 
-# Repair hold in a session of its own. The resizer keeps the hold buffers
-# that it found in the session's first repair, so after the setup repair of
-# the tree stage it used only BUFx2 and never the freed delay cells.
+# Each repair runs in a session of its own. The resizer keeps the hold
+# buffers that it found in the session's first repair, so after the setup
+# repair of the tree stage it used only BUFx2 and never the freed delay
+# cells. The SDCs of the two modes are read in sessions of their own too,
+# because switching them in one session crashed the timer.
+# In the shift mode the test muxes pass clk_ck to the clk_h and clk_q trees
+# without the dividers, and paths from those trees into the clk_ck tree
+# launch about a divider delay earlier than in the functional mode.
 set ::clock_tree_built 1
+switch $::env(HOLD_MODE) {
+  func {}
+  shift {
+    set ::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
+  }
+  default {
+    utl::error FLW 71 "unknown mode $::env(HOLD_MODE)"
+  }
+}
+set extracted [expr {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""}]
+set name $::env(HOLD_OUT)
 set_dont_use $::env(PLACE_DONT_USE)
-load_stage $build/5_cts.odb
+load_stage $build/$::env(HOLD_IN).odb
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage 5_1_hold_before
+if {$extracted} {
+  read_extracted $build/$::env(HOLD_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+report_stage ${name}_before
 
-# Repair hold to a margin that covers routing
-repair_hold $::env(CTS_HOLD_MARGIN)
+set before [llength [[ord::get_db_block] getInsts]]
+repair_hold $::env(HOLD_MARGIN) $::env(HOLD_CLASS)
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+puts "Hold, $::env(HOLD_MODE) mode, class $::env(HOLD_CLASS), corners $::corners: $added buffers added"
 
-# Legalize, searching further where the hold buffers crowd the edges
-legalize -retry
-global_connect
-check_supply_pins
-estimate_parasitics -placement
-report_stage 5_1_hold
-write_stage 5_1_hold
+if {!$extracted} {
+  legalize -retry
+  global_connect
+  check_supply_pins
+  estimate_parasitics -placement
+  report_stage $name [list "Hold buffers added: $added"]
+}
+write_stage $name

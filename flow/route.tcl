@@ -81,7 +81,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_route -start_incremental
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
-    repair_hold $::env(ROUTE_HOLD_MARGIN)
+    # Port paths only: register paths need one corner a session, and the
+    # ECO repairs those on the extracted wires
+    repair_hold $::env(ROUTE_HOLD_MARGIN) ports
     legalize -retry
     global_connect
     file delete $congestion
