@@ -71,7 +71,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-set new_pins [dict values $touched]
 set summary [list "ECO: $added cells added, $resized resized, $removed removed, [dict size $touched] nets with new pins"]
 puts [lindex $summary 0]
 
@@ -235,28 +234,39 @@ foreach net [$block getNets] {
 lappend summary "ECO: [llength $stranded] untouched nets join a pin across a gcell line from its access point, $unjudged pins without a stored access point not judged"
 puts [lindex $summary end]
 
-# Have the global router route again every net whose pins changed. The
-# hold sessions before this one added their buffers before its incremental
-# route began, so the router took no note of those nets, and where the
-# legalization left a buffer in place it kept their old guides: in the
-# release run it routed 110 of 134 such nets again, and detailed routing
-# then left nets open. Connecting a pin again marks the net for it.
-foreach net $new_pins {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# Remove the wires of every net taken above
+# Give every taken net a new database net, which the global router then
+# routes. Its incremental route takes up only the nets that change while it
+# watches, and the hold sessions before this one added their buffers before
+# it began: connecting a pin again or moving a cell by one unit and back
+# left 4 of their nets in the fifth closing run without guide or wire.
 set rewired 0
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
     incr rewired
   }
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  dict set touched $name $net
 }
 lappend summary "ECO: [dict size $touched] nets to route, $rewired wires removed"
 puts [lindex $summary end]
