@@ -101,7 +101,7 @@ proc write_stage {name} {
 # (-109 ps). On that tree the split took 1,281 hold buffers where one repair
 # of every path at both corners took 2,134, and hold and setup were met at
 # each corner read alone.
-proc repair_hold {margin {class all}} {
+proc hold_exceptions {class} {
   set exceptions {}
   switch $class {
     all {}
@@ -123,6 +123,10 @@ proc repair_hold {margin {class all}} {
   foreach exception $exceptions {
     set_false_path -hold {*}$exception
   }
+}
+
+proc repair_hold {margin {class all}} {
+  hold_exceptions $class
   unset_dont_use $::env(CTS_HOLD_CELLS)
   repair_timing -hold -hold_margin $margin \
     -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)

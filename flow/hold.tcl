@@ -46,6 +46,45 @@ repair_hold $::env(HOLD_MARGIN) $::env(HOLD_CLASS)
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 puts "Hold, $::env(HOLD_MODE) mode, class $::env(HOLD_CLASS), corners $::corners: $added buffers added"
 
+# Time the extracted wires again and put a delay cell in front of each
+# endpoint still under the margin. The resizer estimates every net that it
+# edits, one that it restores too, and in this session that net keeps the
+# estimate. In the fifth closing run's shift-mode ECO session the estimate
+# of the port net sch_rd_ready was 6.8 ps slower than its wire, the repair
+# counted sched_link.read_accept_q_reg/D as mended without a cell on its
+# path, and sign-off found it 5.8 ps short at FF.
+if {$extracted} {
+  read_extracted $build/$::env(HOLD_SPEF)
+  hold_exceptions $::env(HOLD_CLASS)
+  set block [ord::get_db_block]
+  set cell [lindex $::env(CTS_HOLD_CELLS) end]
+  set mended {}
+  foreach scene $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
+      set slack [expr {[$path slack] * 1e12}]
+      set pin [get_full_name [$path pin]]
+      if {$slack >= $::env(HOLD_MARGIN) || $pin in $mended} {
+        continue
+      }
+      if {[get_property [$path pin] is_port]} {
+        puts [format "Hold on extracted wires: %s at %s, %.1f ps, a port, left" $pin $scene $slack]
+        continue
+      }
+      lassign [[[sta::sta_to_db_pin [$path pin]] getInst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      unset_dont_use $cell
+      insert_buffer -buffer_cell $cell -load_pins [$path pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_mend_[llength $mended] -net_name hold_mend_[llength $mended]_net
+      set_dont_use $cell
+      puts [format "Hold on extracted wires: %s at %s, %.1f ps, delay cell added" $pin $scene $slack]
+      lappend mended $pin
+    }
+  }
+  puts "Hold on extracted wires: [llength $mended] endpoints given a delay cell"
+}
+
 if {!$extracted} {
   legalize -retry
   global_connect
