@@ -550,7 +550,7 @@ On the release run every segment above met its budget at sign-off, with +10.9 ps
 
 For hold, every crossing among clk_ck, clk_h and clk_q is a same-edge path between trees that match within 80 ps, with 8 ps of hold uncertainty. The macro inputs are covered by the early macro clock described under Clocking.
 
-The flow repairs hold by class of path, each in a session of its own. With both corners loaded in one session, a divided clock takes the slow corner's latency up to its divider at the fast corner too, so a repair there mends misses that sign-off, which reads one corner at a time, does not see: on the fourth closing run's tree 1,841 endpoints missed with both corners loaded and 1,179 with the fast corner alone. Register-to-register and register-to-macro paths are therefore repaired with one corner loaded, FF and then SS, and port paths with both, because a repair of the port paths at FF alone broke setup at SS on 43 DFI port paths (-109 ps). The shift mode is repaired with both corners, since its muxes bypass the dividers. The same split runs after the tree, at global route (port paths only) and in the ECO on the extracted wires. On the fourth closing run's tree the hold stage then added 773 buffers at FF, none at SS and 508 on port paths, against 2,134 in one repair of every path at both corners.
+The flow repairs hold by class of path, each in a session of its own. With both corners loaded in one session, a divided clock takes the slow corner's latency up to its divider at the fast corner too, so a repair there mends misses that sign-off, which reads one corner at a time, does not see: on the fourth closing run's tree 1,841 endpoints missed with both corners loaded and 1,179 with the fast corner alone. Register-to-register and register-to-macro paths are therefore repaired with one corner loaded, FF and then SS, and port paths with both, because a repair of the port paths at FF alone broke setup at SS on 43 DFI port paths (-109 ps). The shift mode is repaired with both corners, since its muxes bypass the dividers. The same split runs after the tree, at global route (port paths only) and in the ECO on the extracted wires. On the fourth closing run's tree the hold stage then added 773 buffers at FF, none at SS and 508 on port paths, against 2,134 in one repair of every path at both corners. The hold sessions on the routed layout only add their buffers, and the ECO's own session places and routes them. Its incremental global route takes up only the nets that change while it runs, so the ECO gives each net that it routes again a new database net. Each session on the extracted wires also reads them again after its repair and puts a delay cell in front of every endpoint still under the margin, because the repair keeps an estimate for each net that it has touched. Release 1.0 was built before this split and has 2,287 hold cells. With the split, the fifth closing run's layout passed sign-off with 1,357 (run record *Fifth closing run*, fourth pass, a pass that re-ran the ECO in that run's build).
 
 Verification and sign-off
 =========================

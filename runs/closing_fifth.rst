@@ -4,7 +4,7 @@ Fifth closing run
 
 The run was one ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`` in a fresh clone of commit b97b69c with an empty build folder, on cores 0 to 11, meant as the release run. It started at 15:45 UTC. Commit b97b69c repaired hold by class of path: register paths with one corner loaded at a time, port paths with both (see *Trials before the run*). The run's placement and tree repeat the fourth closing run's exactly (equal checksums of ``4_place.odb`` and ``5_cts.odb``).
 
-The run stopped in the ECO after 6,952 s with FLW-0063: nets remained without a wire after the ECO's detailed route, which itself reported 0 violations. Commit 3b9dbe8 tried a fix, and ``make signoff`` ran again in the same build, where make's content stamps re-ran only the ECO (1,900 s); it stopped the same way and named the nets: ``net12006``, ``net12013``, ``net12014`` and ``net12024``. Neither pass reached fill, GDS, the sign-off command or the own checks, so this run has no sign-off figures. Commit 938c830 takes the hold split out of the flow again, which returns the flow to the fourth closing run's (commit a6e4c8f, SIGNOFF PASS on its second pass). No view, fault run or layout picture was made from this run.
+The run stopped in the ECO after 6,952 s with FLW-0063: nets remained without a wire after the ECO's detailed route, which itself reported 0 violations. Commit 3b9dbe8 tried a fix, and ``make signoff`` ran again in the same build, where make's content stamps re-ran only the ECO (1,900 s); it stopped the same way and named the nets: ``net12006``, ``net12013``, ``net12014`` and ``net12024``. Neither pass reached fill, GDS, the sign-off command or the own checks. Commit 938c830 took the hold split out of the flow again for the release run. Two more passes in a copy of this build, after the release run, re-ran the ECO onward with the split back in the flow (commit 1b3df0e): the third with a new database net for each net that the ECO routes again (commit 2a08129), which routed clean and failed the sign-off command on one shift-mode hold path, and the fourth with the hold sessions timed again on the extracted wires (commit 4b8c14a), which gave **SIGNOFF PASS** with 1,357 hold cells (see *Third and fourth passes*). No view, fault run or layout picture was made from this run.
 
 Stages
 ======
@@ -52,6 +52,61 @@ The ECO failure
 ===============
 
 The ECO session starts an incremental global route, repairs, legalizes the new and resized cells, removes the wires of every net whose pins changed since ``6_route.odb``, and ends the incremental route before the detailed route. The incremental route takes up only the nets that it sees change inside that session. The hold sessions that run before it (the shift mode in the fourth closing run; now also register paths at FF and at SS) add their buffers in sessions of their own, so the router learns of their nets only where the ECO's legalization moves a buffer; a net whose buffer stays where the repair put it keeps the guides of the routed layout, which do not reach the new pins. The global route took 110 of the 134 nets whose pins had changed (54 of 56 in the fourth closing run, whose ECO passed). Commit 3b9dbe8 connected one pin of each such net again inside the incremental route, meant to mark it for the router; the count stayed at 110, so that did not reach the router. The 4 nets left open are the outputs of 4 hold buffers that the FF session on register paths added (``hold12007``, ``hold12014``, ``hold12015`` and ``hold12025``), each placed within 1 um of the register that it feeds, near the west edge; read from that session's database, the nets have no guide. A third try, after this record's flow change and outside the flow, moved every added cell by one database unit and back inside the incremental route; the route still took 110 nets, so a move does not reach the router either. The next step is to give each net that has pins but no guide after the incremental route a guide of its own, or to route those nets globally again, and to check the guides before the detailed route.
+
+Third and fourth passes
+=======================
+
+Both passes ran in a copy of this run's build (``/var/cache`` copy of its folder, stages up to the detailed route kept), from a clone with the hold split back in the flow. make's content stamps re-ran the ECO's four sessions, fill and GDS, the sign-off command and the own checks. The third pass ran on cores 12 to 14 at 3 threads beside the release run; the fourth ran the ECO at 12 threads and the checks at 8. Before the fourth pass the floorplan stage ran once more (the shared procs had changed) and wrote a database equal to this run's by checksum; the stamps of the later stages before the ECO were then rewritten without running them, because their scripts' changes touch only the sessions on extracted wires.
+
+Unrouted nets. A probe on the FF session's database (``6_2_eco_hold_ss.odb``) found 20 nets with two or more pins and neither guide nor wire, the outputs of the 20 hold buffers that the FF session had added. An incremental global route around no edit routed none of them; connecting a pin of each again routed none; moving each buffer by 54 database units and back routed none; destroying each net and creating it again under the same name, with its pins connected again, routed all 20. Commit 2a08129 does that for every net that the ECO routes again, keeping its signal type and any non-default rule. In the third pass the incremental route then routed all 1,104 such nets (110 before), and the detailed route ended with 0 violations.
+
+The third pass's sign-off failed on one item: hold in shift mode at FF, -5.8 ps at ``sch_rd_ready`` to ``sched_link.read_accept_q_reg/D`` (1 of 20,353 endpoints), the same path as the fourth closing run's first-pass miss. The ECO's shift-mode session had found that endpoint at -3.6 ps and ended its repair at +5.2 ps over every endpoint, yet read again from its own database with the same parasitics the endpoint was still at -3.6 ps, with no cell added on its path. In the session, after the repair, the port net ``sch_rd_ready`` carried 7.4 fF and 12.9 ps where its extracted wire gives 3.3 fF and 6.1 ps: the resizer estimates each net that it edits, and keeps that estimate for a net that it restores, so the repair counted the endpoint as mended. Commit 4b8c14a reads the extracted wires and the constraints again after each hold session on a routed database and puts a delay cell in front of each endpoint still under the margin. On this build it added one, at ``sched_link.read_accept_q_reg/D``, in the shift-mode session; the FF and SS sessions found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS unless named
+     - Release run
+     - Fifth closing run, fourth pass
+     - Limit
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     -
+   * - Setup WNS (sign-off)
+     - +10.9
+     - +15.3
+     - 0
+   * - Hold WNS (sign-off)
+     - +4.4
+     - +3.4
+     - 0
+   * - Hold cells on the final layout
+     - 2,287 (58 scan, 529 port, 1,700 functional)
+     - 1,357 (49 scan, 527 port, 781 functional)
+     - well under 2,000 (goal)
+   * - Cell area (um2)
+     - 6,972
+     - 6,877
+     - reported
+   * - Insertion, dividers included
+     - 389.6
+     - 386.3
+     - 420
+   * - Tree clk_ck / clk_h / clk_q
+     - 269.5 / 236.5 / 243.7
+     - 269.3 / 233.0 / 244.9
+     - 230
+   * - Spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q (pair report)
+     - 45.8 / 33.8 / 21.2
+     - 50.0 / 40.9 / 25.5
+     - 80
+   * - Clock-path slew, own check
+     - 72.2
+     - 78.3
+     - 80
+
+The ECO sessions took 162, 188 and 173 s and the ECO's routing session 1,643 s at 12 threads; the sign-off command took 1,348 s and the own checks 336 s more at 8 threads. Every own check passed but ``clock_report``, as on the release run. The worst clock-path pin reads 78.3 ps, 1.7 ps under the limit, at ``clkbuf_leaf_1_dfi_tx.line_clock/A``, a sibling of the release layout's worst pin (``clkbuf_leaf_0_dfi_tx.line_clock/A``, 72.2 ps) on the same parent net, so that margin depends on the router. The stages before the ECO of this result come from this run's first pass, not from a run of a clean checkout; a clean run of the flow at commit 4b8c14a has not been made.
 
 Trials before the run
 =====================

@@ -207,3 +207,23 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,972
      - *Release run (release 1.0)*
+   * - Fifth closing run, ECO again in a copy of its build with a new database net for each net routed again (third pass)
+     - 2a08129
+     - ECO, GDS and signoff run (SIGNOFF FAIL), own checks
+     - +15.3 (sign-off, extracted)
+     - 0
+     - -5.8 (sign-off, shift mode, FF)
+     - 0
+     - 0 router violations, deck passes
+     - 6,877
+     - *Fifth closing run* (Third and fourth passes)
+   * - Fifth closing run, ECO again with hold timed again on the extracted wires (fourth pass)
+     - 4b8c14a
+     - ECO, GDS and signoff run (SIGNOFF PASS), own checks
+     - +15.3 (sign-off, extracted)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,877
+     - *Fifth closing run* (Third and fourth passes)

@@ -4,7 +4,7 @@ The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It ta
 
 ![Final layout](runs/layout_release.png)
 
-Release 1.0 is the layout of the release run (run record *Release run (release 1.0)* in `runs/`): one `make signoff` from a fresh clone of commit 20eef98 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too. One of the project's own checks misses, the clock trees' segments of the plan's insertion budget, so the design is **not signed off**. The release carries that miss, listed in `signoff/pending` and below. The run repeats the fourth closing run's second pass exactly (equal placement, tree, hold and final netlist), which passed the same checks only on a second pass in its own build.
+Release 1.0 is the layout of the release run (run record *Release run (release 1.0)* in `runs/`): one `make signoff` from a fresh clone of commit 20eef98 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too. One of the project's own checks misses, the clock trees' segments of the plan's insertion budget, so the design is **not signed off**. The release carries that miss, listed in `signoff/pending` and below. The run repeats the fourth closing run's second pass exactly (equal placement, tree, hold and final netlist), which passed the same checks only on a second pass in its own build. The flow at main has changed since: it repairs hold by class of path, which on the fifth closing run's build passed sign-off with 1,357 hold cells where release 1.0 has 2,287, but it has not yet been run from a clean checkout (see the open items).
 
 ## Targets and measured results
 
@@ -26,7 +26,7 @@ Figures come from the release run (commit 20eef98), through `signoff run --recor
 | Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss**: trees clk_ck 269.5, clk_h 236.5, clk_q 243.7 ps at SS; trunk 53.9, clk_ck branch 66.2, margin 30.4 kept | own check, release |
 | Skew in each domain | 80 ps | clk_ck 57.8, clk_h 48.7, clk_q 28.0 ps at SS; 40.3, 29.1, 16.1 at FF | own check, release |
 | Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 45.8, 33.8, 21.2 ps at SS and 34.8, 23.6, 14.6 at FF (pair report) | own checks, release |
-| Hold cells | well under 2,000 after the tree | 2,287 on the final layout (58 on scan hops, 529 on port paths, 1,700 functional), against 2,505 on the third closing run and 9,642 on the first layout; 1,291 before routing with hold repaired by class of path, whose run stopped in the ECO | `scripts/hold_buffers.tcl`, release; closing_fifth |
+| Hold cells | well under 2,000 after the tree | 2,287 on the release layout (58 on scan hops, 529 on port paths, 1,700 functional); 1,357 (49, 527, 781) with hold repaired by class of path, the flow at main, on a pass that re-ran the ECO in the fifth closing run's build | `scripts/hold_buffers.tcl`, release; closing_fifth (fourth pass) |
 | Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release |
 | Four-state reset simulation | no control output unknown | pass | own check, release |
 | Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release; CI |
@@ -50,7 +50,7 @@ The RTL is frozen at commit b256afa. One change followed with its reason: commit
 Open, each own miss in `signoff/pending` with its figure:
 
 - The trees' segments of the plan's insertion budget: clk_ck 269.5, clk_h 236.5 and clk_q 243.7 ps at SS against 230 each, while the insertion (389.6 ps) keeps its 30 ps margin and every tree is within its segment at FF. Cause, found on the fourth closing run's layout, which the release repeats: the trees are balanced to a target that the tree stage takes from clk_h's latest sink before any padding (410.0 ps on its estimate); the padding then makes the nets above it lighter, and the latest sinks of clk_ck and clk_h less their delay buffers reach only 345.2 and 346.7 ps on the routed layout, so each tree's latest path carries 43 ps or more of balancing delay below its root, which the plan counts as tree. Attempts: the first closure run's rebuilt trees (305 to 324 ps), clock nets on M2 to M7 (266.9 ps for clk_ck), the 40 um buffer distance (271.8 ps), the tree builder's own latency balancing turned off (a trial, 140 ps deeper, stopped), and a balance in two passes that aims at the depth measured after a first padding (a trial: trees 251.0, 249.7 and 225.0 ps on the estimate against 284.1, 260.2 and 263.2, insertion 406.8 against 417.3 ps). The last left one clock net at 146 ps of slew, because within the tree stage the estimate leaves out the wires of nets that the stage has just edited, so it is not in the flow; running the stage's edits in a session of their own is the next step (run record *Fifth closing run*).
-- Hold cells: 2,287 against the goal of well under 2,000. The cause is found: the flow repairs hold in sessions that load both corners, where a divided clock takes the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. Repairing register paths with one corner loaded at a time and port paths with both left 1,291 hold buffers before routing in the fifth closing run (2,137 in the fourth), but its ECO then stopped twice with nets left unrouted: the ECO's incremental global route takes up only the nets that it sees change, and of the 134 nets whose pins the sessions before it had changed it took 110; the 4 nets left open join hold buffers from the FF session to the registers beside them, and have no guide. The split is out of the flow until the ECO routes those nets (run record *Fifth closing run*).
+- Hold cells: release 1.0 has 2,287 against the goal of well under 2,000. The cause is found: a repair session that loads both corners gives a divided clock the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. The flow at main (commits 1b3df0e, 2a08129 and 4b8c14a) repairs register paths with one corner loaded at a time and port paths with both, gives each net that the ECO routes again a new database net (the ECO's incremental route left 4 of them unrouted before), and times each hold session on the extracted wires again after its repair, adding a delay cell where an endpoint is still short (the repair had counted a shift-mode port path as mended from an estimate, and sign-off found it 5.8 ps short). On the fifth closing run's build, with the ECO run again, that flow gave SIGNOFF PASS with 1,357 hold cells, setup +15.3 ps and hold +3.4 ps (run record *Fifth closing run*, third and fourth passes). Its stages before the ECO come from that run, so the flow at main has not yet been run from a clean checkout, and release 1.0 keeps the earlier flow. On that layout the worst clock-path pin read 78.3 ps against 80.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
