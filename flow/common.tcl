@@ -375,3 +375,20 @@ proc report_stage {name {lines {}}} {
   sta::redirect_file_end
   puts "Report: $file"
 }
+
+# Route in detail, then repair antennas and route the repaired nets again.
+# The DRC report, antenna report and maze log take the stage's name.
+proc route_in_detail {name} {
+  global build reports
+  set route_args [list -output_drc $reports/${name}_drc.rpt -output_maze $build/${name}_maze.log -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas -report_file $reports/${name}_antennas.rpt]
+    puts "Antennas: $violations nets in violation"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}

@@ -273,17 +273,7 @@ puts [lindex $summary end]
 
 # Route the taken nets, then repair antennas
 global_route -end_incremental -verbose
-set route_args [list -output_drc $reports/6_2_eco_drc.rpt -output_maze $build/6_2_eco_maze.log -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
-  set violations [check_antennas -report_file $reports/6_2_eco_antennas.rpt]
-  puts "Antennas: $violations nets in violation"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas
-  detailed_route {*}$route_args
-}
+route_in_detail 6_2_eco
 if {![design_is_routed]} {
   set open {}
   foreach net [$block getNets] {

@@ -111,20 +111,8 @@ load_stage $build/6_1_groute.odb
 set_propagated_clock [all_clocks]
 route_layers
 
-# Route in detail on the signal layers set above
-set route_args [list -output_drc $reports/6_route_drc.rpt -output_maze $build/6_route_maze.log -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas and route the repaired nets again
-for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
-  set violations [check_antennas -report_file $reports/6_route_antennas.rpt]
-  puts "Antennas: $violations nets in violation"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas
-  detailed_route {*}$route_args
-}
+# Route in detail on the signal layers set above, then repair antennas
+route_in_detail 6_route
 
 if {![design_is_routed]} {
   utl::error FLW 61 "nets remain unrouted"
