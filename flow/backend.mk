@@ -143,7 +143,7 @@ $(BUILD)/6_1_groute.odb: $(STAMPS)/global_route
 
 # Detailed route and antenna repair
 $(STAMPS)/route: $(BUILD)/6_1_groute.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/route.tcl,$(ROUTE_VARS))
+	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/extracted.tcl flow/route.tcl,$(ROUTE_VARS))
 
 $(BUILD)/6_route.odb: $(STAMPS)/route
 	$(call openroad_stage,route,6_route,ROUTE_STEP=detail)

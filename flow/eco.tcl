@@ -291,10 +291,5 @@ check_supply_pins
 write_stage 6_2_eco
 
 # Report timing on the extracted wires of the repaired layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/6_2_eco.spef
-}
+time_extracted $build/6_2_eco.spef
 report_stage 6_2_eco $summary

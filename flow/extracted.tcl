@@ -13,3 +13,13 @@ proc read_extracted {spef} {
   read_constraints
   set_propagated_clock [all_clocks]
 }
+
+# Extract the routed layout, write its SPEF and time it. Run this after the
+# database is written, since extraction drops the router's patches.
+proc time_extracted {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_extracted $spef
+}

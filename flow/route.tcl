@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/extracted.tcl
 
 # Read the SDC against the built tree
 set ::clock_tree_built 1
@@ -120,13 +121,6 @@ if {![design_is_routed]} {
 puts "Detailed route: [drc_markers $reports/6_route_drc.rpt] router violations"
 write_stage 6_route
 
-# Report timing on extracted wires, after the database is written, since
-# extraction drops the router's patches. The timer sees the extraction only
-# through a SPEF, read for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/6_route.spef
-}
+# Report timing on extracted wires
+time_extracted $build/6_route.spef
 report_stage 6_route
