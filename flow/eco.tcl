@@ -23,8 +23,9 @@ if {$fill > 0} {
 }
 puts "ECO: $fill fill cells removed"
 
-# Time the extracted wires of the routed database
-read_extracted $build/6_route.spef
+# Time the extracted wires of the routed database, and the nets that the
+# hold sessions edited by placement
+read_extracted [edited_spef 6_2_eco_hold_ss $build/6_route.spef $build/6_route.odb]
 report_stage 6_2_eco_before
 
 # Note each cell's master and place, and each net's pins, as routed. The

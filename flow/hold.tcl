@@ -6,7 +6,9 @@
 # ps. FLOW_CORNERS gives the corners loaded. With HOLD_SPEF the session
 # times the extracted wires of a routed database and leaves its new buffers
 # to the ECO, which places and routes them; without it the buffers are
-# legalized here.
+# legalized here. On extracted wires each session writes a SPEF in which
+# the nets edited since routing take their placement estimate
+# (HOLD_OUT_edited.spef), and the next session reads it.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/extracted.tcl
@@ -35,7 +37,9 @@ set_dont_use $::env(PLACE_DONT_USE)
 load_stage $build/$::env(HOLD_IN).odb
 set_propagated_clock [all_clocks]
 if {$extracted} {
-  read_extracted $build/$::env(HOLD_SPEF)
+  set spef $build/$::env(HOLD_SPEF)
+  set routed [file rootname $spef].odb
+  read_extracted [edited_spef $::env(HOLD_IN) $spef $routed]
 } else {
   estimate_parasitics -placement
 }
@@ -52,9 +56,12 @@ puts "Hold, $::env(HOLD_MODE) mode, class $::env(HOLD_CLASS), corners $::corners
 # estimate. In the fifth closing run's shift-mode ECO session the estimate
 # of the port net sch_rd_ready was 6.8 ps slower than its wire, the repair
 # counted sched_link.read_accept_q_reg/D as mended without a cell on its
-# path, and sign-off found it 5.8 ps short at FF.
+# path, and sign-off found it 5.8 ps short at FF. The nets whose pins the
+# repairs changed have no wire that joins their new pins, so they are
+# estimated by placement.
 if {$extracted} {
-  read_extracted $build/$::env(HOLD_SPEF)
+  write_edited_spef $routed $spef $build/${name}_edited.spef
+  read_extracted $build/${name}_edited.spef
   hold_exceptions $::env(HOLD_CLASS)
   set block [ord::get_db_block]
   set cell [lindex $::env(CTS_HOLD_CELLS) end]
@@ -83,6 +90,14 @@ if {$extracted} {
     }
   }
   puts "Hold on extracted wires: [llength $mended] endpoints given a delay cell"
+
+  # Time the delay cells' nets too, and leave the SPEF to the next session
+  if {[llength $mended] > 0} {
+    write_edited_spef $routed $spef $build/${name}_edited.spef
+    read_extracted $build/${name}_edited.spef
+    hold_exceptions $::env(HOLD_CLASS)
+  }
+  report_stage $name [list "Hold buffers added: $added" "Delay cells added: [llength $mended]"]
 }
 
 if {!$extracted} {
