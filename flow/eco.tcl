@@ -272,7 +272,12 @@ dict for {name net} $touched {
 lappend summary "ECO: [dict size $touched] nets to route, $rewired wires removed"
 puts [lindex $summary end]
 
-# Route the taken nets, then repair antennas
+# Route the taken nets, then repair antennas. The detailed router takes no
+# list of nets and no area. On a routed block its first three passes keep
+# the wires and route only the nets without one, but each of them still
+# builds a worker on every tile of the die (pass 0 took 8.5 of 21 minutes
+# at 12 threads on this block), and -droute_end_iter only ends the passes
+# after them.
 global_route -end_incremental -verbose
 route_in_detail 6_2_eco
 if {![design_is_routed]} {
