@@ -7,16 +7,16 @@ create_clock -name clk_ck -period 937.5 [get_ports clk_ck]
 set_clock_uncertainty -setup 28.125 [get_clocks clk_ck]
 
 # clk_h and clk_q
-# Both are created on the QN pin of their divider flop. QN is low while the divided clock is high,
-# because an inverter stands between each flop and its clock mux, so both clocks are inverted: each
-# tree's registers capture on the falling edge of its clock at the QN pin, which comes with a rising
-# clk_ck edge. The tree stage reads wdb_func_tree.sdc instead, which creates them on the clock muxes,
-# because the tree builder crashes on a generated clock at a divider flop's output.
-create_generated_clock -name clk_h -source [get_ports clk_ck] -master_clock clk_ck -divide_by 2 -invert \
-    [get_pins clocks.half_phase_reg/QN]
+# Both are created on the test clock mux behind each divider, and the source latency runs from clk_ck
+# through the divider and the mux. The divider flops have only QN, with an inverter before the mux, so
+# a clock created on QN must be inverted and reaches every register on its falling edge. at_mean_arrival
+# then finds no register to refer the ports to and stops, and the tree stage balances the trees one
+# divided period late.
+create_generated_clock -name clk_h -source [get_ports clk_ck] -master_clock clk_ck -divide_by 2 \
+    [get_pins clocks.half_mux.and_or/Y]
 set_clock_uncertainty -setup 56.25 [get_clocks clk_h]
-create_generated_clock -name clk_q -source [get_ports clk_ck] -master_clock clk_ck -divide_by 4 -invert \
-    [get_pins clocks.quarter_phase_reg/QN]
+create_generated_clock -name clk_q -source [get_ports clk_ck] -master_clock clk_ck -divide_by 4 \
+    [get_pins clocks.quarter_mux.and_or/Y]
 set_clock_uncertainty -setup 112.5 [get_clocks clk_q]
 
 # clk_cfg, register port

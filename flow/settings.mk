@@ -4,9 +4,6 @@
 export FLOW_THREADS       ?= 8
 export FLOW_VT            ?= L R SL
 export FLOW_SDC           ?= constraints/wdb_func.sdc
-# The tree stage creates clk_h and clk_q on the clock muxes, because the
-# tree builder crashes on a generated clock at a divider flop's output
-export FLOW_TREE_SDC      ?= constraints/wdb_func_tree.sdc
 
 # Keep signals, clocks included, within M2 to M7. Clock nets take the same
 # layers as signals. Held to M5 to M7, the nets above the leaves that cross
