@@ -1,46 +1,5 @@
 # Clock-pair arrival spread
 
-source [file dirname [info script]]/../flow/common.tcl
-source [file dirname [info script]]/../flow/clock_tree.tcl
-
-set odb [expr {[info exists ::env(CLOCK_PAIRS_ODB)] ? $::env(CLOCK_PAIRS_ODB) : "$build/6_final.odb"}]
-set work [expr {[info exists ::env(CLOCK_PAIRS_WORK)] ? $::env(CLOCK_PAIRS_WORK) : "$build/clock_pairs"}]
-set sdc_files [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/wdb_func.sdc"}]
-set corners {ss ff}
-set pairs {{clk_ck clk_h} {clk_ck clk_q} {clk_h clk_q}}
-set limit 80.0
-set spef $work/layout.spef
-
-proc fail {message} {
-  puts "clock_pairs: FAIL, $message"
-  exit 1
-}
-
-# Extract the routed layout once, since ASAP7 has one set of RC rules for
-# every corner
-proc extract {odb spef} {
-  global platform
-  puts "clock_pairs: reading $odb"
-  read_db $odb
-  set clock_nets 0
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_nets
-      if {[$net getWire] eq "NULL"} {
-        incr unrouted
-      }
-    }
-  }
-  if {$clock_nets == 0 || $unrouted > 0} {
-    fail "$odb is not a routed layout: $unrouted of $clock_nets clock nets have no wires"
-  }
-  puts "clock_pairs: extracting parasitics"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-}
-
 proc late_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -54,44 +13,12 @@ proc sink_summary {arrival names} {
   return [dict create count [llength $ranked] earliest [lindex $ranked 0] latest [lindex $ranked end]]
 }
 
-# Time one corner of the functional mode and write its figures as a Tcl
-# dictionary
-proc measure {odb spef corner result} {
-  global platform sdc_files pairs
-  set label "clock_pairs: $corner:"
-
-  puts "$label reading $odb"
-  read_db $odb
-  define_corners $corner
-  set tag [string toupper $corner]
-  set lib $platform/lib/NLDM
-  foreach vt $::env(FLOW_VT) {
-    read_liberty $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-    read_liberty $lib/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  }
-  read_liberty $lib/fakeregfile_128x64.lib
-  read_liberty $lib/fakeregfile_32x46.lib
-
-  # Time the built tree as sign-off does
-  set ::clock_tree_built 1
-  foreach file $sdc_files {
-    puts "$label reading $file"
-    read_sdc $file
-  }
-  set_propagated_clock [all_clocks]
-  puts "$label reading $spef"
-  read_spef $spef
-
-  # Find the divider registers
+# Spread of each pair of clocks in the timed design: the late arrivals of
+# the register and macro clock pins that a timed path joins to a register or
+# macro of the other clock, dividers left out. The clock report takes its
+# spreads from here too.
+proc pair_spreads {dividers pairs label} {
   set block [ord::get_db_block]
-  set master_port [$block findBTerm [get_full_name [get_property [get_clocks clk_ck] sources]]]
-  set dividers {}
-  dict for {clock parts} [divided_clock_structure $master_port [get_clocks {clk_h clk_q}]] {
-    lappend dividers [[dict get $parts divider] getName]
-  }
 
   # List the sinks of the trees: register and macro clock pins. Clock gates
   # are cells of the tree, so a path into a gate's enable is left out.
@@ -129,7 +56,7 @@ proc measure {odb spef corner result} {
   # its fan-in gives each register of the first clock that launches into it.
   set arrival [dict create]
   set divider_links 0
-  set figures [dict create corner $corner odb $odb dividers $dividers]
+  set figures [dict create]
   foreach pair $pairs {
     lassign $pair first second
     set members [dict create $first {} $second {}]
@@ -220,6 +147,97 @@ proc measure {odb spef corner result} {
   }
 
   dict set figures divider_links $divider_links
+  return $figures
+}
+
+# Stop here when another script reads only the procedures above
+if {[info exists ::clock_pairs_procs]} {
+  return
+}
+
+source [file dirname [info script]]/../flow/common.tcl
+source [file dirname [info script]]/../flow/clock_tree.tcl
+
+set odb [expr {[info exists ::env(CLOCK_PAIRS_ODB)] ? $::env(CLOCK_PAIRS_ODB) : "$build/6_final.odb"}]
+set work [expr {[info exists ::env(CLOCK_PAIRS_WORK)] ? $::env(CLOCK_PAIRS_WORK) : "$build/clock_pairs"}]
+set sdc_files [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/wdb_func.sdc"}]
+set corners {ss ff}
+set pairs {{clk_ck clk_h} {clk_ck clk_q} {clk_h clk_q}}
+set limit 80.0
+set spef $work/layout.spef
+
+proc fail {message} {
+  puts "clock_pairs: FAIL, $message"
+  exit 1
+}
+
+# Extract the routed layout once, since ASAP7 has one set of RC rules for
+# every corner
+proc extract {odb spef} {
+  global platform
+  puts "clock_pairs: reading $odb"
+  read_db $odb
+  set clock_nets 0
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+      if {[$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    }
+  }
+  if {$clock_nets == 0 || $unrouted > 0} {
+    fail "$odb is not a routed layout: $unrouted of $clock_nets clock nets have no wires"
+  }
+  puts "clock_pairs: extracting parasitics"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Time one corner of the functional mode and write its figures as a Tcl
+# dictionary
+proc measure {odb spef corner result} {
+  global platform sdc_files pairs
+  set label "clock_pairs: $corner:"
+
+  puts "$label reading $odb"
+  read_db $odb
+  define_corners $corner
+  set tag [string toupper $corner]
+  set lib $platform/lib/NLDM
+  foreach vt $::env(FLOW_VT) {
+    read_liberty $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+    read_liberty $lib/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  read_liberty $lib/fakeregfile_128x64.lib
+  read_liberty $lib/fakeregfile_32x46.lib
+
+  # Time the built tree as sign-off does
+  set ::clock_tree_built 1
+  foreach file $sdc_files {
+    puts "$label reading $file"
+    read_sdc $file
+  }
+  set_propagated_clock [all_clocks]
+  puts "$label reading $spef"
+  read_spef $spef
+
+  # Find the divider registers
+  set block [ord::get_db_block]
+  set master_port [$block findBTerm [get_full_name [get_property [get_clocks clk_ck] sources]]]
+  set dividers {}
+  dict for {clock parts} [divided_clock_structure $master_port [get_clocks {clk_h clk_q}]] {
+    lappend dividers [[dict get $parts divider] getName]
+  }
+
+  # Measure the pairs
+  set figures [dict merge [dict create corner $corner odb $odb dividers $dividers] \
+                 [pair_spreads $dividers $pairs $label]]
   set channel [open $result w]
   puts $channel $figures
   close $channel

@@ -3,6 +3,12 @@
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/clock_tree.tcl
 
+# Take the pair spreads from the pair report's procedures. The path counts
+# from the project's root, as the SDC paths do, so that a copy of this script
+# in another folder reads the same procedures.
+set ::clock_pairs_procs 1
+source scripts/clock_pairs.tcl
+
 set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$build/5_cts.odb"}]
 set corners {ss ff}
 set synchronous {clk_ck clk_h clk_q}
@@ -175,48 +181,19 @@ proc measure_corner {odb corner result} {
     dict set figures extremes $clock [list {*}[lrange $ranked 0 1] {*}[lrange $ranked end-1 end]]
   }
 
-  # Spread between the sinks of two domains that exchange data: the clock
-  # pins at both ends of each endpoint's worst path between them
-  set domain_of [dict create]
-  dict for {clock names} $members {
-    foreach name $names {
-      dict lappend domain_of $name $clock
-    }
-  }
+  # Spread between the sinks of two domains that exchange data, measured as
+  # the pair report measures it
+  set spreads [pair_spreads $divider_names $pairs "clock_report: $corner:"]
   foreach pair $pairs {
-    lassign $pair first second
-    set exchanging [dict create]
-    foreach {from to} [list $first $second $second $first] {
-      set ends {}
-      foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                          -group_path_count 1000000 -endpoint_path_count 1] {
-        lappend ends [$path_end pin]
-        set start [[[$path_end path] start_path] pin]
-        if {![get_property $start is_port]} {
-          foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"] {
-            set name [get_full_name $pin]
-            if {[dict exists $domain_of $name] && $from in [dict get $domain_of $name]} {
-              dict set exchanging $name 1
-            }
-          }
-        }
-      }
-      if {[llength $ends] == 0} {
-        continue
-      }
-      foreach pin [get_pins -of_objects [get_cells -of_objects $ends] -filter "is_clock"] {
-        set name [get_full_name $pin]
-        if {[dict exists $domain_of $name] && $to in [dict get $domain_of $name]} {
-          dict set exchanging $name 1
-        }
-      }
+    if {![dict exists $spreads pair $pair spread]} {
+      utl::error FLW 57 "no sinks exchange data between [join $pair { and }]"
     }
-    if {[dict size $exchanging] == 0} {
-      utl::error FLW 57 "no sinks exchange data between $first and $second"
+    dict set figures spread $pair [dict get $spreads pair $pair spread]
+    set count 0
+    dict for {clock side} [dict get $spreads pair $pair side] {
+      incr count [dict get $side count]
     }
-    set times [lmap name [dict keys $exchanging] {dict get $arrival $name}]
-    dict set figures spread $pair [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    dict set figures exchanging $pair [llength $times]
+    dict set figures exchanging $pair $count
   }
 
   set channel [open $result w]
