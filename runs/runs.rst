@@ -227,3 +227,13 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,877
      - *Fifth closing run* (Third and fourth passes)
+   * - Generated clocks on the divider flops, constraints only, on the release layout
+     - 8487eba
+     - signoff run --only timing (SIGNOFF FAIL, the constraints stop), own clock reports fail; not adopted
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 6,972 (release layout)
+     - *Generated clocks on the divider flops*
