@@ -83,7 +83,7 @@ The tree stage also ran once with the flop form, unplanned. ``make clock-report`
      - Mux form (release 1.0)
      - Flop form (8487eba)
    * - ``signoff run --only timing``
-     - every timing check passes, setup +10.9 ps, hold +4.4 ps
+     - 8 of 8 checks pass, setup +10.9 ps, hold +4.4 ps
      - SIGNOFF FAIL, the constraints stop at line 61
    * - Clock report
      - FAIL on the tree segments only, insertion 389.6 ps
@@ -92,7 +92,7 @@ The tree stage also ran once with the flop form, unplanned. ``make clock-report`
      - PASS, spreads 45.8, 33.8 and 21.2 ps
      - FAIL, no figures
 
-Commit 4d84bb0 reverts the attempt and writes the reason in the functional constraints. clk_h and clk_q stay on the mux outputs, where the timer traces the same source latency through the divider flop and the mux, so the requirement for clocks on the divider flops is not met as written.
+Commit 4d84bb0 reverts the attempt and writes the reason in the functional constraints. The same sign-off command on the reverted constraints (``--out build/signoff/genclk_timing_mux``, 1,169 s) passed all 8 timing checks, and every figure that it printed equals the release run's: setup +10.9 ps, hold +4.4 ps, 41,880 timed endpoints, 16 exceptions over 504 endpoints. clk_h and clk_q stay on the mux outputs, where the timer traces the same source latency through the divider flop and the mux, so the requirement for clocks on the divider flops is not met as written.
 
 The clock report's spread
 =========================
