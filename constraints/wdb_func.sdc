@@ -7,8 +7,11 @@ create_clock -name clk_ck -period 937.5 [get_ports clk_ck]
 set_clock_uncertainty -setup 28.125 [get_clocks clk_ck]
 
 # clk_h and clk_q
-# Both are created on the test clock muxes behind the dividers, never on a divider flop, so that the
-# source latency runs from clk_ck through the divider and mux and the tree builder sees one clock per net.
+# Both are created on the test clock mux behind each divider, and the source latency runs from clk_ck
+# through the divider and the mux. The divider flops have only QN, with an inverter before the mux, so
+# a clock created on QN must be inverted and reaches every register on its falling edge. at_mean_arrival
+# then finds no register to refer the ports to and stops, and the tree stage balances the trees one
+# divided period late.
 create_generated_clock -name clk_h -source [get_ports clk_ck] -master_clock clk_ck -divide_by 2 \
     [get_pins clocks.half_mux.and_or/Y]
 set_clock_uncertainty -setup 56.25 [get_clocks clk_h]
