@@ -78,11 +78,26 @@ proc measure_corner {odb corner result} {
     }
     dict set roots $clock [output_net [dict get $parts mux]]
   }
+  # Take the clk_ck root from the buffer chain on the branch net that fans
+  # out, passing over the delay chains that lead to the muxes' bypass
+  # inputs. Up to the release run the report took whichever chain came last,
+  # which was a bypass chain, and counted the root buffer into the tree.
+  set muxes [lmap parts [dict values $structure] {dict get $parts mux}]
   set branch_net [[lindex $branch_pins 0] getNet]
   foreach iterm [net_loads $branch_net] {
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      dict set roots clk_ck [chain_end [output_net $inst]]
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set net [chain_end [output_net $inst]]
+    set bypass 0
+    foreach load [net_loads $net] {
+      if {[lsearch -exact $muxes [$load getInst]] >= 0} {
+        set bypass 1
+      }
+    }
+    if {!$bypass} {
+      dict set roots clk_ck $net
     }
   }
   if {![dict exists $roots clk_ck]} {
