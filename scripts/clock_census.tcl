@@ -1,0 +1,118 @@
+# Clock cells by role
+
+proc fail {message} {
+  puts "clock_census: FAIL, $message"
+  exit 1
+}
+
+if {![info exists ::env(CLOCK_CENSUS_ODB)]} {
+  fail "set CLOCK_CENSUS_ODB to a database (.odb)"
+}
+set odb $::env(CLOCK_CENSUS_ODB)
+if {![file readable $odb]} {
+  fail "$odb cannot be read"
+}
+puts "clock_census: reading $odb"
+if {[catch {read_db $odb} message]} {
+  fail "$odb is not a database: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$odb holds no design"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_sink {iterm} {
+  set inst [$iterm getInst]
+  set output [output_net $inst]
+  return [expr {[[$inst getMaster] isBlock] || $output eq "NULL" || [$output getSigType] ne "CLOCK"}]
+}
+
+# Follow a chain of pad buffers down to what it delays: a register or macro
+# pin, or a clock cell
+proc pad_end {inst} {
+  for {set step 0} {$step < 64} {incr step} {
+    set loads [lmap iterm [[output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else continue
+    }]
+    if {[llength $loads] != 1} {
+      return cell
+    }
+    set load [lindex $loads 0]
+    if {[is_sink $load]} {
+      return sink
+    }
+    set inst [$load getInst]
+    if {![string match clock_pad_* [$inst getName]]} {
+      return cell
+    }
+  }
+  return cell
+}
+
+# Name each cell that drives a clock net by its role
+proc role {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  switch -glob -- $name {
+    clock_trunk - clock_branch - clock_*_root { return root }
+    clock_bypass_* { return "bypass delay" }
+    clock_clk_*_delay_* - delaybuf_* { return "balancing delay" }
+    clock_pad_* {
+      return [expr {[pad_end $inst] eq "sink" ? "early-sink pad" : "balancing delay"}]
+    }
+    clock_macro_* { return macro }
+    clock_half_* { return split }
+    clock_split_* - clock_leaf_* - clkbuf_leaf_* { return leaf }
+    clkbuf_* { return "tree level" }
+  }
+  if {[string match ICG* $master]} {
+    return gate
+  }
+  if {[string match DFF* $master] || [string match INV* $master] || [string match AO* $master]} {
+    return divider
+  }
+  return other
+}
+
+set roles [dict create]
+set clock_cells [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[dict exists $clock_cells [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set role [role $inst]
+  dict set clock_cells [string map {\\ {}} [$inst getName]] $role
+  dict incr roles $role
+}
+
+set order {root "bypass delay" divider gate "tree level" leaf split macro "balancing delay" "early-sink pad" other}
+puts ""
+puts "Clock cells of [file tail $odb] by role"
+puts [format "%-18s %7s" role cells]
+set total 0
+foreach role $order {
+  if {[dict exists $roles $role]} {
+    puts [format "%-18s %7d" $role [dict get $roles $role]]
+    incr total [dict get $roles $role]
+  }
+}
+puts [format "%-18s %7d" total $total]
+if {[dict exists $roles other]} {
+  fail "[dict get $roles other] clock cells have no known role"
+}
+
+puts "clock_census: done"
