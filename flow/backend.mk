@@ -33,6 +33,7 @@ export CTS_DELAY_BUFFER        ?= BUFx4_ASAP7_75t_SL
 # About the divider's clock to output (38 ps at FF), on each mux bypass input
 export CTS_BYPASS_DELAY        ?= BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_BALANCE_STEP        ?= 25
+export CTS_BALANCE_PASSES      ?= 4
 # Farthest a register, gate or macro may lie from its clock driver after the
 # repairs, in um
 export CTS_LEAF_REACH          ?= 25
@@ -41,10 +42,15 @@ export CTS_LEAF_BUFFER         ?= BUFx4_ASAP7_75t_SL
 # each clock buffer and gate may grow to. A net still over CTS_SPLIT_SLEW at
 # the largest size is split, each half of its loads on a CTS_SPLIT_BUFFER.
 # The split adds a stage, so it waits for a higher slew than the sizing, but
-# stays under the 80 ps limit: on the third closing run's worst clock pins
-# the routed layout read 0.63 to 0.97 times the estimate.
+# keeps the routed slew 5 ps under the 80 ps limit. On the release 1.0
+# layout the extracted slew of a net above the leaves read up to 1.04 times
+# its placement estimate, and of a leaf net, estimated with the signal
+# wires' values, up to 1.25 times, so a net that drives registers or macros
+# is split at a lower slew.
 export CTS_SLEW_TARGET         ?= 55
-export CTS_SPLIT_SLEW          ?= 75
+export CTS_SPLIT_SLEW          ?= 72
+export CTS_SPLIT_EARLY_SLEW    ?= 90
+export CTS_SPLIT_LEAF_SLEW     ?= 60
 export CTS_SPLIT_BUFFER        ?= BUFx8_ASAP7_75t_SL
 export CTS_BUFFER_SIZES        ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_GATE_SIZES          ?= ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
@@ -93,7 +99,7 @@ ROUTE_VARS  := $(sort $(filter ROUTE_%,$(.VARIABLES)) $(SHIFT_VARS) FLOW_SIGNAL_
 ECO_VARS    := $(sort $(filter ECO_%,$(.VARIABLES)) $(ROUTE_VARS))
 FINISH_VARS := $(sort $(filter FINISH_%,$(.VARIABLES)) FLOW_VT)
 
-.PHONY: cts hold shift-hold global-route route eco finish clock-report clock-report-fault
+.PHONY: cts hold shift-hold global-route route eco finish clock-report clock-report-fault clock-census
 
 cts: $(BUILD)/5_cts.odb
 hold: $(BUILD)/5_1_hold.odb
@@ -176,6 +182,12 @@ CLOCK_ODB ?= $(BUILD)/5_cts.odb
 clock-report: $(CLOCK_ODB)
 	@mkdir -p $(LOGS)
 	CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+
+# Clock cells by role: roots, gates, tree levels, leaves, splits, macro
+# buffers and balancing delay
+clock-census: $(CLOCK_ODB)
+	@mkdir -p $(LOGS)
+	CLOCK_CENSUS_ODB=$(CLOCK_ODB) $(OPENROAD) scripts/clock_census.tcl 2>&1 | tee $(LOGS)/clock_census.log
 
 # Show the report failing on a tree with one macro clocked late
 FAULT_CLOCK := $(BUILD)/fault_clock

@@ -196,11 +196,12 @@ proc size_clock_drivers {target families} {
 # loads are halved along the longer side of their box, and each half gets a
 # new buffer at its middle, driven by the net. A load that is alone, on its
 # net or in its half, gets a buffer halfway to it instead. Every load of a
-# split net gains the same stage. Nets
-# named in skip are left alone. Returns the number of nets split.
+# split net gains the same stage. A net that drives a register or macro
+# clock pin is split over leaf_target instead. Nets named in skip are left
+# alone. Returns the number of nets split.
 set ::clock_half_index 0
 
-proc split_clock_nets {target families cell {skip {}}} {
+proc split_clock_nets {target leaf_target families cell {skip {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set largest [lmap family $families {lindex $family end}]
@@ -216,11 +217,17 @@ proc split_clock_nets {target families cell {skip {}}} {
       continue
     }
     set worst 0.0
+    set limit $target
     foreach iterm $loads {
       set pin [sta_pin $iterm]
       set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set inst [$iterm getInst]
+      set output [output_net $inst]
+      if {[[$inst getMaster] isBlock] || ([is_register $inst] && ($output eq "NULL" || [$output getSigType] ne "CLOCK"))} {
+        set limit $leaf_target
+      }
     }
-    if {$worst > $target} {
+    if {$worst > $limit} {
       lappend candidates $net
     }
   }

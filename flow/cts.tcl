@@ -3,8 +3,111 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 
-load_stage $build/4_place.odb
-check_unconstrained
+# Run the stage as a string of sessions, each on the database that the one
+# before wrote. A session that edits clock nets through the database and
+# then times them reads estimates of the nets as they were: in the fifth
+# closing run's trial the net above the forward.out_clock leaves (9 loads
+# over 154 um) read 14.9 ps of slew through three split rounds and 145.5 ps
+# in a session of its own. Every step that times what an earlier step
+# edited therefore starts from a database read afresh.
+set tree_script [info script]
+if {![info exists ::env(CTS_STEP)]} {
+  set steps $build/5_cts_steps
+  file delete -force $steps
+  file mkdir $steps
+  set session 0
+  set current $build/4_place.odb
+
+  proc tree_session {step args} {
+    global steps session current tree_script
+    set out [format "%s/%02d_%s.odb" $steps $session $step]
+    incr session
+    puts "Tree session $session: $step [join $args]"
+    exec env CTS_STEP=$step CTS_IN=$current CTS_OUT=$out {*}$args \
+      openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $tree_script >@ stdout 2>@ stderr
+    set current $out
+    set channel [open $out.result]
+    set result [read $channel]
+    close $channel
+    return $result
+  }
+
+  # Size and split until no net is split, at the given slews in ps
+  proc split_rounds {slew leaf_slew} {
+    set total 0
+    for {set round 0} {$round < 6} {incr round} {
+      set split [dict get [tree_session split CTS_ROUND=$round CTS_SLEW=$slew CTS_LEAF_SLEW=$leaf_slew] split]
+      incr total $split
+      if {$split == 0} {
+        break
+      }
+    }
+    return $total
+  }
+
+  # Build the trees, size the macro buffers, then size and split the nets
+  # that are far too slow to be timed
+  tree_session build
+  tree_session macros
+  split_rounds $::env(CTS_SPLIT_EARLY_SLEW) $::env(CTS_SPLIT_EARLY_SLEW)
+  tree_session legalize
+
+  # Balance in passes. The first pass aims at the latest sink of the three
+  # trees. Each delay buffer takes its pin off the net above it, so the
+  # padded nets are lighter, and only the nets still too slow are split
+  # then. Each pass then measures how deep the padded trees are, and where
+  # the target lies half a step or more past that, or a net was split, the
+  # next pass removes the delay buffers and balances again to that depth.
+  # A pass that aims lower pads less, which can leave another net too slow.
+  set cap ""
+  set depths ""
+  set step ""
+  for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
+    set balance [list CTS_PASS=$pass CTS_CAP=$cap]
+    for {set round 0} {$round < 8} {incr round} {
+      set added [dict get [tree_session root {*}$balance CTS_ROUND=$round CTS_DEPTHS=$depths CTS_STEP_PS=$step] added]
+      if {$added == 0 || $cap ne ""} {
+        break
+      }
+    }
+    set target ""
+    for {set round 0} {$round < 5} {incr round} {
+      set result [tree_session pad {*}$balance CTS_ROUND=$round CTS_TARGET=$target]
+      set target [dict get $result target]
+      if {[dict get $result added] == 0} {
+        break
+      }
+    }
+    tree_session resize
+    set split [split_rounds $::env(CTS_SPLIT_SLEW) $::env(CTS_SPLIT_LEAF_SLEW)]
+    if {$pass == $::env(CTS_BALANCE_PASSES) - 1} {
+      if {$split > 0} {
+        puts "Balance: $split nets split in the last pass, a stage late"
+      }
+      break
+    }
+    set result [tree_session depth CTS_TARGET=$target CTS_FORCE=[expr {$split > 0}]]
+    if {![dict get $result removed]} {
+      break
+    }
+    set cap [dict get $result depth]
+    set depths [dict get $result depths]
+    set step [dict get $result step]
+  }
+
+  tree_session finish
+  file copy -force $current $build/5_cts.odb
+  exit
+}
+
+# One session: read the database that the step before wrote
+set step $::env(CTS_STEP)
+set result [dict create]
+# Time the edit sessions at the slow corner alone
+if {$step ni {build finish}} {
+  set ::corners ss
+}
+load_stage $::env(CTS_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(PLACE_DONT_USE)
@@ -63,6 +166,31 @@ dict for {clock parts} $structure {
   puts "$clock: divider [[dict get $parts divider] getName], mux [[dict get $parts mux] getName]"
 }
 
+# Write the session's database and its result for the next step
+proc end_session {} {
+  write_db $::env(CTS_OUT)
+  set channel [open $::env(CTS_OUT).result w]
+  puts $channel $::result
+  close $channel
+  exit
+}
+
+set families [list $::env(CTS_BUFFER_SIZES) $::env(CTS_GATE_SIZES)]
+set trunk_net [$block findNet clock_trunk_net]
+set branch_net [$block findNet clock_branch_net]
+set root_buffers [dict create clk_ck [$block findInst clock_ck_root]]
+foreach clock [dict keys $structure] {
+  dict set root_buffers $clock [$block findInst clock_[string range $clock 4 end]_root]
+}
+
+if {$step ne "build"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+switch $step {
+build {
+check_unconstrained
 # Swap the dividers and the inverters behind them to the chosen SLVT cells
 foreach inst $dividers {
   if {[string match DFFHQN* [[$inst getMaster] getName]]} {
@@ -410,9 +538,12 @@ dict for {macro pins} $macro_clocks {
     $x [microns $pin_y] $input_net $pins]
   lappend macro_buffers $buffer
   set sibling($buffer) $nearest
+  odb::dbStringProperty_create $buffer sibling [$nearest getName]
 }
-estimate_parasitics -placement
+end_session
+}
 
+macros {
 # Mean late arrival of a set of clock pins
 proc mean_arrival {pins} {
   set total 0.0
@@ -423,9 +554,10 @@ proc mean_arrival {pins} {
 }
 
 # Size each macro buffer to the registers of the leaf beside it
-foreach buffer $macro_buffers {
+for {set index 0} {[set buffer [$block findInst clock_macro_$index]] ne "NULL"} {incr index} {
+  set sibling [$block findInst [[odb::dbStringProperty_find $buffer sibling] getValue]]
   set pins [get_pins -of_objects [get_nets [[output_net $buffer] getName]] -filter "direction == input"]
-  set registers [get_pins -of_objects [get_nets [[output_net $sibling($buffer)] getName]] -filter "direction == input"]
+  set registers [get_pins -of_objects [get_nets [[output_net $sibling] getName]] -filter "direction == input"]
   set target [mean_arrival $registers]
   set best ""
   foreach cell $::env(CTS_MACRO_BUFFER_SIZES) {
@@ -445,39 +577,38 @@ foreach buffer $macro_buffers {
 # beside one of these buffers shares a net with registers that padding then
 # cannot delay (112 ps of skew on clk_ck).
 puts "Clock leaves: [repair_clock_leaves $::env(CTS_LEAF_REACH) $::env(CTS_LEAF_BUFFER)] buffers added"
-estimate_parasitics -placement
-
-# Size every clock buffer and gate to its load, before the balancing that
-# times them
-set families [list $::env(CTS_BUFFER_SIZES) $::env(CTS_GATE_SIZES)]
-puts "Clock drivers: [size_clock_drivers $::env(CTS_SLEW_TARGET) $families] upsized"
-
-# Split each clock net whose driver, at its largest size, still gives its
-# loads more slew than CTS_SPLIT_SLEW: two buffers, each at the middle of one
-# half of the loads, take them over. Every load of the net gets the same
-# stage, so the tree below stays balanced, and the balancing that follows
-# sees the new stage. In the third closing run the tree builder's root of
-# dfi_rx.arrive_clock drove 16 buffers at 32 to 40 um (111 ps on the
-# estimate), parents of far leaves and macro buffers 118 to 144 ps, and the
-# clk_q root buffer its tree 82 um away (89 ps).
-# A driver that grows to the largest size only in the sizing after a split
-# is split in the next round.
-for {set round 0} {$round < 3} {incr round} {
-  set split [split_clock_nets $::env(CTS_SPLIT_SLEW) $families $::env(CTS_SPLIT_BUFFER) \
-    [list [$trunk_net getName] [$branch_net getName]]]
-  puts "Clock net split round $round: $split nets split"
-  if {$split == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  puts "Clock drivers after the split: [size_clock_drivers $::env(CTS_SLEW_TARGET) $families] upsized"
+end_session
 }
 
+split {
+# Size every clock buffer and gate to its load, then split each clock net
+# whose driver, at its largest size, still gives its loads more slew than
+# CTS_SLEW, or CTS_LEAF_SLEW on a leaf: two buffers, each at the middle of
+# one half of the loads, take them over. Every load of the net gets the same stage, so the tree
+# below stays balanced, and the balancing that follows sees the new stage.
+# In the third closing run the tree builder's root of dfi_rx.arrive_clock
+# drove 16 buffers at 32 to 40 um (111 ps on the estimate), parents of far
+# leaves and macro buffers 118 to 144 ps, and the clk_q root buffer its tree
+# 82 um away (89 ps). A driver that grows to the largest size only in the
+# sizing after a split is split in the next round.
+set round $::env(CTS_ROUND)
+puts "Clock drivers, round $round: [size_clock_drivers $::env(CTS_SLEW_TARGET) $families] upsized"
+set split [split_clock_nets $::env(CTS_SLEW) $::env(CTS_LEAF_SLEW) $families $::env(CTS_SPLIT_BUFFER) \
+  [list [$trunk_net getName] [$branch_net getName]]]
+puts "Clock net split round $round: $split nets split"
+dict set result split $split
+end_session
+}
+
+legalize {
 # Legalize the clock cells before the balancing times them. Legalized only
 # after the repairs, they moved by up to 8 um and the latest sink came 14 ps
 # later than the balance had aimed.
 legalize -retry
 estimate_parasitics -placement
+end_session
+}
+}
 
 # The latest sink arrival below a clock net, cached for one round of edits
 proc latest_below {net} {
@@ -503,131 +634,225 @@ proc latest_below {net} {
   return $latest
 }
 
+
+# The latest sink below a clock net less the delay of the balancing buffers
+# on its path: the depth that the tree would have without them
+proc is_balancing {inst} {
+  set name [$inst getName]
+  return [expr {[string match clock_pad_* $name] || [string match clock_clk_*_delay_* $name]}]
+}
+
+proc buffer_delay {inst} {
+  set input [sta_pin [lindex [signal_inputs $inst] 0]]
+  set output [sta_pin [[output_net $inst] getFirstOutput]]
+  return [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+}
+
+proc natural_below {net} {
+  set latest 0.0
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set output [output_net $inst]
+    if {[[$inst getMaster] isBlock] || $output eq "NULL" ||
+        ([is_register $inst] && [$output getSigType] ne "CLOCK")} {
+      if {[lsearch -exact $::dividers $inst] < 0} {
+        set latest [expr {max($latest, [get_property [sta_pin $iterm] arrival_max_rise])}]
+      }
+    } elseif {[is_balancing $inst]} {
+      set latest [expr {max($latest, [natural_below $output] - [buffer_delay $inst])}]
+    } else {
+      set latest [expr {max($latest, [natural_below $output])}]
+    }
+  }
+  return $latest
+}
+
+# The delay step: the mean delay of the buffers in front of the roots
+proc delay_step {} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_clk_*_delay_* [$inst getName]]} {
+      lappend delays [buffer_delay $inst]
+    }
+  }
+  if {[llength $delays] == 0} {
+    return $::env(CTS_BALANCE_STEP)
+  }
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+set roots [dict map {clock buffer} $root_buffers {output_net $buffer}]
+set pass [expr {[info exists ::env(CTS_PASS)] ? $::env(CTS_PASS) : 0}]
+set cap [expr {[info exists ::env(CTS_CAP)] ? $::env(CTS_CAP) : ""}]
+
+switch $step {
+root {
 # Delay the earlier trees in front of their root buffers until their latest
 # sinks agree. Each delay buffer then drives one input and adds a known step.
-# A root takes whole steps only, and the padding below closes the rest. A
+# A root takes whole steps only, and the padding below closes the rest: a
 # trial that rounded to the nearest step put clk_ck 9.2 ps past the latest
-# tree, and the padding then raised every tree to it.
-set root_buffers [dict create clk_ck $ck_root_buffer]
-foreach clock [dict keys $structure] buffer $divided_roots {
-  dict set root_buffers $clock $buffer
-}
-set roots [dict map {clock buffer} $root_buffers {output_net $buffer}]
-set step $::env(CTS_BALANCE_STEP)
-for {set round 0} {$round < 24} {incr round} {
-  array unset latest_at
-  set latests [dict create]
-  dict for {clock net} $roots {
-    dict set latests $clock [latest_below $net]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $latests]]
-  puts "Balance round $round: [dict map {clock time} $latests {format %.1f $time}]"
-  set added 0
-  dict for {clock net} $roots {
-    if {$latest - [dict get $latests $clock] >= $step} {
-      set root [dict get $root_buffers $clock]
-      set input [lindex [signal_inputs $root] 0]
-      lassign [$root getLocation] x y
-      clock_buffer $::env(CTS_DELAY_BUFFER) clock_${clock}_delay_$round \
-        [microns $x] [expr {[microns $y] + 2.0}] [$input getNet] [list $input]
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-
-# Take the step from the delay buffers already placed at the roots
-set steps {}
-foreach inst [$block getInsts] {
-  if {[string match clock_clk_*_delay_* [$inst getName]]} {
-    set input [sta_pin [lindex [signal_inputs $inst] 0]]
-    set output [sta_pin [[output_net $inst] getFirstOutput]]
-    lappend steps [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
-  }
-}
-if {[llength $steps] > 0} {
-  set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-}
-puts [format "Delay step: %.1f ps" $step]
-
-# Delay early branches until their latest sink reaches the latest sink of
-# the three trees. The tree builder balances gated branches only roughly. The
-# delay buffers go in front of the branch's driver, where each drives one
-# input and adds a known step.
-array unset latest_at
-set target 0.0
+# tree, and the padding then raised every tree to it. In a later pass each
+# root takes its steps from its tree's depth in the pass before, measured
+# once padded. The padding makes the nets lighter, and the unpadded clk_ck
+# tree then read 20 ps deeper than its padded depth, so a root counted from
+# it left that much delay to the padding below the root.
+set round $::env(CTS_ROUND)
+set step [expr {$::env(CTS_STEP_PS) ne "" ? $::env(CTS_STEP_PS) : [delay_step]}]
+set latests [dict create]
 dict for {clock net} $roots {
-  set target [expr {max($target, [latest_below $net])}]
+  dict set latests $clock [latest_below $net]
 }
-for {set round 0} {$round < 5} {incr round} {
-  array unset latest_at
-  set pending [dict values $roots]
-  set added 0
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set latest [latest_below $net]
-    set count [expr {int(($target - $latest) / $step)}]
-    set driver [[$net getFirstOutput] getInst]
-    set input [lindex [clock_inputs $driver] 0]
-    if {$count > 0 && $latest > 0.0 && $input ne ""} {
-      pad_clock_pin $input $count $round
-      incr added $count
-      continue
-    }
-    set loads [net_loads $net]
-    set mixed 0
-    foreach iterm $loads {
-      set output [output_net [$iterm getInst]]
-      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
-        lappend pending $output
-        set mixed 1
-      }
-    }
-    if {!$mixed} {
-      continue
-    }
-    foreach iterm $loads {
-      set inst [$iterm getInst]
-      set output [output_net $inst]
-      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
-        continue
-      }
-      # A register or macro on a net above the leaves is as early as that
-      # net, while the net's latest sink lies further down. The first
-      # closing run left forward.second_data[255]_reg so, 78 ps ahead of
-      # target on the estimate and 30 ps ahead of every other clk_h sink on
-      # the routed layout, which set both the clk_h skew and the clk_ck/clk_h
-      # spread. Delay each such sink on its own. Sinks on a leaf net are
-      # left alone: the leaf's own latest sink already meets the target
-      # within a step.
-      if {([[$inst getMaster] isBlock] || [is_register $inst])
-          && [lsearch -exact $::dividers $inst] < 0} {
-        set count [expr {int(($target - [get_property [sta_pin $iterm] arrival_max_rise]) / $step)}]
-        if {$count > 0} {
-          pad_clock_pin $iterm $count $round
-          incr added $count
-        }
-      }
-    }
+set latest [tcl::mathfunc::max {*}[dict values $latests]]
+if {$cap ne ""} {
+  set latest [expr {min($latest, $cap)}]
+  set latests $::env(CTS_DEPTHS)
+}
+puts "Balance pass $pass, round $round: [dict map {clock time} $latests {format %.1f $time}], step [format %.1f $step] ps"
+set added 0
+dict for {clock net} $roots {
+  set count [expr {int(($latest - [dict get $latests $clock]) / $step)}]
+  set root [dict get $root_buffers $clock]
+  set input [lindex [signal_inputs $root] 0]
+  lassign [$root getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    clock_buffer $::env(CTS_DELAY_BUFFER) clock_${clock}_delay_${pass}_${round}_$index \
+      [microns $x] [expr {[microns $y] + 2.0}] [$input getNet] [list $input]
+    incr added
   }
-  puts [format "Padding round %d: target %.1f ps, %d delay buffers" $round $target $added]
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
+}
+dict set result added $added
+end_session
 }
 
+pad {
+# Delay early branches until their latest sink reaches the target: the
+# latest sink of the three trees, or the first pass's depth. The tree builder
+# balances gated branches only roughly. The delay buffers go in front of the
+# branch's driver, where each drives one input and adds a known step.
+set round $::env(CTS_ROUND)
+set step [delay_step]
+set target $::env(CTS_TARGET)
+if {$target eq ""} {
+  set target 0.0
+  dict for {clock net} $roots {
+    set target [expr {max($target, [latest_below $net])}]
+  }
+  if {$cap ne ""} {
+    set target [expr {min($target, $cap)}]
+  }
+}
+set ::padding 0
+set pending [dict values $roots]
+set added 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set latest [latest_below $net]
+  set count [expr {int(($target - $latest) / $step)}]
+  set driver [[$net getFirstOutput] getInst]
+  set input [lindex [clock_inputs $driver] 0]
+  if {$count > 0 && $latest > 0.0 && $input ne ""} {
+    pad_clock_pin $input $count ${pass}_$round
+    incr added $count
+    continue
+  }
+  set loads [net_loads $net]
+  set mixed 0
+  foreach iterm $loads {
+    set output [output_net [$iterm getInst]]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      lappend pending $output
+      set mixed 1
+    }
+  }
+  if {!$mixed} {
+    continue
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set output [output_net $inst]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      continue
+    }
+    # A register or macro on a net above the leaves is as early as that
+    # net, while the net's latest sink lies further down. The first
+    # closing run left forward.second_data[255]_reg so, 78 ps ahead of
+    # target on the estimate and 30 ps ahead of every other clk_h sink on
+    # the routed layout, which set both the clk_h skew and the clk_ck/clk_h
+    # spread. Delay each such sink on its own. Sinks on a leaf net are
+    # left alone: the leaf's own latest sink already meets the target
+    # within a step.
+    if {([[$inst getMaster] isBlock] || [is_register $inst])
+        && [lsearch -exact $::dividers $inst] < 0} {
+      set count [expr {int(($target - [get_property [sta_pin $iterm] arrival_max_rise]) / $step)}]
+      if {$count > 0} {
+        pad_clock_pin $iterm $count ${pass}_$round
+        incr added $count
+      }
+    }
+  }
+}
+puts [format "Padding pass %d, round %d: target %.1f ps, step %.1f ps, %d delay buffers" \
+  $pass $round $target $step $added]
+dict set result added $added
+dict set result target $target
+end_session
+}
+
+resize {
 # Size the delay buffers and their drivers to the wires that the padding
 # gave them. Only a driver whose loads see more slew than the target grows,
 # by a step or two, which moves its sinks earlier by a few ps, well inside
 # half a padding step.
 puts "Clock drivers after padding: [size_clock_drivers $::env(CTS_SLEW_TARGET) $families] upsized"
-estimate_parasitics -placement
+end_session
+}
 
+depth {
+# Measure how deep the padded trees are without their delay buffers, and
+# remove every delay buffer when the target lies half a step or more past
+# that
+set target $::env(CTS_TARGET)
+set step [delay_step]
+set depth 0.0
+dict for {clock net} $roots {
+  set natural [natural_below $net]
+  foreach inst [$block getInsts] {
+    if {[string match clock_${clock}_delay_* [$inst getName]]} {
+      set natural [expr {$natural - [buffer_delay $inst]}]
+    }
+  }
+  puts [format "Balance depth: %s %.1f ps without its delay buffers" $clock $natural]
+  set depth [expr {max($depth, $natural)}]
+  dict set result depths $clock $natural
+}
+dict set result depth $depth
+dict set result step $step
+dict set result removed 0
+if {$target - $depth < $step / 2.0 && !$::env(CTS_FORCE)} {
+  puts [format "Balance depth: target %.1f ps within half a step of the depth %.1f ps, kept" $target $depth]
+  end_session
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[is_balancing $inst]} {
+    set input_net [[lindex [signal_inputs $inst] 0] getNet]
+    set output [output_net $inst]
+    foreach iterm [net_loads $output] {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts [format "Balance depth: %d delay buffers removed, the second pass aims at %.1f ps" $removed $depth]
+dict set result removed $removed
+end_session
+}
+
+finish {
 # Reorder the scan chains along the trees
 source [file dirname [info script]]/scan_reorder.tcl
 
@@ -664,4 +889,6 @@ puts "Clock cells: [llength [lsort -unique $clock_cells]], $swapped moved to SLV
 
 check_supply_pins
 report_stage 5_cts
-write_stage 5_cts
+end_session
+}
+}
