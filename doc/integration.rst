@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the release layout (release 1.0, commit 20eef98), with extracted parasitics and one corner in each session:
+The mean latency was measured by ``make views`` on the release layout (release 1.1, commit ffa1f58), with extracted parasitics and one corner in each session:
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +27,21 @@ The mean latency was measured by ``make views`` on the release layout (release 1
      - TT
      - FF
    * - ``clk_ck``
-     - 330.1 ps
-     - 256.5 ps
-     - 216.9 ps
+     - 323.4 ps
+     - 251.3 ps
+     - 212.5 ps
    * - clk_h
-     - 323.5 ps
-     - 248.5 ps
-     - 208.2 ps
+     - 314.8 ps
+     - 241.8 ps
+     - 202.5 ps
    * - clk_q
-     - 328.5 ps
-     - 254.6 ps
-     - 215.0 ps
+     - 322.7 ps
+     - 249.1 ps
+     - 209.7 ps
    * - ``clk_cfg``
-     - 42.1 ps
-     - 34.8 ps
-     - 30.8 ps
+     - 41.8 ps
+     - 34.5 ps
+     - 30.5 ps
 
 Resets
 ======
@@ -69,7 +69,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 189.8 mW at the typical corner (0.70 V), about 271 mA for each instance.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.1 layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
 
 Scan
 ====
@@ -159,7 +159,7 @@ Every timing figure of the block, the models included, rests on the register fil
 Misses
 ======
 
-The block is not signed off. On the release layout (release 1.0, commit 20eef98) the sign-off command gives SIGNOFF PASS, timing in both modes included, and one of the project's own checks misses. It is listed with its figure in ``signoff/pending``.
+The block is not signed off. On the release layout (release 1.1, commit ffa1f58) the sign-off command gives SIGNOFF PASS, timing in both modes included, and one row of the project's own clock report misses. It is listed with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ The block is not signed off. On the release layout (release 1.0, commit 20eef98)
      - Limit
      - Figure
      - What it means for the chip
-   * - The trees' segments of the insertion budget
+   * - The clk_ck tree's segment of the insertion budget
      - 230 ps
-     - 269.5 (clk_ck), 236.5 (clk_h) and 243.7 ps (clk_q) at SS
-     - none: the total insertion of 389.6 ps is within the 420 ps that the chip's tree is planned against
+     - 243.9 ps at SS (clk_h 228.3 and clk_q 228.8 ps, within theirs)
+     - none: the total insertion of 382.4 ps is within the 420 ps that the chip's tree is planned against

@@ -265,7 +265,7 @@ The die is a 1.6:1 rectangle that stands north to south, because more than 900 o
    * - Core
      - 111.3 um wide, 180.7 um high (1.62:1)
 
-The die, which is the block's outline, is sized at 1.6:1 and the core is taken from it, so the core stands slightly taller than 1.6:1. The script then rounds the core height up to a multiple of eight rows (2.16 um) and the width to whole sites, which brings the estimate to about 111.8 by 181.4 um of core and 53.6% utilization. The release run confirms the outline with its own netlist, as the third and fourth closing runs did: a die of 120.15 x 192.24 um (23,097.6 um2, 1.6000:1), a core of 115.83 x 187.92 um and 54.05% at the start.
+The die, which is the block's outline, is sized at 1.6:1 and the core is taken from it, so the core stands slightly taller than 1.6:1. The script then rounds the core height up to a multiple of eight rows (2.16 um) and the width to whole sites, which brings the estimate to about 111.8 by 181.4 um of core and 53.6% utilization. The release runs confirm the outline with their own netlist, as the third and fourth closing runs did: a die of 120.15 x 192.24 um (23,097.6 um2, 1.6000:1), a core of 115.83 x 187.92 um and 54.05% at the start.
 
 Macro structures
 ----------------
@@ -404,14 +404,14 @@ A tag macro draws more current for its area, but it is half as high and has thre
 
 With the M7 pairs 5.4 um apart, the cells' current runs at most 2.7 um along M6 before it reaches M7.
 
-This grid was put in place of the first one on the first routed layout and analysed at that layout's workload power (192 mW). It read 1.67% on VDD and 2.13% on VSS, both worst at a macro of the west tag column, and under 1% at the line macros. The tag macros read more than the sum above, because the pair over the west tag column lies 1 um from the macros' west edge, and their M4 stripes carry the current up to 5 um to it. The signed-off drop is the one measured on the final layout. On the release run it was 2.13% (14.9 mV) on VSS and 1.67% on VDD, as on the third and fourth closing runs.
+This grid was put in place of the first one on the first routed layout and analysed at that layout's workload power (192 mW). It read 1.67% on VDD and 2.13% on VSS, both worst at a macro of the west tag column, and under 1% at the line macros. The tag macros read more than the sum above, because the pair over the west tag column lies 1 um from the macros' west edge, and their M4 stripes carry the current up to 5 um to it. The signed-off drop is the one measured on the final layout. On the release runs of releases 1.0 and 1.1 it was 2.13% (14.9 mV) on VSS and 1.67% on VDD, as on the third and fourth closing runs.
 
 Clocking
 --------
 
 ``clk_ck`` enters at the middle of the east edge and is carried on M6 to the centre of the core, where the dividers and clock muxes are placed, so that all three trees start at one point. The clk_ck branch is given the delay of the divider and mux, so the three trees are balanced by construction. The divider, the clock muxes, the clock gates and the clock buffers are SLVT. Clock nets are routed on the signal layers, M2 to M7. Held to M5 to M7, the branches that cross the macro columns were detoured by the global router round congested cells, up to three times their length.
 
-clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4. The block's requirements ask for generated clocks on the divider flops, but the SDC creates each one on the output of the AO22 gate in its clock mux (``clocks.half_mux.and_or/Y`` and ``clocks.quarter_mux.and_or/Y``), the first cell after the divider flop, with its source at the ``clk_ck`` port. The timer traces the waveform and the source latency of each clock from ``clk_ck`` through the divider flop and the mux, so every path is timed exactly as from a clock on the flop's output. The tree builder forces this placement. A generated clock on a divider flop's own output crashed it, and two generated clocks on one mux output stop it with CTS-0114, so each mux output carries one. No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
+clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4. The block's requirements ask for generated clocks on the divider flops, but the constraints create each one on the output of the AO22 gate in its clock mux (``clocks.half_mux.and_or/Y`` and ``clocks.quarter_mux.and_or/Y``), with its source at the ``clk_ck`` port. The timer traces each clock's waveform and source latency from clk_ck through the divider flop, its inverter and the mux, so every register path is timed as from a clock on the flop. A clock on the flop itself was tried on the release 1.0 layout (run record *Generated clocks on the divider flops*). The divider flop has only QN, and an inverter stands between QN and the mux, so that clock must be created inverted, and its registers capture on its falling edge. The latency at every register stayed the same, but the sign-off command's port reference (``at_mean_arrival``) finds no register clocked on the rising edge and stops, the timer gives the one clk_h to clk_q path 3,750 ps instead of 1,875 ps, and the tree stage balances the divided trees a whole period late. The tree builder also crashed on a clock at a divider's own output, and two generated clocks on one mux output stop it with CTS-0114. The mux form is therefore kept. No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
 
 Insertion delay, dividers included, must stay under 420 ps at the slow corner, to match the controller's other blocks. It is spent as follows:
 
@@ -432,9 +432,9 @@ Insertion delay, dividers included, must stay under 420 ps at the slow corner, t
    * - Total
      - 420 ps
 
-The release run measured 389.6 ps at SS on its extracted layout, as the fourth closing run's second pass did: 53.9 ps of trunk, 66.2 ps of clk_ck branch against the divider and mux's 91.8 (clk_h) and 82.4 ps (clk_q), and trees of 269.5 (clk_ck), 236.5 (clk_h) and 243.7 ps (clk_q), which leaves 30.4 ps of margin but puts all three trees over their segment. The trees are balanced to the latest sink of the three, so each tree's figure is what its clock's latest sink leaves after the trunk and the branch or divider. The clk_ck branch holds whole delay steps only, and on the tree stage's estimate about 36 ps of the clk_ck tree is balancing delay below its root; the split nets that keep the clock-path slew within its limit put a stage on the latest clk_h and clk_q paths. The balancing target is too high for the trees' own depth: the tree stage takes it from clk_h's latest sink before any padding (410.0 ps on its estimate), and the padding then makes the nets above it lighter, so that on the routed layout the latest clk_ck and clk_h sinks less their delay buffers reach only 345.2 and 346.7 ps. Balanced at that depth, with the difference carried in front of the roots, every tree would fit its segment by these figures. A balance in two passes that aims at the depth measured after a first padding is not yet in the flow, because the tree stage's own estimate leaves out the wires of nets that the stage has just edited (run record *Fifth closing run*). The third closing run, before those splits, measured 387.7 ps with trees of 271.8, 226.0 and 225.9 ps.
+The release run of release 1.1 measured 382.4 ps at SS on its extracted layout: 51.8 ps of trunk, 86.6 ps of clk_ck branch against the divider and mux's 91.9 (clk_h) and 82.6 ps (clk_q), and trees of 243.9 (clk_ck), 228.3 (clk_h) and 228.8 ps (clk_q), which leaves 37.6 ps of margin and puts the clk_h and clk_q trees within their segment. The trees are balanced to the depth of the deepest padded tree, which is clk_h's, so each tree's figure is what that depth leaves after the trunk and the branch or divider. clk_q's root delay counts into its tree, and clk_ck's into its branch. The clk_ck tree misses its segment by 13.9 ps: its root takes whole delay steps only (86.6 ps of its 100), and the padding below the root brings its latest sink 10.4 ps past clk_h's. A branch filled to 100 ps with no clk_ck sink later than clk_h's would bring it to about 220 ps. Release 1.0 measured 389.6 ps, with trees of 250.7, 236.5 and 243.7 ps (the clk_ck figure read with the corrected root) and 72.2 ps of clock-path slew at SS, where release 1.1 reads 57.8 ps (run records *Tree stage trials for release 1.1* and *Release run (release 1.1)*).
 
-The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). Each clock gate is placed halfway from its root to the middle of its registers, so that neither the gate's input wire nor its own tree gets long. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. Every clock buffer and gate is then upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still over 75 ps on the estimate is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it. The split adds the same stage to every load of the net, so the tree below stays balanced, and it comes before the balancing, which sees the stage. Its threshold lies above the sizing's target, because a split costs a stage, and below the 80 ps limit, because on the third closing run's worst clock pins the routed layout read 0.63 to 0.97 times the estimate. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. On the third closing run, whose chains each stood at their pin, one clk_q root buffer drove 24 of them at 13 to 84 um, and 65 clock-path pins exceeded the constraints' 80 ps at SS (122.4 ps); on that run's placed database these steps leave one clock net over 70 ps at global route (74.8 ps), and on the release layout the worst clock-path slew is 72.2 ps at SS.
+The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). Each clock gate is placed halfway from its root to the middle of its registers, so that neither the gate's input wire nor its own tree gets long. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. The tree stage then runs as a string of sessions, each of which reads the database that the one before wrote, because within one session the placement estimate kept the old wires of nets edited through the database (a net that read 14.9 ps of slew in the session read 145.5 ps in a fresh one). Every clock buffer and gate is upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still too slow is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it. The split adds the same stage to every load of the net, so the tree below stays balanced. Before the balancing only nets over 90 ps are split, because the balancing's delay buffers take pins off the nets above them and most slower nets are fast enough once padded. After each balancing pass a net above the leaves is split over 72 ps and a leaf net over 60 ps. On the release 1.0 layout the extracted slew read up to 1.04 times the estimate above the leaves and up to 1.25 times on leaf nets, so these thresholds keep the routed clock-pin slew 5 ps under the constraints' 80 ps. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. Because the padding makes the nets above it lighter, each pass measures how deep the padded trees are without their delay buffers. Where the target lies half a step or more past that depth, or a net was split after the pass, the next pass removes every delay buffer and balances again to the measured depth, each root taking its steps from its own tree's padded depth. The stage runs up to four passes. The tree builder's own delay chains, which balance each register tree against the gated trees of its clock, are kept: removed, they left the clk_h register tree's root on the clk_h root net, which was then split (run record *Tree stage trials for release 1.1*).
 
 Skew must stay within 80 ps in each domain, and between the clk_ck, clk_h and clk_q sinks that exchange data. The two divider flops are clocked at the branch point, about 330 ps ahead of the other clk_ck sinks. They exchange data only with themselves and with their phase-load register, so they are left out of the skew figures, and the reports say so. The phase-load register is placed beside them but is clocked as an ordinary leaf of the clk_ck tree, like the slot counter's own copy of ``clk_sync``. The ``clk_sync`` budget counts from the mean clock arrival, so a phase-load register at the branch point would lose those 330 ps and miss it. From the leaf-level register to the divider flops the capture clock is early, which leaves about 500 ps for that short path and makes its hold trivial.
 
@@ -546,11 +546,11 @@ The budgets below are at the slow corner, with 5% OCV on cells and nets and the 
 
 All figures are in ps. The tag read and compare is the tightest logic segment. Its 620 ps must hold the compare of eight 23-bit tags, the hit and way select, the free-way choice by age and the tag-write bypass, so the tag match is placed beside the tag macros. The SRAM read into the channel has ample slack by design, because the read register isolates the macro output, whose slew grows quickly with load, from the 60 um run that follows. The lookup answer spans two clk_q cycles (eight clk_ck cycles) with one lookup slot in each clk_q cycle, and only its last step, from a clk_ck register into the clk_q answer register, is a short path. The register port's paths cross clock domains through synchronizers and are bounded to one clk_ck period. Note that ``dfi_rddata_valid`` and ``dfi_rddata_merge`` also enable the clock gate of the merge-return register. A gate's enable must be set up before the gate's own clock, which leads the registers by about 40 ps, so that gate stands against the east edge with about 210 ps left for the input path.
 
-On the release run every segment above met its budget at sign-off, with +10.9 ps of setup slack at worst (+17.6 ps on the third closing run). The tag read and compare kept 106.6 ps of slack at SS, with 239.8 ps of macro read, to ``tag_match.lookup_way[1]_reg``, timed alone on the release run's extracted parasitics, as on the fourth closing run's (123.2 ps on the third).
+On the release run of release 1.1 every segment above met its budget at sign-off, with +13.6 ps of setup slack at worst (+10.9 ps on release 1.0's). The tag read and compare kept 104.7 ps of slack at SS, with 239.8 ps of macro read, to ``tag_match.lookup_way[1]_reg``, timed alone on that run's extracted parasitics (106.6 ps on release 1.0's, 123.2 ps on the third closing run's).
 
 For hold, every crossing among clk_ck, clk_h and clk_q is a same-edge path between trees that match within 80 ps, with 8 ps of hold uncertainty. The macro inputs are covered by the early macro clock described under Clocking.
 
-The flow repairs hold by class of path, each in a session of its own. With both corners loaded in one session, a divided clock takes the slow corner's latency up to its divider at the fast corner too, so a repair there mends misses that sign-off, which reads one corner at a time, does not see: on the fourth closing run's tree 1,841 endpoints missed with both corners loaded and 1,179 with the fast corner alone. Register-to-register and register-to-macro paths are therefore repaired with one corner loaded, FF and then SS, and port paths with both, because a repair of the port paths at FF alone broke setup at SS on 43 DFI port paths (-109 ps). The shift mode is repaired with both corners, since its muxes bypass the dividers. The same split runs after the tree, at global route (port paths only) and in the ECO on the extracted wires. On the fourth closing run's tree the hold stage then added 773 buffers at FF, none at SS and 508 on port paths, against 2,134 in one repair of every path at both corners. The hold sessions on the routed layout only add their buffers, and the ECO's own session places and routes them. Its incremental global route takes up only the nets that change while it runs, so the ECO gives each net that it routes again a new database net. Each session on the extracted wires also reads them again after its repair and puts a delay cell in front of every endpoint still under the margin, because the repair keeps an estimate for each net that it has touched. Release 1.0 was built before this split and has 2,287 hold cells. With the split, the fifth closing run's layout passed sign-off with 1,357 (run record *Fifth closing run*, fourth pass, a pass that re-ran the ECO in that run's build).
+The flow repairs hold by class of path, each in a session of its own. With both corners loaded in one session, a divided clock takes the slow corner's latency up to its divider at the fast corner too, so a repair there mends misses that sign-off, which reads one corner at a time, does not see: on the fourth closing run's tree 1,841 endpoints missed with both corners loaded and 1,179 with the fast corner alone. Register-to-register and register-to-macro paths are therefore repaired with one corner loaded, FF and then SS, and port paths with both, because a repair of the port paths at FF alone broke setup at SS on 43 DFI port paths (-109 ps). The shift mode is repaired with both corners, since its muxes bypass the dividers. The same split runs after the tree, at global route (port paths only) and in the ECO on the extracted wires. On the fourth closing run's tree the hold stage then added 773 buffers at FF, none at SS and 508 on port paths, against 2,134 in one repair of every path at both corners. The hold sessions on the routed layout only add their buffers, and the ECO's own session places and routes them. Its incremental global route takes up only the nets that change while it runs, so the ECO gives each net that it routes again a new database net. Each session on the extracted wires times the nets that its repair edited by their placement estimate, because they have no wire yet, and every other net by its extracted wire, all written into one SPEF that the next session reads. It then puts a delay cell in front of every endpoint still under the margin. On the release 1.1 layout sign-off's worst hold agreed with these sessions within 0.2 ps in each mode and corner. Release 1.0 was built before the split and has 2,287 hold cells, and release 1.1 has 1,276 (709 functional, 43 on scan hops and 524 on port paths).
 
 Verification and sign-off
 =========================

@@ -237,3 +237,23 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - none
      - 6,972 (release layout)
      - *Generated clocks on the divider flops*
+   * - Tree stage trials for release 1.1, on release 1.0's placement
+     - uncommitted trial checkouts, the last with ffa1f58's tree stage
+     - clock trees, judged on the placement estimate
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not recorded
+     - *Tree stage trials for release 1.1*
+   * - Release run, one make signoff from a fresh clone (release 1.1)
+     - ffa1f58
+     - GDS and signoff run --record (SIGNOFF PASS), own checks, views, faults, signoff run --release
+     - +13.6 (sign-off, extracted)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,864
+     - *Release run (release 1.1)*

@@ -2,36 +2,40 @@
 
 The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It takes half-line write beats from the front end on clk_h, merges them into 64-byte lines in 256 entries (32 sets of `WAYS` ways), and drains each line to the DFI as four beats of 128 data and 16 DMI bits when the scheduler grants its set. Partial lines become a read-merge-write when on-die ECC or link ECC is on, and reads that hit a buffered line are forwarded. The block is RTL in SystemVerilog, built flat in ASAP7 at clk_ck 1,066.7 MHz (SS, 0.63 V, 100 C) with its own Yosys and OpenROAD scripts, 22 register-file macros and about 49,000 cells.
 
-![Final layout](runs/layout_release.png)
+![Final layout](runs/layout_release_1_1.png)
 
-Release 1.0 is the layout of the release run (run record *Release run (release 1.0)* in `runs/`): one `make signoff` from a fresh clone of commit 20eef98 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too. One of the project's own checks misses, the clock trees' segments of the plan's insertion budget, so the design is **not signed off**. The release carries that miss, listed in `signoff/pending` and below. The run repeats the fourth closing run's second pass exactly (equal placement, tree, hold and final netlist), which passed the same checks only on a second pass in its own build. The flow at main has changed since: it repairs hold by class of path, which on the fifth closing run's build passed sign-off with 1,357 hold cells where release 1.0 has 2,287, but it has not yet been run from a clean checkout (see the open items).
+Release 1.1 is the layout of its release run (run record *Release run (release 1.1)* in `runs/`): one `make signoff` from a fresh clone of commit ffa1f58 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too. One row of the project's own clock report misses, the clk_ck tree's segment of the plan's insertion budget, so the design is **not signed off**. The release carries that miss, listed in `signoff/pending` and below.
+
+Release 1.1 keeps release 1.0's RTL, constraints and placement. Its tree stage runs its edits in sessions of their own and balances the trees in passes, its hold repair works by class of path from the tree onwards, and its hold sessions on the routed layout time the nets they edit by their placement estimate. Against release 1.0 it has 1,276 hold cells instead of 2,287, 57.8 ps of worst clock-path slew instead of 72.2, 382.4 ps of insertion instead of 389.6, and two of its three trees within their segment.
+
+Release 1.0 (commit 20eef98, run record *Release run (release 1.0)*) gave SIGNOFF PASS with all three trees over their segment and 2,287 hold cells.
 
 ## Targets and measured results
 
-Figures come from the release run (commit 20eef98), through `signoff run --record` and the own checks of `make signoff` (run record *Release run (release 1.0)*, with the command's lines, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
+Figures come from the release run of release 1.1 (commit ffa1f58), through `signoff run --record` and the own checks of `make signoff` (run record *Release run (release 1.1)*, with the command's lines, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +10.9 ps, hold +4.4 ps, worst over both modes and every corner | signoff, release |
-| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, release |
-| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, release |
-| Size | about 49,000 cells as placed | 47,731 placed cells before the clock tree, 50,852 after the ECO | release |
-| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.15 x 192.24 um (1.6000:1, 23,097.6 um2), 54.05% | own check and signoff goals, release |
-| SLVT share | at most 25% of cells | 1.95% | own check, release |
-| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release |
-| Static IR drop | under 3% per rail | 2.13% (14.9 mV) on VSS, 1.67% on VDD | signoff, release |
-| Final netlist against the RTL | proved | proved, with 3 of 29,475 compare points resting on 20,000 random cycles | signoff, release |
-| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit) | met: sign-off's clock checks pass; 72.2 ps at SS and 67.7 ps at FF on the own check | signoff and own check, release |
-| Insertion delay, dividers included | 420 ps at SS | 389.6 ps at SS, 255.3 ps at FF | own check, release |
-| Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss**: trees clk_ck 269.5, clk_h 236.5, clk_q 243.7 ps at SS; trunk 53.9, clk_ck branch 66.2, margin 30.4 kept | own check, release |
-| Skew in each domain | 80 ps | clk_ck 57.8, clk_h 48.7, clk_q 28.0 ps at SS; 40.3, 29.1, 16.1 at FF | own check, release |
-| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 45.8, 33.8, 21.2 ps at SS and 34.8, 23.6, 14.6 at FF (pair report) | own checks, release |
-| Hold cells | well under 2,000 after the tree | 2,287 on the release layout (58 on scan hops, 529 on port paths, 1,700 functional); 1,357 (49, 527, 781) with hold repaired by class of path, the flow at main, on a pass that re-ran the ECO in the fifth closing run's build | `scripts/hold_buffers.tcl`, release; closing_fifth (fourth pass) |
-| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release |
-| Four-state reset simulation | no control output unknown | pass | own check, release |
-| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release; CI |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release; CI |
-| Power | reported | 189.8 mW on the workload at TT | signoff, release |
+| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +13.6 ps, hold +5.2 ps, worst over both modes and every corner | signoff, release 1.1 |
+| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, release 1.1 |
+| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, release 1.1 |
+| Size | about 49,000 cells as placed | 47,731 placed cells before the clock tree, 49,811 after the ECO | release 1.1 |
+| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.15 x 192.24 um (1.6000:1, 23,097.6 um2), 54.05% | own check and signoff goals, release 1.1 |
+| SLVT share | at most 25% of cells | 1.9% | own check, release 1.1 |
+| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release 1.1 |
+| Static IR drop | under 3% per rail | 2.13% (14.9 mV) on VSS, 1.67% on VDD | signoff, release 1.1 |
+| Final netlist against the RTL | proved | proved, with 3 of 29,475 compare points resting on 20,000 random cycles | signoff, release 1.1 |
+| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit), 75 ps as the flow's goal | met: sign-off's clock checks pass; 57.8 ps at SS and 50.8 ps at FF on the own check | signoff and own check, release 1.1 |
+| Insertion delay, dividers included | 420 ps at SS, with 30 ps of margin | 382.4 ps at SS (margin 37.6), 248.5 ps at FF | own check, release 1.1 |
+| Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss** on the clk_ck tree: 243.9 ps at SS; clk_h and clk_q trees 228.3 and 228.8, trunk 51.8, clk_ck branch 86.6 | own check, release 1.1 |
+| Skew in each domain | 80 ps | clk_ck 52.5, clk_h 43.6, clk_q 14.8 ps at SS; 37.7, 26.9, 15.1 at FF | own check, release 1.1 |
+| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 47.3, 38.9, 13.3 ps at SS and 34.5, 31.7, 10.9 at FF (pair report) | own checks, release 1.1 |
+| Hold cells | well under 2,000 after the tree | 1,276 (709 functional, 43 on scan hops, 524 on port paths) | `scripts/hold_buffers.tcl`, release 1.1 |
+| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release 1.1 |
+| Four-state reset simulation | no control output unknown | pass | own check, release 1.1 |
+| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release 1.1; CI |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release 1.1; CI |
+| Power | reported | 189.6 mW on the workload at TT, 5.75 mW of it in the clock cells | signoff, release 1.1 |
 
 ## What is closed and what is open
 
@@ -39,23 +43,27 @@ Closed:
 
 - The specification (*Write data buffer specification*, with its Pipeline section), the interface (*Write data buffer interface*), the review table (*Design review*) and the *Integration notes*.
 - The entry protocol is model-checked in Murphi (`make model`), and each of eight deliberate protocol bugs gives a counterexample.
-- The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck.
+- The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck. The testbench is locked and equals the locked copy (`signoff lock`).
 - The flow from RTL to GDS as one `make signoff`, with an ECO stage on the routed layout that times the extracted wires against the port budgets as sign-off does, repairs shift-mode hold and then functional setup and hold, and the hand-off views (`make views`), built from the release layout.
-- Release 1.0: one `make signoff` from a clean checkout (commit 20eef98) whose layout passes every item of the sign-off command, and `signoff run --release` on it (SIGNOFF PASS, 29 checks).
+- Release 1.1: one `make signoff` from a clean checkout (commit ffa1f58) whose layout passes every item of the sign-off command, `signoff run --release` on it (SIGNOFF PASS, 29 checks), and its hand-off views. Release 1.0 (commit 20eef98) stays in `runs/` as history.
 - Every item of the sign-off command on the release layout: timing in both modes at every corner, slew and load, clocks, static IR drop, the proof of the final netlist against the RTL, routing, DRC, LVS, crossings, structure, equivalence, the gate-level runs, coverage and mutants (SIGNOFF PASS).
-- The clock trees' insertion, skew, pair spread and clock-path slew at SS and FF. Clock nets are routed on M2 to M7 (run record *Clock routing trials*), every tree wire over 40 um is buffered, early registers on clock nets above the leaves get delay buffers of their own (run record *Second closing run, stopped after detailed routing*), and the delay buffers of the balancing run along the wire from their driver while overloaded clock nets are split (run record *Fourth closing run*).
+- The clock trees' insertion, skew, pair spread and clock-path slew at SS and FF, and the clk_h and clk_q trees' segments. The tree stage runs its edits in sessions of their own, splits slow nets after the balance at slews that keep 5 ps of routed margin, and balances in passes to the depth of the padded trees (run record *Tree stage trials for release 1.1*).
+- Hold cells: 1,276 on the release layout, with hold repaired by class of path and the routed layout's hold sessions timing their edited nets by placement estimate; sign-off's hold agrees with those sessions within 0.2 ps.
+- The clock report and the pair report give one spread for each pair, the pair report's, and the clock report takes the clk_ck root from the chain that fans out (it took a mux bypass chain before).
+- The route and ECO stages share one detailed-route procedure, and their reports read the constraints again after the extracted wires.
 
 The RTL is frozen at commit b256afa. One change followed with its reason: commit 7b449bf packs `drain.stage_valid`, because synthesis numbered the flops of the unpacked array from its last element and the proof against the RTL paired them end for end.
 
 Open, each own miss in `signoff/pending` with its figure:
 
-- The trees' segments of the plan's insertion budget: clk_ck 269.5, clk_h 236.5 and clk_q 243.7 ps at SS against 230 each, while the insertion (389.6 ps) keeps its 30 ps margin and every tree is within its segment at FF. Cause, found on the fourth closing run's layout, which the release repeats: the trees are balanced to a target that the tree stage takes from clk_h's latest sink before any padding (410.0 ps on its estimate); the padding then makes the nets above it lighter, and the latest sinks of clk_ck and clk_h less their delay buffers reach only 345.2 and 346.7 ps on the routed layout, so each tree's latest path carries 43 ps or more of balancing delay below its root, which the plan counts as tree. Attempts: the first closure run's rebuilt trees (305 to 324 ps), clock nets on M2 to M7 (266.9 ps for clk_ck), the 40 um buffer distance (271.8 ps), the tree builder's own latency balancing turned off (a trial, 140 ps deeper, stopped), and a balance in two passes that aims at the depth measured after a first padding (a trial: trees 251.0, 249.7 and 225.0 ps on the estimate against 284.1, 260.2 and 263.2, insertion 406.8 against 417.3 ps). The last left one clock net at 146 ps of slew, because within the tree stage the estimate leaves out the wires of nets that the stage has just edited, so it is not in the flow; running the stage's edits in a session of their own is the next step (run record *Fifth closing run*).
-- Hold cells: release 1.0 has 2,287 against the goal of well under 2,000. The cause is found: a repair session that loads both corners gives a divided clock the slow corner's latency at the fast corner, so about 490 endpoints that the hold stage repairs are not misses at FF. The flow at main (commits 1b3df0e, 2a08129 and 4b8c14a) repairs register paths with one corner loaded at a time and port paths with both, gives each net that the ECO routes again a new database net (the ECO's incremental route left 4 of them unrouted before), and times each hold session on the extracted wires again after its repair, adding a delay cell where an endpoint is still short (the repair had counted a shift-mode port path as mended from an estimate, and sign-off found it 5.8 ps short). On the fifth closing run's build, with the ECO run again, that flow gave SIGNOFF PASS with 1,357 hold cells, setup +15.3 ps and hold +3.4 ps (run record *Fifth closing run*, third and fourth passes). Its stages before the ECO come from that run, so the flow at main has not yet been run from a clean checkout, and release 1.0 keeps the earlier flow. On that layout the worst clock-path pin read 78.3 ps against 80.
+- The clk_ck tree's segment of the plan's insertion budget: 243.9 ps at SS against 230, while the clk_ck branch carries 86.6 of its 100 ps and the insertion (382.4 ps) keeps 37.6 ps of margin. Cause: the clk_ck root takes whole delay steps only, from its tree's padded depth, and the padding below it brings its latest sink (`dfi_tx.line_data[74]_reg`) 10.4 ps past clk_h's latest. Attempts, on the placement estimate unless named: the stage's edits in sessions of their own (more nets split, insertion 431.8 against 417.3 ps), the tree builder's delay chains removed (455.5 ps), larger clock buffers and divider flops (every tree later), splitting after the balance in up to four passes (414.3 ps, trees 261.0, 248.2 and 248.5 ps), and a trim of delay chains that overshoot the target (none found to trim). Release 1.1 carries the four-pass balance, which reached 243.9, 228.3 and 228.8 ps on its routed layout. Filling the clk_ck branch to its 100 ps with no clk_ck sink later than clk_h's would bring the tree to about 220 ps by these figures (run records *Tree stage trials for release 1.1* and *Release run (release 1.1)*).
+- The requirements ask for clk_h and clk_q as generated clocks on the divider flops. The constraints create them on the mux gate after each flop. One attempt on the flops was made on the release 1.0 layout: the flop has only QN, so the clocks must be inverted, and the sign-off command's port reference (`at_mean_arrival`) stops on an inverted clock (run record *Generated clocks on the divider flops*). Its suggested `mean_clock_arrival` with falling-edge port delays was not tried.
+- The ECO's detailed route passes the whole die (about 1,040 nets, 1,572 s of the ECO's time): this OpenROAD's detailed router takes no net list or area, and its first passes build a worker on every tile.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
-`make signoff-faults` on the release layout caught all 8 faults, the clock-pair fault among them (it now slows the clk_q tree with regular-Vt twins of its buffers, which keep their pins, so its copy extracts).
+`make signoff-faults` on the release 1.1 layout caught all 8 faults.
 
 The block is flat, so there is no flat-timing script across levels.
 
@@ -76,6 +84,7 @@ The test command is `bash .ci/run`. It installs what it needs, then runs `make c
 | `make signoff` | Everything to GDS, `signoff run signoff/wdb.toml`, then the own checks, failing on any miss; `SIGNOFF_ARGS=--record` records the command's figures in `runs/signoff.csv` |
 | `make signoff-scripts`, `make signoff-faults` | The own checks alone, and each check on its deliberate fault (`tests/cases/faults`) |
 | `make clock-report`, `make clock-pairs` | Tree insertion and skew, and the per-pair arrival spread of clk_ck, clk_h and clk_q |
+| `make clock-census` | The clock cells of a database (`CLOCK_ODB`) counted by role |
 | `make mutant-proof` | The formal proofs for the surviving fill-choice mutant (outside CI; it stops at the first undecided invariant group) |
 | `make picture` | The layout picture from a database |
 
