@@ -194,7 +194,7 @@ FAULT_CLOCK := $(BUILD)/fault_clock
 
 clock-report-fault: $(CLOCK_ODB)
 	rm -rf $(FAULT_CLOCK) && mkdir -p $(FAULT_CLOCK)/scripts $(FAULT_CLOCK)/flow
-	cp scripts/clock_report.tcl $(FAULT_CLOCK)/scripts/
+	cp scripts/clock_report.tcl scripts/timing_session.tcl $(FAULT_CLOCK)/scripts/
 	cp flow/common.tcl flow/clock_tree.tcl $(FAULT_CLOCK)/flow/
 	patch -d $(FAULT_CLOCK) -p1 < tests/cases/faults/clock_report_late_macro.patch
 	@if CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) $(FAULT_CLOCK)/scripts/clock_report.tcl 2>&1 | tee $(FAULT_CLOCK)/report.log; then \

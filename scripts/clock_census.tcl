@@ -1,34 +1,11 @@
 # Clock cells by role
 
-proc fail {message} {
-  puts "clock_census: FAIL, $message"
-  exit 1
-}
+source [file dirname [info script]]/../flow/clock_tree.tcl
+source [file dirname [info script]]/timing_session.tcl
 
-if {![info exists ::env(CLOCK_CENSUS_ODB)]} {
-  fail "set CLOCK_CENSUS_ODB to a database (.odb)"
-}
-set odb $::env(CLOCK_CENSUS_ODB)
-if {![file readable $odb]} {
-  fail "$odb cannot be read"
-}
-puts "clock_census: reading $odb"
-if {[catch {read_db $odb} message]} {
-  fail "$odb is not a database: $message"
-}
+set report clock_census
+set odb [open_database CLOCK_CENSUS_ODB]
 set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$odb holds no design"
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
 
 proc is_sink {iterm} {
   set inst [$iterm getInst]
@@ -40,9 +17,7 @@ proc is_sink {iterm} {
 # pin, or a clock cell
 proc pad_end {inst} {
   for {set step 0} {$step < 64} {incr step} {
-    set loads [lmap iterm [[output_net $inst] getITerms] {
-      if {[$iterm isInputSignal]} { set iterm } else continue
-    }]
+    set loads [net_loads [output_net $inst]]
     if {[llength $loads] != 1} {
       return cell
     }

@@ -157,7 +157,9 @@ if {[info exists ::clock_pairs_procs]} {
 
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/clock_tree.tcl
+source [file dirname [info script]]/timing_session.tcl
 
+set report clock_pairs
 set odb [expr {[info exists ::env(CLOCK_PAIRS_ODB)] ? $::env(CLOCK_PAIRS_ODB) : "$build/6_final.odb"}]
 set work [expr {[info exists ::env(CLOCK_PAIRS_WORK)] ? $::env(CLOCK_PAIRS_WORK) : "$build/clock_pairs"}]
 set sdc_files [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/wdb_func.sdc"}]
@@ -166,64 +168,28 @@ set pairs {{clk_ck clk_h} {clk_ck clk_q} {clk_h clk_q}}
 set limit 80.0
 set spef $work/layout.spef
 
-proc fail {message} {
-  puts "clock_pairs: FAIL, $message"
-  exit 1
-}
-
 # Extract the routed layout once, since ASAP7 has one set of RC rules for
 # every corner
 proc extract {odb spef} {
-  global platform
   puts "clock_pairs: reading $odb"
   read_db $odb
-  set clock_nets 0
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_nets
-      if {[$net getWire] eq "NULL"} {
-        incr unrouted
-      }
-    }
-  }
-  if {$clock_nets == 0 || $unrouted > 0} {
-    fail "$odb is not a routed layout: $unrouted of $clock_nets clock nets have no wires"
+  lassign [unrouted_clock_nets] clock_nets unrouted
+  if {$clock_nets == 0 || [llength $unrouted] > 0} {
+    fail "$odb is not a routed layout: [llength $unrouted] of $clock_nets clock nets have no wires"
   }
   puts "clock_pairs: extracting parasitics"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  extract_layout $spef
 }
 
 # Time one corner of the functional mode and write its figures as a Tcl
 # dictionary
 proc measure {odb spef corner result} {
-  global platform sdc_files pairs
+  global sdc_files pairs
   set label "clock_pairs: $corner:"
 
-  puts "$label reading $odb"
-  read_db $odb
-  define_corners $corner
-  set tag [string toupper $corner]
-  set lib $platform/lib/NLDM
-  foreach vt $::env(FLOW_VT) {
-    read_liberty $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-    read_liberty $lib/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  }
-  read_liberty $lib/fakeregfile_128x64.lib
-  read_liberty $lib/fakeregfile_32x46.lib
-
   # Time the built tree as sign-off does
-  set ::clock_tree_built 1
-  foreach file $sdc_files {
-    puts "$label reading $file"
-    read_sdc $file
-  }
-  set_propagated_clock [all_clocks]
+  open_timing_session $odb $corner $label
+  read_mode_constraints $sdc_files $label
   puts "$label reading $spef"
   read_spef $spef
 
@@ -238,9 +204,7 @@ proc measure {odb spef corner result} {
   # Measure the pairs
   set figures [dict merge [dict create corner $corner odb $odb dividers $dividers] \
                  [pair_spreads $dividers $pairs $label]]
-  set channel [open $result w]
-  puts $channel $figures
-  close $channel
+  write_figures $result $figures
   puts "$label done"
 }
 
@@ -302,9 +266,7 @@ foreach corner $corners {
       ![file exists $result]} {
     fail "no figures for $corner, see $work/$corner.log"
   }
-  set channel [open $result]
-  lappend results [read $channel]
-  close $channel
+  lappend results [read_figures $result]
 }
 
 # Print the sinks of each side

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/clock_tree.tcl
+source [file dirname [info script]]/timing_session.tcl
 
 # Take the pair spreads from the pair report's procedures. The path counts
 # from the project's root, as the SDC paths do, so that a copy of this script
@@ -24,43 +25,18 @@ set spread_limit 80.0
 proc measure_corner {odb corner result} {
   global platform synchronous domains pairs
 
-  puts "clock_report: $corner: reading $odb"
-  read_db $odb
-  define_corners $corner
-  set tag [string toupper $corner]
-  set lib $platform/lib/NLDM
-  foreach vt $::env(FLOW_VT) {
-    read_liberty $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-    read_liberty $lib/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  }
-  read_liberty $lib/fakeregfile_128x64.lib
-  read_liberty $lib/fakeregfile_32x46.lib
+  open_timing_session $odb $corner "clock_report: $corner:"
 
   # Time the functional mode as sign-off does, with its case analysis
-  set ::clock_tree_built 1
-  foreach sdc $::env(FLOW_SDC) {
-    read_sdc $sdc
-  }
-  set_propagated_clock [all_clocks]
+  read_mode_constraints $::env(FLOW_SDC)
   set_parasitic_model
 
   # Extract a routed layout, estimate a placed one
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {$routed} {
+  lassign [unrouted_clock_nets] clock_nets unrouted
+  if {[llength $unrouted] < $clock_nets} {
     puts "clock_report: $corner: extracting parasitics"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file dirname $result]/$corner.spef
-    write_spef $spef
+    extract_layout $spef
     read_spef $spef
   } else {
     puts "clock_report: $corner: estimating placed parasitics"
@@ -211,9 +187,7 @@ proc measure_corner {odb corner result} {
     dict set figures exchanging $pair $count
   }
 
-  set channel [open $result w]
-  puts $channel $figures
-  close $channel
+  write_figures $result $figures
   puts "clock_report: $corner: done"
 }
 
@@ -251,9 +225,7 @@ foreach corner $corners {
     puts "clock_report: the $corner session failed: $message"
     exit 1
   }
-  set channel [open $result]
-  dict set results $corner [read $channel]
-  close $channel
+  dict set results $corner [read_figures $result]
 }
 
 set misses 0

@@ -2,6 +2,9 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/clock_tree.tcl
+source [file dirname [info script]]/timing_session.tcl
+
+set report clock_slew
 
 set odb [expr {[info exists ::env(CLOCK_SLEW_ODB)] ? $::env(CLOCK_SLEW_ODB) : "$build/6_final.odb"}]
 set work [expr {[info exists ::env(CLOCK_SLEW_WORK)] ? $::env(CLOCK_SLEW_WORK) : "$build/clock_slew"}]
@@ -11,11 +14,6 @@ set jobs [expr {[info exists ::env(CLOCK_SLEW_JOBS)] ? $::env(CLOCK_SLEW_JOBS) :
 set corners {ss ff}
 set spef $work/layout.spef
 
-proc fail {message} {
-  puts "clock_slew: FAIL, $message"
-  exit 1
-}
-
 proc to_ps {value} {
   return [expr {[sta::time_ui_sta $value] * 1e12}]
 }
@@ -23,20 +21,9 @@ proc to_ps {value} {
 # Extract the routed layout once, since every corner and mode reads the same
 # wires
 proc extract {odb spef} {
-  global platform
   puts "clock_slew: reading $odb"
   read_db $odb
-  set clock_nets 0
-  set unrouted {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    incr clock_nets
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
+  lassign [unrouted_clock_nets] clock_nets unrouted
   if {$clock_nets == 0} {
     fail "$odb has no clock net"
   }
@@ -44,9 +31,7 @@ proc extract {odb spef} {
     fail "[llength $unrouted] of $clock_nets clock nets are not routed, for example [lindex $unrouted 0]"
   }
   puts "clock_slew: extracting parasitics of $clock_nets clock nets and the rest"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  extract_layout $spef
   puts "clock_slew: wrote $spef"
 }
 
@@ -143,23 +128,8 @@ proc clock_limit {clocks transition} {
 # Time one corner in one mode, from that mode's SDC files in order, and
 # write its figures as a Tcl dictionary
 proc measure {odb spef corner mode sdc result} {
-  global platform
   set label "clock_slew: $corner $mode:"
-  puts "$label reading $odb"
-  read_db $odb
-  define_corners $corner
-  set tag [string toupper $corner]
-  set lib $platform/lib/NLDM
-  foreach vt $::env(FLOW_VT) {
-    read_liberty $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-    read_liberty $lib/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  }
-  read_liberty $lib/fakeregfile_128x64.lib
-  read_liberty $lib/fakeregfile_32x46.lib
-
+  open_timing_session $odb $corner $label
   puts "$label reading $spef"
   read_spef $spef
 
@@ -176,12 +146,7 @@ proc measure {odb spef corner mode sdc result} {
   }
 
   # Time the mode as sign-off does, on the built tree
-  set ::clock_tree_built 1
-  foreach file $sdc {
-    puts "$label reading $file"
-    read_sdc $file
-  }
-  set_propagated_clock [all_clocks]
+  read_mode_constraints $sdc $label
   set limits [lmap record $::clock_limits {
     lassign $record clock edges value
     format "%s %s %.1f" $clock $edges $value
@@ -298,9 +263,7 @@ proc measure {odb spef corner mode sdc result} {
                  largest $largest \
                  over_count [llength $over] over_pins [llength [lsort -unique [lmap entry $over {lindex $entry 0}]]] \
                  over [lrange $over 0 19]]
-  set channel [open $result w]
-  puts $channel $figures
-  close $channel
+  write_figures $result $figures
   puts "$label done"
 }
 
@@ -412,9 +375,7 @@ foreach corner $corners {
     if {![file exists $result]} {
       fail "no figures for $corner $mode, see $work/${corner}_$mode.log"
     }
-    set channel [open $result]
-    lappend results [read $channel]
-    close $channel
+    lappend results [read_figures $result]
   }
 }
 

@@ -1,48 +1,24 @@
 # Hold buffers by path class
 
-proc fail {message} {
-  puts "hold_buffers: FAIL, $message"
-  exit 1
-}
+source [file dirname [info script]]/../flow/clock_tree.tcl
+source [file dirname [info script]]/timing_session.tcl
 
-if {![info exists ::env(HOLD_BUFFERS_ODB)]} {
-  fail "set HOLD_BUFFERS_ODB to a database (.odb)"
-}
-set odb $::env(HOLD_BUFFERS_ODB)
-if {![file readable $odb]} {
-  fail "$odb cannot be read"
-}
-
-# Read the design
-puts "hold_buffers: reading $odb"
-if {[catch {read_db $odb} message]} {
-  fail "$odb is not a database: $message"
-}
+set report hold_buffers
+set odb [open_database HOLD_BUFFERS_ODB]
 set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$odb holds no design"
-}
 
 # The hold repair names its buffers hold followed by a number
 proc is_hold_buffer {inst} {
   return [regexp {^hold[0-9]+$} [$inst getName]]
 }
 
-proc is_buffer {inst} {
+# Take buffers by name, since no Liberty is read
+proc is_buffer_master {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
 proc is_port {object} {
   return [string match *_p_odb__dbBTerm $object]
-}
-
-proc output_net {inst} {
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getNet]
-    }
-  }
-  return NULL
 }
 
 proc input_net {inst} {
@@ -74,7 +50,7 @@ proc sinks_below {inst only_hold} {
         continue
       }
       set load [$pin getInst]
-      if {[is_buffer $load] && (!$only_hold || [is_hold_buffer $load])} {
+      if {[is_buffer_master $load] && (!$only_hold || [is_hold_buffer $load])} {
         lappend nets [output_net $load]
       } else {
         lappend sinks $pin
@@ -97,7 +73,7 @@ proc port_above {inst} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    if {$driver eq "NULL" || ![is_buffer_master [$driver getInst]]} {
       return 0
     }
     set inst [$driver getInst]

@@ -1,32 +1,13 @@
 # Hand-off views
 
 source [file dirname [info script]]/../flow/common.tcl
+source [file dirname [info script]]/timing_session.tcl
 
+set report views
 set odb $::env(VIEWS_ODB)
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set top wdb
-
-proc fail {message} {
-  puts "views: FAIL, $message"
-  exit 1
-}
-
-proc read_corner_views {corner} {
-  global platform
-  set tag [string toupper $corner]
-  set lib $platform/lib/NLDM
-  define_corners $corner
-  foreach vt $::env(FLOW_VT) {
-    read_liberty $lib/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-    read_liberty $lib/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  }
-  read_liberty $lib/fakeregfile_128x64.lib
-  read_liberty $lib/fakeregfile_32x46.lib
-}
 
 # Write a port list with whole buses as BUS[*]
 proc port_names {ports} {
@@ -160,9 +141,7 @@ proc views_record {command arguments} {
 
 switch $step {
   layout {
-    puts "views: reading $odb"
-    read_db $odb
-    read_corner_views ss
+    open_timing_session $odb ss "views:"
     set block [ord::get_db_block]
 
     # Abstract with every occupied layer obstructed
@@ -183,17 +162,13 @@ switch $step {
 
     # Extract the routed wires. ASAP7 has one set of RC rules, so this SPEF
     # serves every corner.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/$top.spef
+    extract_layout $views/$top.spef
     puts "views: wrote $views/$top.spef"
   }
 
   model {
     set corner $::env(VIEWS_CORNER)
-    puts "views: $corner: reading $odb"
-    read_db $odb
-    read_corner_views $corner
+    open_timing_session $odb $corner "views: $corner:"
 
     # Leave the driving cell off the clock ports, since write_timing_model
     # counts it into every arc
@@ -212,12 +187,7 @@ switch $step {
     }
 
     # Time the built tree from the routed wires
-    set ::clock_tree_built 1
-    foreach file $::env(VIEWS_SDC) {
-      puts "views: $corner: reading $file"
-      read_sdc $file
-    }
-    set_propagated_clock [all_clocks]
+    read_mode_constraints $::env(VIEWS_SDC) "views: $corner:"
     puts "views: $corner: reading $views/$top.spef"
     read_spef $views/$top.spef
     # Write the model before anything is timed. A session that has timed
@@ -235,8 +205,7 @@ switch $step {
 
   sdc {
     set mode $::env(VIEWS_MODE)
-    read_db $odb
-    read_corner_views ss
+    open_timing_session $odb ss "views: $mode:"
     write_boundary_sdc $mode $::env(VIEWS_SDC) $views/${top}_$mode.sdc
   }
 
