@@ -149,7 +149,8 @@ $(BUILD)/6_1_groute.odb: $(STAMPS)/global_route
 
 # Detailed route and antenna repair
 $(STAMPS)/route: $(BUILD)/6_1_groute.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/extracted.tcl flow/route.tcl,$(ROUTE_VARS))
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/extracted.tcl flow/route.tcl \
+	  scripts/timing_session.tcl,$(ROUTE_VARS))
 
 $(BUILD)/6_route.odb: $(STAMPS)/route
 	$(call openroad_stage,route,6_route,ROUTE_STEP=detail)
@@ -157,7 +158,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 # Repair on extracted wires and route the repaired nets
 $(STAMPS)/eco: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$< $(BUILD)/6_route.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl \
-	  flow/extracted.tcl flow/hold.tcl flow/eco.tcl,$(ECO_VARS))
+	  flow/extracted.tcl flow/hold.tcl flow/eco.tcl scripts/timing_session.tcl,$(ECO_VARS))
 
 # Hold on the extracted wires first: the shift mode, then the functional
 # register paths at each corner alone. The ECO session places and routes

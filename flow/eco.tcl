@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 source [file dirname [info script]]/extracted.tcl
+source [file dirname [info script]]/../scripts/timing_session.tcl
 
 set ::clock_tree_built 1
 set_dont_use $::env(PLACE_DONT_USE)
@@ -76,11 +77,13 @@ set summary [list "ECO: $added cells added, $resized resized, $removed removed, 
 puts [lindex $summary 0]
 
 # Stop here when the repair changed nothing, and keep the input as it is
+set repair_view [list "" "Worst slack with scan_en free and both corners in one session, as the repairs see it"]
 if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $touched] == 0} {
   puts "ECO: the layout needs no change, 6_2_eco.odb is a copy of 6_route.odb"
   file copy -force $build/6_route.odb $build/6_2_eco.odb
   file copy -force $build/6_route.spef $build/6_2_eco.spef
-  report_stage 6_2_eco [concat $summary [list "ECO: no change, database copied from 6_route.odb"]]
+  lappend summary "ECO: no change, database copied from 6_route.odb" ""
+  report_stage 6_2_eco [concat $summary [mode_slack_lines $build/6_2_eco.odb $build/6_2_eco.spef] $repair_view]
   exit
 }
 
@@ -296,6 +299,8 @@ global_connect
 check_supply_pins
 write_stage 6_2_eco
 
-# Report timing on the extracted wires of the repaired layout
+# Report timing on the extracted wires of the repaired layout, in each mode
+# as sign-off times it, then as the repairs see it
 time_extracted $build/6_2_eco.spef
-report_stage 6_2_eco $summary
+lappend summary ""
+report_stage 6_2_eco [concat $summary [mode_slack_lines $build/6_2_eco.odb $build/6_2_eco.spef] $repair_view]

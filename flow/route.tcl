@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 source [file dirname [info script]]/extracted.tcl
+source [file dirname [info script]]/../scripts/timing_session.tcl
 
 # Read the SDC against the built tree
 set ::clock_tree_built 1
@@ -121,6 +122,9 @@ if {![design_is_routed]} {
 puts "Detailed route: [drc_markers $reports/6_route_drc.rpt] router violations"
 write_stage 6_route
 
-# Report timing on extracted wires
+# Report timing on extracted wires, in each mode as sign-off times it, then
+# as the repairs see it
 time_extracted $build/6_route.spef
-report_stage 6_route
+set lines [mode_slack_lines $build/6_route.odb $build/6_route.spef]
+lappend lines "" "Worst slack with scan_en free and both corners in one session, as the repairs see it"
+report_stage 6_route $lines

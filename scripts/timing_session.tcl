@@ -1,5 +1,7 @@
 # Report sessions
 
+set timing_session [file normalize [info script]]
+
 # Stop with the report's name in front. Each script sets report to its name.
 proc fail {message} {
   puts "$::report: FAIL, $message"
@@ -99,4 +101,60 @@ proc extract_layout {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
+}
+
+# Time the routed layout in each mode at each corner, each in a session of
+# its own as sign-off does, and return the worst slack of each clock as
+# report lines. The stage's own session leaves scan_en free for the shift
+# paths' repair and loads both corners, so that its figures mix the modes
+# and, for the divided clocks, the corners.
+proc mode_slack_lines {odb spef} {
+  set modes [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)]
+  set work [file rootname $spef]_modes
+  file mkdir $work
+  set lines [list "Worst slack by mode, one corner a session, each mode with its own case analysis"]
+  lappend lines [format "%-6s %-6s %-6s %-8s %10s %12s %10s" mode corner check clock "WNS (ps)" "TNS (ps)" failing]
+  foreach {mode sdc} $modes {
+    foreach corner {ss ff} {
+      set result $work/${mode}_$corner.tcl
+      file delete $result
+      puts "Mode slack: $mode at $corner"
+      set command [list env MODE_SLACK_ODB=$odb MODE_SLACK_SPEF=$spef MODE_SLACK_SDC=$sdc \
+                     MODE_SLACK_CORNER=$corner MODE_SLACK_RESULT=$result \
+                     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $::timing_session]
+      if {[catch {exec {*}$command > $work/${mode}_$corner.log 2>@1}] || ![file exists $result]} {
+        utl::error FLW 80 "the $mode session at $corner failed, see $work/${mode}_$corner.log"
+      }
+      set figures [read_figures $result]
+      foreach check {setup hold} {
+        dict for {clock checks} $figures {
+          lassign [dict get $checks $check] worst total count
+          set worst [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+          lappend lines [format "%-6s %-6s %-6s %-8s %10s %12.1f %10d" $mode $corner $check $clock $worst $total $count]
+        }
+      }
+    }
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# Run as one of those sessions
+if {[info exists ::env(MODE_SLACK_RESULT)]} {
+  source [file dirname [info script]]/../flow/common.tcl
+  set corner $::env(MODE_SLACK_CORNER)
+  read_db $::env(MODE_SLACK_ODB)
+  read_corner_views $corner
+  read_spef $::env(MODE_SLACK_SPEF)
+  read_mode_constraints $::env(MODE_SLACK_SDC)
+  set figures [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict set figures $name setup [clock_slack $name $corner max]
+    dict set figures $name hold [clock_slack $name $corner min]
+  }
+  write_figures $::env(MODE_SLACK_RESULT) $figures
+  exit 0
 }
