@@ -59,29 +59,48 @@ proc trace_source {iterm} {
 }
 
 # Find the mux behind each divided clock, the divider register on its
-# functional input and the clk_ck pin on its bypass input
+# functional input, that input and the clk_ck pin on its bypass input. The
+# clock can be created on the mux, on the divider's output or on a
+# single-input cell between them: the search goes down from the clock's
+# source through single-input cells to the first cell, not a register, that
+# has both a divider and the bypass on its inputs.
 proc divided_clock_structure {master_port clocks} {
   set block [ord::get_db_block]
   set structure [dict create]
   foreach clock $clocks {
     set source [get_full_name [get_property $clock sources]]
-    set mux [$block findInst [file dirname $source]]
-    set divider ""
-    set passed {}
-    set bypass ""
-    foreach iterm [signal_inputs $mux] {
-      lassign [trace_source $iterm] kind from cells
-      if {$kind eq "register"} {
-        set divider $from
-        set passed $cells
-      } elseif {$kind eq "port" && $from eq $master_port} {
-        set bypass $iterm
+    set cells [list [$block findInst [file dirname $source]]]
+    set found ""
+    for {set step 0} {$step < 8 && $found eq "" && [llength $cells] > 0} {incr step} {
+      set next {}
+      foreach inst $cells {
+        set divider ""
+        set bypass ""
+        foreach iterm [signal_inputs $inst] {
+          lassign [trace_source $iterm] kind from passed
+          if {$kind eq "register"} {
+            set divider [list divider $from passed $passed input $iterm]
+          } elseif {$kind eq "port" && $from eq $master_port} {
+            set bypass $iterm
+          }
+        }
+        if {![is_register $inst] && $divider ne "" && $bypass ne ""} {
+          set found [dict create mux $inst {*}$divider bypass $bypass]
+          break
+        }
+        if {$step == 0 || [llength [signal_inputs $inst]] == 1} {
+          set net [output_net $inst]
+          if {$net ne "NULL"} {
+            lappend next {*}[lmap load [net_loads $net] {$load getInst}]
+          }
+        }
       }
+      set cells $next
     }
-    if {$divider eq "" || $bypass eq ""} {
-      utl::error FLW 50 "no divider or no clk_ck bypass found at the mux [$mux getName] of [get_name $clock]"
+    if {$found eq ""} {
+      utl::error FLW 50 "no clock mux with a divider and a clk_ck bypass found from $source, the source of [get_name $clock]"
     }
-    dict set structure [get_name $clock] [dict create mux $mux divider $divider passed $passed bypass $bypass]
+    dict set structure [get_name $clock] $found
   }
   return $structure
 }

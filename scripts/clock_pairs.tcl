@@ -13,6 +13,27 @@ proc sink_summary {arrival names} {
   return [dict create count [llength $ranked] earliest [lindex $ranked 0] latest [lindex $ranked end]]
 }
 
+# Name the registers clocked at the branch point, where the dividers are:
+# the dividers themselves, and any register that shares their clock net
+proc branch_registers {structure} {
+  set names {}
+  dict for {clock parts} $structure {
+    set divider [dict get $parts divider]
+    foreach iterm [$divider getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach load [net_loads $net] {
+        if {[is_register [$load getInst]]} {
+          lappend names [[$load getInst] getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # Spread of each pair of clocks in the timed design: the late arrivals of
 # the register and macro clock pins that a timed path joins to a register or
 # macro of the other clock, dividers left out. The clock report takes its
@@ -193,13 +214,10 @@ proc measure {odb spef corner result} {
   puts "$label reading $spef"
   read_spef $spef
 
-  # Find the divider registers
+  # Find the registers at the branch point
   set block [ord::get_db_block]
   set master_port [$block findBTerm [get_full_name [get_property [get_clocks clk_ck] sources]]]
-  set dividers {}
-  dict for {clock parts} [divided_clock_structure $master_port [get_clocks {clk_h clk_q}]] {
-    lappend dividers [[dict get $parts divider] getName]
-  }
+  set dividers [branch_registers [divided_clock_structure $master_port [get_clocks {clk_h clk_q}]]]
 
   # Measure the pairs
   set figures [dict merge [dict create corner $corner odb $odb dividers $dividers] \
@@ -344,8 +362,8 @@ puts ""
 set dividers [join [dict get $figures dividers] {, }]
 set divider_links [dict get $figures divider_links]
 puts "A sink exchanges data when a timed path joins it to a register or macro of the other clock of the pair,"
-puts "in either direction. Left out: the dividers $dividers, which are clocked at the branch point and"
-puts "exchange data only with each other and the phase register ($divider_links timed paths to the other clocks),"
+puts "in either direction. Left out: the registers at the branch point $dividers, which make the divided"
+puts "clocks and exchange data only with each other and the phase register ($divider_links timed paths to the other clocks),"
 puts "and $left_out path ends at no register or macro or launched from ports only (ports, clock gate enables)."
 puts ""
 if {$misses > 0} {

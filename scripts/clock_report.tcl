@@ -47,12 +47,10 @@ proc measure_corner {odb corner result} {
   set block [ord::get_db_block]
   set master_port [$block findBTerm [get_full_name [get_property [get_clocks clk_ck] sources]]]
   set structure [divided_clock_structure $master_port [get_clocks {clk_h clk_q}]]
-  set dividers {}
   set branch_pins {}
   set roots [dict create]
   dict for {clock parts} $structure {
     set divider [dict get $parts divider]
-    lappend dividers $divider
     foreach iterm [$divider getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
         lappend branch_pins $iterm
@@ -85,11 +83,11 @@ proc measure_corner {odb corner result} {
   if {![dict exists $roots clk_ck]} {
     utl::error FLW 55 "no clk_ck tree root found beside the dividers on [$branch_net getName]"
   }
-  set divider_names [lmap inst $dividers {$inst getName}]
+  set divider_names [branch_registers $structure]
 
-  # Collect the sinks of each domain by the clocks that reach them, dividers
-  # left out. all_registers -clock also returns the registers of clocks
-  # generated from the one named.
+  # Collect the sinks of each domain by the clocks that reach them, the
+  # registers at the branch point left out. all_registers -clock also
+  # returns the registers of clocks generated from the one named.
   set arrival [dict create]
   set members [dict create]
   foreach clock $domains {
@@ -264,8 +262,9 @@ dict for {clock extremes} [dict get [dict get $results ss] extremes] {
   puts [format "  %-8s %7.1f %s" "" $late_time $late]
 }
 puts ""
-puts "Left out of skew and spread: [join [dict get [dict get $results ss] dividers] {, }]. These dividers"
-puts "are clocked at the branch point and exchange data only with each other and the phase register."
+puts "Left out of skew and spread: [join [dict get [dict get $results ss] dividers] {, }]. These registers"
+puts "are clocked at the branch point, make the divided clocks and exchange data only with each other and"
+puts "the phase register."
 puts ""
 if {$misses > 0} {
   puts "clock_report: FAIL, $misses misses"

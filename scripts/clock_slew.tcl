@@ -60,50 +60,35 @@ proc add_clock_pin {network_name pin clock} {
   dict set network $name [list $pin $clocks]
 }
 
-# Add the path from each divider register to the mux behind its divided
-# clock. The timer does not count these pins as clock network, because the
-# generated clock starts at the mux, but they carry its edges.
+# Add the pins from each divider register to the functional input of its
+# clock mux. The timer counts only the pins after a generated clock's
+# source as its network, so where the clock is created on the mux, or on a
+# cell after the divider, these pins are not counted, but they carry its
+# edges.
 proc divider_pins {} {
   set block [ord::get_db_block]
+  set generated [lmap clock [all_clocks] {
+    if {[get_property $clock is_generated]} { set clock } else continue
+  }]
+  if {[llength $generated] == 0} {
+    return {}
+  }
+  set master_port [$block findBTerm [get_full_name [get_property [get_clocks clk_ck] sources]]]
   set found {}
-  foreach clock [all_clocks] {
-    if {![get_property $clock is_generated]} {
-      continue
-    }
-    set source [get_full_name [get_property $clock sources]]
-    set mux [$block findInst [file dirname $source]]
-    if {$mux eq "NULL"} {
-      fail "[get_name $clock] starts at $source, on no cell"
-    }
-    set paths 0
-    foreach input [signal_inputs $mux] {
-      set path [list $input]
-      set next $input
-      for {set step 0} {$step < 8} {incr step} {
-        set net [$next getNet]
-        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-          break
-        }
-        set driver [$net getFirstOutput]
-        lappend path $driver
-        set inst [$driver getInst]
-        if {[is_register $inst]} {
-          foreach iterm $path {
-            lappend found [db_pin $iterm] [get_name $clock]
-          }
-          incr paths
-          break
-        }
-        set inputs [signal_inputs $inst]
-        if {[llength $inputs] != 1} {
-          break
-        }
-        set next [lindex $inputs 0]
-        lappend path $next
+  dict for {clock parts} [divided_clock_structure $master_port $generated] {
+    set divider [dict get $parts divider]
+    set next [dict get $parts input]
+    set path [list $next]
+    while {[set driver [[$next getNet] getFirstOutput]] ne "NULL"} {
+      lappend path $driver
+      if {[$driver getInst] eq $divider} {
+        break
       }
+      set next [lindex [signal_inputs [$driver getInst]] 0]
+      lappend path $next
     }
-    if {$paths != 1} {
-      fail "[get_name $clock] has $paths divider registers behind [$mux getName], not one"
+    foreach iterm $path {
+      lappend found [db_pin $iterm] $clock
     }
   }
   return $found

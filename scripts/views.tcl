@@ -8,6 +8,7 @@ set odb $::env(VIEWS_ODB)
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set top wdb
+set generated [dict create]
 
 # Write a port list with whole buses as BUS[*]
 proc port_names {ports} {
@@ -70,9 +71,7 @@ proc boundary_line {command arguments} {
 }
 
 # Read a mode's SDC and write its clocks and port budgets as seen at the
-# block's pins. Generated clocks become clocks at the boundary with the same
-# edges, since the top sees the divided clocks only through the ports that
-# they time.
+# block's pins
 proc write_boundary_sdc {mode sdc_files output} {
   global lines bus_width
   set lines {}
@@ -82,18 +81,8 @@ proc write_boundary_sdc {mode sdc_files output} {
       dict incr bus_width $bus
     }
   }
-  foreach command {set_units create_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load
-                   set_input_delay set_output_delay set_max_delay set_false_path create_generated_clock} {
-    rename ::$command ::views_$command
-    # Keep each line of the wrapper a plain list, since the timer reads the
-    # calling frames to find the SDC line of an exception
-    proc ::$command {args} [format {
-      set original [linsert $args 0 ::views_%1$s]
-      set result [uplevel 1 $original]
-      views_record %1$s $args
-      return $result
-    } $command]
-  }
+  record_commands {set_units create_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load
+                   set_input_delay set_output_delay set_max_delay set_false_path create_generated_clock}
   foreach file $sdc_files {
     puts "views: $mode: reading $file"
     read_sdc $file
@@ -112,22 +101,84 @@ proc write_boundary_sdc {mode sdc_files output} {
   puts "views: $mode: [llength $lines] constraints in $output"
 }
 
+# Pass each call of these SDC commands on to the timer, then to
+# views_record
+proc record_commands {commands} {
+  foreach command $commands {
+    rename ::$command ::views_$command
+    # Keep each line of the wrapper a plain list, since the timer reads the
+    # calling frames to find the SDC line of an exception
+    proc ::$command {args} [format {
+      set original [linsert $args 0 ::views_%1$s]
+      set result [uplevel 1 $original]
+      views_record %1$s $args
+      return $result
+    } $command]
+  }
+}
+
+# Give a clock's period and edges in ps, as the timer derived them. The
+# timer derives a generated clock's edges only when it times, so ask it to
+# do so first.
+proc clock_edges {name} {
+  sta::update_generated_clks
+  set clock [get_clocks $name]
+  if {![$clock waveform_valid]} {
+    fail "no waveform for clock $name"
+  }
+  return [list [get_property $clock period] [lmap edge [$clock waveform] {format %g [sta::time_sta_ui $edge]}]]
+}
+
+# Name an SDC object, or keep a plain word
+proc object_name {object} {
+  if {![regexp {^_[0-9a-f]+_p_(\w+)$} $object -> kind]} {
+    return $object
+  }
+  return [expr {$kind eq "Clock" ? [get_name $object] : [get_full_name $object]}]
+}
+
+# Say where and how a generated clock is made, from its SDC line
+proc generated_origin {arguments} {
+  set words {}
+  set pins {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set argument [lindex $arguments $index]
+    set option [string map {_ { }} [string range $argument 1 end]]
+    switch -- $argument {
+      -name - -comment {
+        incr index
+      }
+      -source - -master_clock {
+        incr index
+        lappend words "$option [join [lmap object [lindex $arguments $index] {object_name $object}]]"
+      }
+      -divide_by - -multiply_by - -duty_cycle - -edges - -edge_shift {
+        incr index
+        lappend words "$option [lindex $arguments $index]"
+      }
+      -invert - -combinational - -add {
+        lappend words $option
+      }
+      default {
+        lappend pins {*}[lmap object $argument {object_name $object}]
+      }
+    }
+  }
+  return "generated on [join $pins {, }], [join $words {, }]"
+}
+
+# Keep each generated clock's origin, and write the clocks and port budgets
+# as seen at the block's pins. A generated clock becomes a clock at the
+# boundary with the period and edges that the timer derived for it, since the
+# top sees the divided clocks only through the ports that they time.
 proc views_record {command arguments} {
   global lines
   if {$command eq "create_generated_clock"} {
-    set options [dict create]
-    foreach key {-name -master_clock -divide_by} {
-      set index [lsearch -exact $arguments $key]
-      if {$index < 0} {
-        fail "a generated clock without $key: $arguments"
-      }
-      dict set options $key [lindex $arguments $index+1]
-    }
-    set master [get_clocks [dict get $options -master_clock]]
-    set period [expr {[get_property $master period] * [dict get $options -divide_by]}]
-    lappend lines "# Divided by [dict get $options -divide_by] from [get_name $master] inside the block, rising with it"
-    lappend lines [format "create_clock -name %s -period %g -waveform {0 %g}" [dict get $options -name] $period \
-                     [expr {$period / 2}]]
+    set name [lindex $arguments [lsearch -exact $arguments -name]+1]
+    dict set ::generated $name [generated_origin $arguments]
+    lassign [clock_edges $name] period edges
+    lappend lines "# $name is [dict get $::generated $name] inside the block"
+    lappend lines [format "create_clock -name %s -period %g -waveform {%s}" $name $period $edges]
     return
   }
   if {$command in {set_max_delay set_false_path} && ![string match *_p_Port* $arguments]} {
@@ -187,6 +238,8 @@ switch $step {
     }
 
     # Time the built tree from the routed wires
+    set lines {}
+    record_commands create_generated_clock
     read_mode_constraints $::env(VIEWS_SDC) "views: $corner:"
     puts "views: $corner: reading $views/$top.spef"
     read_spef $views/$top.spef
@@ -196,7 +249,17 @@ switch $step {
     write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
     puts "views: wrote $views/${top}_$corner.lib"
 
-    # Report the latency that the chip's tree balances to
+    # Report the clocks and the latency that the chip's tree balances to
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      lassign [clock_edges $name] period edges
+      if {[dict exists $::generated $name]} {
+        set origin [dict get $::generated $name]
+      } else {
+        set origin "at [join [lmap pin [get_property $clock sources] {get_full_name $pin}] {, }]"
+      }
+      puts [format "views: %s: clock %s, period %g ps, edges %s, %s" $corner $name $period $edges $origin]
+    }
     foreach clock [all_clocks] {
       set name [get_name $clock]
       puts [format "views: %s: mean register clock arrival of %s %.1f ps" $corner $name [mean_clock_arrival $name]]
