@@ -82,7 +82,7 @@ if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $touched] == 0} 
   puts "ECO: the layout needs no change, 6_2_eco.odb is a copy of 6_route.odb"
   file copy -force $build/6_route.odb $build/6_2_eco.odb
   file copy -force $build/6_route.spef $build/6_2_eco.spef
-  lappend summary "ECO: no change, database copied from 6_route.odb" ""
+  lappend summary "ECO: no change, database copied from 6_route.odb"
   report_stage 6_2_eco [concat $summary [mode_slack_lines $build/6_2_eco.odb $build/6_2_eco.spef] $repair_view]
   exit
 }
@@ -302,5 +302,4 @@ write_stage 6_2_eco
 # Report timing on the extracted wires of the repaired layout, in each mode
 # as sign-off times it, then as the repairs see it
 time_extracted $build/6_2_eco.spef
-lappend summary ""
 report_stage 6_2_eco [concat $summary [mode_slack_lines $build/6_2_eco.odb $build/6_2_eco.spef] $repair_view]

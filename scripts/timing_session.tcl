@@ -112,7 +112,7 @@ proc mode_slack_lines {odb spef} {
   set modes [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)]
   set work [file rootname $spef]_modes
   file mkdir $work
-  set lines [list "Worst slack by mode, one corner a session, each mode with its own case analysis"]
+  set lines [list "" "Worst slack by mode, one corner a session, each mode with its own case analysis"]
   lappend lines [format "%-6s %-6s %-6s %-8s %10s %12s %10s" mode corner check clock "WNS (ps)" "TNS (ps)" failing]
   foreach {mode sdc} $modes {
     foreach corner {ss ff} {
