@@ -17,37 +17,53 @@ module wdb_clocks (
   logic sync_load;
   logic half_phase;
   logic quarter_phase;
+  logic half_next;
+  logic quarter_next;
+  logic half_clock;
+  logic quarter_clock;
 
   // Register the phase pulse beside the divider
   always_ff @(posedge clk_ck) begin
     sync_load <= clk_sync;
   end
 
-  // Divide by two and by four, loading both high after a phase pulse.
-  // The assignments are blocking so that in simulation clk_h and clk_q rise
-  // before any clk_ck register updates, as they do in the balanced trees.
-  // With nonblocking ones every clk_ck to clk_h or clk_q transfer would
-  // simulate as a zero-cycle path.
+  // Count by two and by four, loading both high after a phase pulse
+  assign half_next = sync_load | ~half_phase;
+  assign quarter_next = sync_load | (quarter_phase ^ ~half_phase);
+
   always_ff @(posedge clk_ck) begin
-    if (sync_load) begin
-      quarter_phase = 1'b1;
-      half_phase = 1'b1;
-    end else begin
-      quarter_phase = quarter_phase ^ ~half_phase;
-      half_phase = ~half_phase;
-    end
+    half_phase <= half_next;
+    quarter_phase <= quarter_next;
   end
+
+  // Make each divided clock in a flop of its own, loaded with the complement of the next phase.
+  // The generated clocks are created on these QN pins, and a mapped register would get the
+  // kit's QN flop with an inverter between that pin and the mux.
+  // The cell updates QN as a nonblocking assignment, so in a simulation without delays clk_h and
+  // clk_q rise after the clk_ck registers have updated, as in the netlist. A clk_ck to clk_h or
+  // clk_q transfer at a common edge then simulates as a zero-cycle path.
+  DFFHQNx1_ASAP7_75t_SL half_divider (
+    .CLK(clk_ck),
+    .D(~half_next),
+    .QN(half_clock)
+  );
+
+  DFFHQNx1_ASAP7_75t_SL quarter_divider (
+    .CLK(clk_ck),
+    .D(~quarter_next),
+    .QN(quarter_clock)
+  );
 
   // Bypass the dividers in test mode
   wdb_clock_mux half_mux (
-    .clk_function(half_phase),
+    .clk_function(half_clock),
     .clk_test(clk_ck),
     .select(test_mode),
     .clk_out(clk_h)
   );
 
   wdb_clock_mux quarter_mux (
-    .clk_function(quarter_phase),
+    .clk_function(quarter_clock),
     .clk_test(clk_ck),
     .select(test_mode),
     .clk_out(clk_q)
