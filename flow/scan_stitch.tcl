@@ -128,10 +128,10 @@ namespace eval scan_stitch {
     return ""
   }
 
-  # Sort the registers. The divider and its phase register stay out of the
-  # chains, because their outputs are the divided clocks, and the reset
-  # synchronizers have asynchronous clears that no scan flop offers.
-  set divider_flops {*half_phase* *quarter_phase* *sync_load*}
+  # Sort the registers. The clock flops and the registers that feed them stay
+  # out of the chains, because the clock flops' outputs are the divided clocks,
+  # and the reset synchronizers have asynchronous clears that no scan flop offers.
+  set divider_flops {*half_divider *quarter_divider *half_phase* *quarter_phase* *sync_load*}
   set domains {clk_ck clk_h clk_q clk_cfg}
   foreach domain $domains {
     dict set flops $domain {}

@@ -90,11 +90,17 @@ set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 dfflibmap -liberty [lindex [dict get $vt_libs LVT] 0] {*}$dont_use_args
 opt -purge
 
-# Move the divider flops to SLVT
-# The divider and its phase register stay plain flops outside the chains, because in test mode the
-# muxes bypass them and their outputs are clocks.
-select -set divider c:*.half_phase_reg c:*.quarter_phase_reg c:*.sync_load_reg %u %u
-select -assert-count 3 @divider
+# Select the clock flops and the registers that feed them
+# They stay plain flops outside the chains, because in test mode the muxes bypass them and the clock
+# flops' outputs are clocks.
+select -set divider c:*.half_divider c:*.quarter_divider \
+    c:*.half_phase_reg c:*.quarter_phase_reg c:*.sync_load_reg %u %u %u %u
+select -assert-count 5 @divider
+select -assert-count 2 @divider t:DFFHQNx1_ASAP7_75t_SL %i
+
+# Move the phase and phase-load registers to SLVT
+# They are leaves of the clk_ck tree, while the clock flops that capture from them are clocked at the
+# branch point, about 330 ps earlier. The clock flops are instantiated as SLVT.
 chtype -map DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL @divider
 
 # Swap plain flops for scan flops
@@ -139,11 +145,15 @@ log "synth: logic mapped after [expr {[clock seconds] - $start_time}] s"
 splitnets
 opt_clean -purge
 
-# Move the inverters between the divider flops and their muxes to SLVT
-select -set divider_inverters c:*.half_mux.and_or c:*.quarter_mux.and_or %u {%ci1:+[A1]} {%ci1:+[Y]} t:INV* %i
-select -assert-count 2 @divider_inverters
-dict for {type count} [cell_types @divider_inverters] {
-    chtype -map $type [regsub {_(L|R)$} $type _SL] @divider_inverters
+# Check that each clock flop drives its mux's A1 and nothing else
+# The generated clocks are created on these QN pins, so a gate or a second load there would sit inside
+# the clock's source path.
+foreach divided {half quarter} {
+    select -set clock_net c:*.${divided}_divider {%co1:+[QN]} w:* %i
+    select -assert-count 1 @clock_net
+    select -assert-none @clock_net x:* %i
+    select -assert-count 1 @clock_net %co1 @clock_net %d
+    select -assert-count 1 @clock_net {%co1:+[A1]} c:*.${divided}_mux.and_or %i
 }
 
 # Tie constants and buffer feed-throughs
