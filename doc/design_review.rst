@@ -2,7 +2,7 @@
 Design review
 #############
 
-Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, and WR-23 and WR-24 from the protocol models. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
+Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, and WR-25 from the trial of generated clocks on the divider flops. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,9 @@ Each row is a case in which the plan failed as first written, worked through to 
      - A lookup is answered with a retry while a beat of its line is in flight. A front end that writes line L at every clk_h edge keeps a beat of L in flight at every lookup, so a read of L retries without bound. The message model's liveness proof needs the front end to pause.
      - No change in the block. The interface now requires that the front end does not write one line without pause, or that the scheduler hold such a read back.
      - Message model liveness, with a front end that pauses
+   * - WR-25
+     -
+     - Medium
+     - The requirements ask for generated clocks on the divider flops. The divider registers were mapped to the kit's QN-only flop with an inverter between QN and the clock mux, and the same nets fed the next-state logic. A clock created on QN had to be inverted, so its registers captured on its falling edge. Sign-off's port reference then found no register clocked on the rising edge, and the timer gave the clk_h to clk_q path 3,750 ps instead of 1,875 ps.
+     - Each divided clock comes from an instantiated DFFHQNx1 that loads the complement of the next phase. Its QN carries the clock in its true phase and drives only the mux's A1. The phase registers feed only the next-state logic.
+     - Synthesis check that each clock flop's QN net has exactly one load, the mux's A1. Every bench run on the RTL and in gatesim, and the rtl check in sign-off

@@ -411,6 +411,8 @@ Clocking
 
 ``clk_ck`` enters at the middle of the east edge and is carried on M6 to the centre of the core, where the dividers and clock muxes are placed, so that all three trees start at one point. The clk_ck branch is given the delay of the divider and mux, so the three trees are balanced by construction. The divider, the clock muxes, the clock gates and the clock buffers are SLVT. Clock nets are routed on the signal layers, M2 to M7. Held to M5 to M7, the branches that cross the macro columns were detoured by the global router round congested cells, up to three times their length.
 
+Each divided clock comes from a clock flop of its own, ``clocks.half_divider`` and ``clocks.quarter_divider``. Both are DFFHQNx1 cells in SLVT, instantiated by name in ``wdb_clocks`` and clocked by clk_ck. The QN pin of each drives the A1 input of its mux and nothing else, so that pin carries the clock in its true phase and is where a generated clock can be created. Synthesis maps a divider register to the kit's QN-only flop and puts an inverter between QN and the mux, and a clock created on that flop would have to be inverted. The clock flop therefore loads the complement of the next phase, and its QN equals its phase register after every clk_ck edge, the phase load included. The phase registers ``half_phase`` and ``quarter_phase`` keep counting and feed only the next-state logic. Synthesis stops if a clock flop's QN net has any load other than its mux. Note that the cell's model switches QN after the clk_ck registers have updated, so in a simulation without delays clk_h and clk_q rise late within the time step, as in the netlist. A clk_ck to clk_h or clk_q transfer at a common edge then simulates as a zero-cycle path, and the testbench accepts either order at the reset release.
+
 clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4. The block's requirements ask for generated clocks on the divider flops, but the constraints create each one on the output of the AO22 gate in its clock mux (``clocks.half_mux.and_or/Y`` and ``clocks.quarter_mux.and_or/Y``), with its source at the ``clk_ck`` port. The timer traces each clock's waveform and source latency from clk_ck through the divider flop, its inverter and the mux, so every register path is timed as from a clock on the flop. A clock on the flop itself was tried on the release 1.0 layout (run record *Generated clocks on the divider flops*). The divider flop has only QN, and an inverter stands between QN and the mux, so that clock must be created inverted, and its registers capture on its falling edge. The latency at every register stayed the same, but the sign-off command's port reference (``at_mean_arrival``) finds no register clocked on the rising edge and stops, the timer gives the one clk_h to clk_q path 3,750 ps instead of 1,875 ps, and the tree stage balances the divided trees a whole period late. The tree builder also crashed on a clock at a divider's own output, and two generated clocks on one mux output stop it with CTS-0114. The mux form is therefore kept. No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
 
 Insertion delay, dividers included, must stay under 420 ps at the slow corner, to match the controller's other blocks. It is spent as follows:
@@ -436,7 +438,7 @@ The release run of release 1.1 measured 382.4 ps at SS on its extracted layout: 
 
 The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). Each clock gate is placed halfway from its root to the middle of its registers, so that neither the gate's input wire nor its own tree gets long. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. The tree stage then runs as a string of sessions, each of which reads the database that the one before wrote, because within one session the placement estimate kept the old wires of nets edited through the database (a net that read 14.9 ps of slew in the session read 145.5 ps in a fresh one). Every clock buffer and gate is upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still too slow is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it. The split adds the same stage to every load of the net, so the tree below stays balanced. Before the balancing only nets over 90 ps are split, because the balancing's delay buffers take pins off the nets above them and most slower nets are fast enough once padded. After each balancing pass a net above the leaves is split over 72 ps and a leaf net over 60 ps. On the release 1.0 layout the extracted slew read up to 1.04 times the estimate above the leaves and up to 1.25 times on leaf nets, so these thresholds keep the routed clock-pin slew 5 ps under the constraints' 80 ps. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. Because the padding makes the nets above it lighter, each pass measures how deep the padded trees are without their delay buffers. Where the target lies half a step or more past that depth, or a net was split after the pass, the next pass removes every delay buffer and balances again to the measured depth, each root taking its steps from its own tree's padded depth. The stage runs up to four passes. The tree builder's own delay chains, which balance each register tree against the gated trees of its clock, are kept: removed, they left the clk_h register tree's root on the clk_h root net, which was then split (run record *Tree stage trials for release 1.1*).
 
-Skew must stay within 80 ps in each domain, and between the clk_ck, clk_h and clk_q sinks that exchange data. The two divider flops are clocked at the branch point, about 330 ps ahead of the other clk_ck sinks. They exchange data only with themselves and with their phase-load register, so they are left out of the skew figures, and the reports say so. The phase-load register is placed beside them but is clocked as an ordinary leaf of the clk_ck tree, like the slot counter's own copy of ``clk_sync``. The ``clk_sync`` budget counts from the mean clock arrival, so a phase-load register at the branch point would lose those 330 ps and miss it. From the leaf-level register to the divider flops the capture clock is early, which leaves about 500 ps for that short path and makes its hold trivial.
+Skew must stay within 80 ps in each domain, and between the clk_ck, clk_h and clk_q sinks that exchange data. The two divider flops are clocked at the branch point, about 330 ps ahead of the other clk_ck sinks. They take data only from the phase registers and the phase-load register, and they drive only their muxes, so they are left out of the skew figures, and the reports say so. The phase registers and the phase-load register are placed beside them but are clocked as ordinary leaves of the clk_ck tree, like the slot counter's own copy of ``clk_sync``. The ``clk_sync`` budget counts from the mean clock arrival, so a phase-load register at the branch point would lose those 330 ps and miss it. From these leaf-level registers to the divider flops the capture clock is early, which leaves about 500 ps for those short paths and makes their hold trivial.
 
 The spread between two of the synchronous clocks is measured over the sinks that exchange data between them. A sink is the clock pin of a register or a macro. Clock gates are cells of the tree, and a path into a gate's enable is timed against the gate's own clock pin, so neither the gate nor that path counts. A sink of one clock exchanges data with the other clock when a timed path runs between it and a sink of the other clock, in either direction. Each such register pair contributes both its clock pins, the launching one on one side and the capturing one on the other. The spread of a pair is the latest minus the earliest late arrival of the rising edge over the sinks of both sides, and it must be within 80 ps at SS and at FF. Each corner is timed alone on extracted parasitics, because with both loaded a divided clock's latency mixes the corners. The divider flops have no timed path to a clk_h or clk_q sink, and they are left out for the reason given above. The clock-pair report of ``make signoff`` (``make clock-pairs``) lists, for each pair and corner, the launching and capturing sinks of each side, the earliest and latest of them, the spread and the linked register pair whose arrivals differ most, so that you can repeat the figure from the report.
 
