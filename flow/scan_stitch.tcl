@@ -131,7 +131,7 @@ namespace eval scan_stitch {
   # Sort the registers. The clock flops and the registers that feed them stay
   # out of the chains, because the clock flops' outputs are the divided clocks,
   # and the reset synchronizers have asynchronous clears that no scan flop offers.
-  set divider_flops {*half_divider *quarter_divider *half_phase* *quarter_phase* *sync_load*}
+  set divider_flops {*half_divider_reg *quarter_divider_reg *half_phase* *quarter_phase* *sync_load*}
   set domains {clk_ck clk_h clk_q clk_cfg}
   foreach domain $domains {
     dict set flops $domain {}

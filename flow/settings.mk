@@ -40,7 +40,7 @@ export FP_BANK_KEY        ?= tags
 export FP_PIN_LAYERS_H    ?= M4 M6
 export FP_PIN_LAYERS_V    ?= M5 M7
 export FP_TAP_DISTANCE    ?= 25
-export FP_CLOCK_CELLS     ?= clocks.half_divider clocks.quarter_divider \
+export FP_CLOCK_CELLS     ?= clocks.half_divider_reg clocks.quarter_divider_reg \
                              clocks.half_mux.and_or clocks.quarter_mux.and_or \
                              clocks.half_phase_reg clocks.quarter_phase_reg clocks.sync_load_reg
 
@@ -77,5 +77,5 @@ export PLACE_LAYER_ADJUSTMENT ?= 0.25
 export PLACE_GLOBAL_ROUTE_MARGIN ?= 50
 
 # Floorplan check
-export CHECK_NONSCAN_FLOPS ?= clocks.half_divider clocks.quarter_divider \
+export CHECK_NONSCAN_FLOPS ?= clocks.half_divider_reg clocks.quarter_divider_reg \
                              clocks.half_phase_reg clocks.quarter_phase_reg clocks.sync_load_reg

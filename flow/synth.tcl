@@ -93,15 +93,13 @@ opt -purge
 # Select the clock flops and the registers that feed them
 # They stay plain flops outside the chains, because in test mode the muxes bypass them and the clock
 # flops' outputs are clocks.
-select -set divider c:*.half_divider c:*.quarter_divider \
+select -set divider c:*.half_divider_reg c:*.quarter_divider_reg \
     c:*.half_phase_reg c:*.quarter_phase_reg c:*.sync_load_reg %u %u %u %u
 select -assert-count 5 @divider
-select -assert-count 2 @divider t:DFFHQNx1_ASAP7_75t_SL %i
 
-# Move the phase and phase-load registers to SLVT
-# They are leaves of the clk_ck tree, while the clock flops that capture from them are clocked at the
-# branch point, about 330 ps earlier. The clock flops are instantiated as SLVT.
+# Move the clock flops and the registers that feed them to SLVT
 chtype -map DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL @divider
+select -assert-count 5 @divider t:DFFHQNx1_ASAP7_75t_SL %i
 
 # Swap plain flops for scan flops
 # SI takes the flop's own QN until the chains are stitched after placement, so every output already
@@ -149,7 +147,7 @@ opt_clean -purge
 # The generated clocks are created on these QN pins, so a gate or a second load there would sit inside
 # the clock's source path.
 foreach divided {half quarter} {
-    select -set clock_net c:*.${divided}_divider {%co1:+[QN]} w:* %i
+    select -set clock_net c:*.${divided}_divider_reg {%co1:+[QN]} w:* %i
     select -assert-count 1 @clock_net
     select -assert-none @clock_net x:* %i
     select -assert-count 1 @clock_net %co1 @clock_net %d

@@ -19,6 +19,8 @@ module wdb_clocks (
   logic quarter_phase;
   logic half_next;
   logic quarter_next;
+  logic half_divider;
+  logic quarter_divider;
   logic half_clock;
   logic quarter_clock;
 
@@ -36,23 +38,19 @@ module wdb_clocks (
     quarter_phase <= quarter_next;
   end
 
-  // Make each divided clock in a flop of its own, loaded with the complement of the next phase.
-  // The generated clocks are created on these QN pins, and a mapped register would get the
-  // kit's QN flop with an inverter between that pin and the mux.
-  // The cell updates QN as a nonblocking assignment, so in a simulation without delays clk_h and
-  // clk_q rise after the clk_ck registers have updated, as in the netlist. A clk_ck to clk_h or
-  // clk_q transfer at a common edge then simulates as a zero-cycle path.
-  DFFHQNx1_ASAP7_75t_SL half_divider (
-    .CLK(clk_ck),
-    .D(~half_next),
-    .QN(half_clock)
-  );
+  // Make each divided clock in a register of its own that holds the complement of its phase.
+  // The kit's flop has only QN, which then carries the clock to its mux with no inverter between,
+  // and the generated clocks are created on those QN pins.
+  // The assignments are blocking so that in simulation clk_h and clk_q rise before any clk_ck
+  // register updates, as they do in the balanced trees. With nonblocking ones every clk_ck to clk_h
+  // or clk_q transfer would simulate as a zero-cycle path.
+  always_ff @(posedge clk_ck) begin
+    half_divider = ~half_next;
+    quarter_divider = ~quarter_next;
+  end
 
-  DFFHQNx1_ASAP7_75t_SL quarter_divider (
-    .CLK(clk_ck),
-    .D(~quarter_next),
-    .QN(quarter_clock)
-  );
+  assign half_clock = ~half_divider;
+  assign quarter_clock = ~quarter_divider;
 
   // Bypass the dividers in test mode
   wdb_clock_mux half_mux (
