@@ -17,20 +17,6 @@ module AO22x2_ASAP7_75t_SL (
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 
-module DFFHQNx1_ASAP7_75t_SL (
-  input  logic CLK,
-  input  logic D,
-  output logic QN
-);
-  logic state;
-
-  always_ff @(posedge CLK) begin
-    state <= D;
-  end
-
-  assign QN = ~state;
-endmodule
-
 module ICGx2_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
