@@ -7,16 +7,15 @@ create_clock -name clk_ck -period 937.5 [get_ports clk_ck]
 set_clock_uncertainty -setup 28.125 [get_clocks clk_ck]
 
 # clk_h and clk_q
-# Both are created on the test clock mux behind each divider, and the source latency runs from clk_ck
-# through the divider and the mux. The divider flops have only QN, with an inverter before the mux, so
-# a clock created on QN must be inverted and reaches every register on its falling edge. at_mean_arrival
-# then finds no register to refer the ports to and stops, and the tree stage balances the trees one
-# divided period late.
+# Both are created on the divider flops, whose QN pins carry the clocks' own phase and drive only the
+# test clock muxes. The source latency runs from the clk_ck port through the flop. The clock tree stage
+# reads a copy of these constraints with both clocks on the muxes, because the tree builder crashes on
+# a generated clock at a divider's own output.
 create_generated_clock -name clk_h -source [get_ports clk_ck] -master_clock clk_ck -divide_by 2 \
-    [get_pins clocks.half_mux.and_or/Y]
+    [get_pins clocks.half_divider/QN]
 set_clock_uncertainty -setup 56.25 [get_clocks clk_h]
 create_generated_clock -name clk_q -source [get_ports clk_ck] -master_clock clk_ck -divide_by 4 \
-    [get_pins clocks.quarter_mux.and_or/Y]
+    [get_pins clocks.quarter_divider/QN]
 set_clock_uncertainty -setup 112.5 [get_clocks clk_q]
 
 # clk_cfg, register port

@@ -4,6 +4,9 @@
 export FLOW_SHIFT_SDC ?= constraints/wdb_shift.sdc
 
 # Clock trees
+# The tree stage reads constraints of its own, with clk_h and clk_q created
+# on the clock muxes (see the file)
+export CTS_SDC                 ?= constraints/wdb_func_tree.sdc
 export CTS_TRUNK_BUFFER        ?= BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER         ?= BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS             ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
@@ -33,6 +36,14 @@ export CTS_DELAY_BUFFER        ?= BUFx4_ASAP7_75t_SL
 # About the divider's clock to output (38 ps at FF), on each mux bypass input
 export CTS_BYPASS_DELAY        ?= BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_BALANCE_STEP        ?= 25
+# Finer delay cells that fill the clk_ck branch past the root's whole steps,
+# and the branch's limit on the placement estimate, in ps
+export CTS_FINE_DELAY_CELLS    ?= BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export CTS_BRANCH_LIMIT        ?= 99
+# Sizes that a delay buffer past the balance takes in turn, faster each,
+# before it is taken out, and the overshoot allowed, in ps
+export CTS_FIT_SIZES           ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_FIT_TOLERANCE       ?= 1
 export CTS_BALANCE_PASSES      ?= 4
 # Farthest a register, gate or macro may lie from its clock driver after the
 # repairs, in um
@@ -111,7 +122,7 @@ finish: $(BUILD)/6_final.gds
 
 # Clock trees and repair at both corners
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/cts.tcl flow/scan_reorder.tcl,$(CTS_VARS))
+	$(call stamp,$< $(FLOW_SDC) $(CTS_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/cts.tcl flow/scan_reorder.tcl,$(CTS_VARS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts,5_cts)

@@ -66,6 +66,33 @@ proc divided_clock_structure {master_port clocks} {
   foreach clock $clocks {
     set source [get_full_name [get_property $clock sources]]
     set mux [$block findInst [file dirname $source]]
+    # Find the mux after a divider that carries the clock itself: the first
+    # cell past its single-input chain with an input from the master port
+    if {[is_register $mux]} {
+      set net [output_net $mux]
+      set mux ""
+      for {set step 0} {$step < 8 && $mux eq "" && $net ne "NULL"} {incr step} {
+        set next NULL
+        foreach load [net_loads $net] {
+          set inst [$load getInst]
+          set inputs [signal_inputs $inst]
+          if {[llength $inputs] == 1} {
+            set next [output_net $inst]
+            continue
+          }
+          foreach iterm $inputs {
+            lassign [trace_source $iterm] kind from
+            if {$kind eq "port" && $from eq $master_port} {
+              set mux $inst
+            }
+          }
+        }
+        set net $next
+      }
+      if {$mux eq ""} {
+        utl::error FLW 51 "no clock mux found after the divider $source of [get_name $clock]"
+      }
+    }
     set divider ""
     set passed {}
     set bypass ""

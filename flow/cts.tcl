@@ -23,7 +23,8 @@ if {![info exists ::env(CTS_STEP)]} {
     set out [format "%s/%02d_%s.odb" $steps $session $step]
     incr session
     puts "Tree session $session: $step [join $args]"
-    exec env CTS_STEP=$step CTS_IN=$current CTS_OUT=$out {*}$args \
+    set constraints [expr {$step eq "finish" ? $::env(FLOW_SDC) : $::env(CTS_SDC)}]
+    exec env CTS_STEP=$step CTS_IN=$current CTS_OUT=$out FLOW_SDC=$constraints {*}$args \
       openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $tree_script >@ stdout 2>@ stderr
     set current $out
     set channel [open $out.result]
@@ -70,6 +71,9 @@ if {![info exists ::env(CTS_STEP)]} {
         break
       }
     }
+    if {$cap ne ""} {
+      tree_session fill {*}$balance CTS_DEPTHS=$depths
+    }
     set target ""
     for {set round 0} {$round < 5} {incr round} {
       set result [tree_session pad {*}$balance CTS_ROUND=$round CTS_TARGET=$target]
@@ -80,6 +84,11 @@ if {![info exists ::env(CTS_STEP)]} {
     }
     tree_session resize
     set split [split_rounds $::env(CTS_SPLIT_SLEW) $::env(CTS_SPLIT_LEAF_SLEW)]
+    for {set round 0} {$round < 4} {incr round} {
+      if {[dict get [tree_session fit CTS_ROUND=$round CTS_TARGET=$target] changed] == 0} {
+        break
+      }
+    }
     if {$pass == $::env(CTS_BALANCE_PASSES) - 1} {
       if {$split > 0} {
         puts "Balance: $split nets split in the last pass, a stage late"
@@ -639,7 +648,8 @@ proc latest_below {net} {
 # on its path: the depth that the tree would have without them
 proc is_balancing {inst} {
   set name [$inst getName]
-  return [expr {[string match clock_pad_* $name] || [string match clock_clk_*_delay_* $name]}]
+  return [expr {[string match clock_pad_* $name] || [string match clock_clk_*_delay_* $name] ||
+    [string match clock_clk_*_fine_* $name]}]
 }
 
 proc buffer_delay {inst} {
@@ -808,6 +818,206 @@ puts "Clock drivers after padding: [size_clock_drivers $::env(CTS_SLEW_TARGET) $
 end_session
 }
 
+fill {
+# Fill the clk_ck branch past the root's whole steps. A root that takes whole
+# steps only left 13.4 ps of the branch's 100 ps unused in the release 1.1
+# run, and the padding below the root then put that delay into the clk_ck
+# tree. Each finer delay cell is tried in front of the root buffer in turn,
+# and the one that brings the branch closest to the balance without passing
+# it or the branch limit is kept. The limit is read on the estimate, which
+# gave the branch 2.3 ps more than the routed layout in that run.
+proc arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc chain_delay {root head} {
+  return [expr {[arrival [lindex [signal_inputs $root] 0]] - [arrival $head]}]
+}
+
+proc remove_buffer {inst} {
+  set input_net [[lindex [signal_inputs $inst] 0] getNet]
+  set output [output_net $inst]
+  foreach iterm [net_loads $output] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set root [dict get $root_buffers clk_ck]
+set needed [expr {$cap - [dict get $::env(CTS_DEPTHS) clk_ck]}]
+set trunk 0.0
+foreach iterm [net_loads $branch_net] {
+  if {[lsearch -exact $dividers [$iterm getInst]] >= 0} {
+    set trunk [expr {max($trunk, [arrival $iterm])}]
+  }
+}
+
+# Time the chain from the branch buffer's output
+set head [$branch_net getFirstOutput]
+set delay [chain_delay $root $head]
+set branch [expr {[arrival [[output_net $root] getFirstOutput]] - $trunk}]
+set allowed [expr {min($needed, $::env(CTS_BRANCH_LIMIT) - ($branch - $delay))}]
+puts [format "Branch fill: branch %.1f ps, delay chain %.1f ps, allowed %.1f ps" $branch $delay $allowed]
+
+# Add finer cells in front of the root, each time the slowest that still
+# fits, and return them
+proc add_finer {root head allowed count} {
+  global pass
+  lassign [$root getLocation] x y
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    set best ""
+    foreach cell $::env(CTS_FINE_DELAY_CELLS) {
+      set input [lindex [signal_inputs $root] 0]
+      set trial [clock_buffer $cell clock_clk_ck_fine_${pass}_trial [microns $x] [expr {[microns $y] + 2.0}] \
+        [$input getNet] [list $input]]
+      estimate_parasitics -placement
+      set delay [chain_delay $root $head]
+      if {$delay <= $allowed && ($best eq "" || $delay > $best_delay)} {
+        set best $cell
+        set best_delay $delay
+      }
+      remove_buffer $trial
+    }
+    if {$best eq ""} {
+      break
+    }
+    set input [lindex [signal_inputs $root] 0]
+    lappend added [clock_buffer $best clock_clk_ck_fine_${pass}_[llength $added] [microns $x] \
+      [expr {[microns $y] + 2.0}] [$input getNet] [list $input]]
+  }
+  estimate_parasitics -placement
+  return $added
+}
+
+# Try the whole steps with up to two finer cells, and one whole step fewer
+# with up to three. A finer cell adds 14 to 19 ps here, so a remainder under
+# that is filled only by trading a whole step for two finer cells.
+set plans {}
+foreach fewer {0 1} {
+  set steps [lsort [lmap inst [$block getInsts] {
+    if {[string match clock_clk_ck_delay_* [$inst getName]]} { $inst getName } else continue
+  }]]
+  if {$fewer > [llength $steps]} {
+    break
+  }
+  set taken {}
+  foreach name [lrange $steps [llength $steps]-$fewer end] {
+    set inst [$block findInst $name]
+    lappend taken [list $name [[$inst getMaster] getName]]
+    remove_buffer $inst
+  }
+  set added [add_finer $root $head $allowed [expr {2 + $fewer}]]
+  set plan_delay [chain_delay $root $head]
+  puts [format "Branch fill: %d whole steps fewer and %s, delay chain %.1f ps" $fewer \
+    [lmap inst $added {[$inst getMaster] getName}] $plan_delay]
+  lappend plans [list $plan_delay $fewer [lmap inst $added {[$inst getMaster] getName}]]
+  foreach inst $added {
+    remove_buffer $inst
+  }
+  lassign [$root getLocation] x y
+  foreach step $taken {
+    set input [lindex [signal_inputs $root] 0]
+    clock_buffer [lindex $step 1] [lindex $step 0] [microns $x] [expr {[microns $y] + 2.0}] \
+      [$input getNet] [list $input]
+  }
+}
+
+# Keep the longest chain that fits
+lassign [lindex [lsort -real -decreasing -index 0 $plans] 0] plan_delay fewer cells
+set steps [lsort [lmap inst [$block getInsts] {
+  if {[string match clock_clk_ck_delay_* [$inst getName]]} { $inst getName } else continue
+}]]
+foreach name [lrange $steps [llength $steps]-$fewer end] {
+  remove_buffer [$block findInst $name]
+}
+lassign [$root getLocation] x y
+set index 0
+foreach cell $cells {
+  set input [lindex [signal_inputs $root] 0]
+  clock_buffer $cell clock_clk_ck_fine_${pass}_$index [microns $x] [expr {[microns $y] + 2.0}] \
+    [$input getNet] [list $input]
+  incr index
+}
+estimate_parasitics -placement
+set delay [chain_delay $root $head]
+puts [format "Branch fill: %d whole steps fewer, %d finer cells, delay chain %.1f ps of %.1f" \
+  $fewer [llength $cells] $delay $allowed]
+dict set result added [llength $cells]
+end_session
+}
+
+fit {
+# Bring back the sinks that a delay buffer put past the target. A delay
+# buffer that drives a long wire adds more than a step: in the release 1.1
+# run one at the driver of a 45 um leaf wire added 48.6 ps and put
+# entries.state[719]_reg 10.5 ps past the target. Each round takes the
+# lowest delay or macro buffer above every sink past its limit, and moves it
+# to the next faster size, or takes a delay buffer out at the fastest. No
+# clk_ck sink may pass the divided clocks' latest sink.
+proc is_sink {inst output} {
+  return [expr {[[$inst getMaster] isBlock] || $output eq "NULL" ||
+    ([is_register $inst] && [$output getSigType] ne "CLOCK")}]
+}
+
+proc late_pads {net limit} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set output [output_net $inst]
+    if {[is_sink $inst $output]} {
+      continue
+    }
+    set below [late_pads $output $limit]
+    if {[llength $below] > 0} {
+      lappend found {*}$below
+    } elseif {([string match clock_pad_* [$inst getName]] || [string match clock_macro_* [$inst getName]]) &&
+        [latest_below $output] > $limit} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set target $::env(CTS_TARGET)
+set divided [expr {max([latest_below [dict get $roots clk_h]], [latest_below [dict get $roots clk_q]])}]
+set resized 0
+set removed 0
+dict for {clock net} $roots {
+  set limit [expr {$clock eq "clk_ck" ? min($target, $divided) : $target}]
+  set latest [latest_below $net]
+  set pads [late_pads $net [expr {$limit + $::env(CTS_FIT_TOLERANCE)}]]
+  puts [format "Fit round %d: %s latest %.1f ps, limit %.1f ps, %d delay buffers past it" \
+    $::env(CTS_ROUND) $clock $latest $limit [llength $pads]]
+  foreach inst $pads {
+    set sizes $::env(CTS_FIT_SIZES)
+    if {[string match clock_macro_* [$inst getName]]} {
+      set sizes $::env(CTS_MACRO_BUFFER_SIZES)
+    }
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$index < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr resized
+    } elseif {[string match clock_pad_* [$inst getName]]} {
+      set input_net [[lindex [signal_inputs $inst] 0] getNet]
+      set output [output_net $inst]
+      foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+}
+puts "Fit round $::env(CTS_ROUND): $resized delay buffers resized, $removed removed"
+dict set result changed [expr {$resized + $removed}]
+end_session
+}
+
 depth {
 # Measure how deep the padded trees are without their delay buffers, and
 # remove every delay buffer when the target lies half a step or more past
@@ -818,7 +1028,7 @@ set depth 0.0
 dict for {clock net} $roots {
   set natural [natural_below $net]
   foreach inst [$block getInsts] {
-    if {[string match clock_${clock}_delay_* [$inst getName]]} {
+    if {[string match clock_${clock}_delay_* [$inst getName]] || [string match clock_${clock}_fine_* [$inst getName]]} {
       set natural [expr {$natural - [buffer_delay $inst]}]
     }
   }
