@@ -12,10 +12,10 @@ set_clock_uncertainty -setup 28.125 [get_clocks clk_ck]
 # reads a copy of these constraints with both clocks on the muxes, because the tree builder crashes on
 # a generated clock at a divider's own output.
 create_generated_clock -name clk_h -source [get_ports clk_ck] -master_clock clk_ck -divide_by 2 \
-    [get_pins clocks.half_divider/QN]
+    [get_pins clocks.half_divider_reg/QN]
 set_clock_uncertainty -setup 56.25 [get_clocks clk_h]
 create_generated_clock -name clk_q -source [get_ports clk_ck] -master_clock clk_ck -divide_by 4 \
-    [get_pins clocks.quarter_divider/QN]
+    [get_pins clocks.quarter_divider_reg/QN]
 set_clock_uncertainty -setup 112.5 [get_clocks clk_q]
 
 # clk_cfg, register port
