@@ -160,7 +160,8 @@ $(BUILD)/6_1_groute.odb: $(STAMPS)/global_route
 
 # Detailed route and antenna repair
 $(STAMPS)/route: $(BUILD)/6_1_groute.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/extracted.tcl flow/route.tcl,$(ROUTE_VARS))
+	$(call stamp,$< $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/extracted.tcl flow/route.tcl \
+	  scripts/timing_session.tcl,$(ROUTE_VARS))
 
 $(BUILD)/6_route.odb: $(STAMPS)/route
 	$(call openroad_stage,route,6_route,ROUTE_STEP=detail)
@@ -168,7 +169,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 # Repair on extracted wires and route the repaired nets
 $(STAMPS)/eco: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$< $(BUILD)/6_route.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl \
-	  flow/extracted.tcl flow/hold.tcl flow/eco.tcl,$(ECO_VARS))
+	  flow/extracted.tcl flow/hold.tcl flow/eco.tcl scripts/timing_session.tcl,$(ECO_VARS))
 
 # Hold on the extracted wires first: the shift mode, then the functional
 # register paths at each corner alone. The ECO session places and routes
@@ -205,7 +206,7 @@ FAULT_CLOCK := $(BUILD)/fault_clock
 
 clock-report-fault: $(CLOCK_ODB)
 	rm -rf $(FAULT_CLOCK) && mkdir -p $(FAULT_CLOCK)/scripts $(FAULT_CLOCK)/flow
-	cp scripts/clock_report.tcl $(FAULT_CLOCK)/scripts/
+	cp scripts/clock_report.tcl scripts/timing_session.tcl $(FAULT_CLOCK)/scripts/
 	cp flow/common.tcl flow/clock_tree.tcl $(FAULT_CLOCK)/flow/
 	patch -d $(FAULT_CLOCK) -p1 < tests/cases/faults/clock_report_late_macro.patch
 	@if CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) $(FAULT_CLOCK)/scripts/clock_report.tcl 2>&1 | tee $(FAULT_CLOCK)/report.log; then \
