@@ -25,11 +25,9 @@ export CTS_GATE_CELL           ?= ICGx4_ASAP7_75t_SL
 # Place each clock gate this share of the way from its clock root to the
 # middle of its registers
 export CTS_GATE_POSITION       ?= 0.5
-# The smallest divider flop and inverter are the fastest here, because each
-# drives only the next cell beside it (14 ps less than DFFHQNx3 and INVx3
-# at ss)
+# The smallest divider flop is the fastest here, because it drives only the
+# mux beside it (about 48 ps to QN at ss, against 63 ps for DFFHQx4)
 export CTS_DIVIDER_CELL        ?= DFFHQNx1_ASAP7_75t_SL
-export CTS_DIVIDER_INVERTER    ?= INVx2_ASAP7_75t_SL
 export CTS_MACRO_BUFFER        ?= BUFx8_ASAP7_75t_SL
 export CTS_MACRO_BUFFER_SIZES  ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_DELAY_BUFFER        ?= BUFx4_ASAP7_75t_SL

@@ -200,15 +200,10 @@ if {$step ne "build"} {
 switch $step {
 build {
 check_unconstrained
-# Swap the dividers and the inverters behind them to the chosen SLVT cells
+# Swap the dividers to the chosen SLVT cell
 foreach inst $dividers {
   if {[string match DFFHQN* [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster $::env(CTS_DIVIDER_CELL)]
-  }
-}
-foreach inst $divider_chain {
-  if {[string match INV* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_DIVIDER_INVERTER)]
   }
 }
 
