@@ -162,5 +162,5 @@ Each row is a case in which the plan failed as first written, worked through to 
      -
      - Medium
      - The requirements ask for generated clocks on the divider flops. The divider registers were mapped to the kit's QN-only flop with an inverter between QN and the clock mux, and the same nets fed the next-state logic. A clock created on QN had to be inverted, so its registers captured on its falling edge. Sign-off's port reference then found no register clocked on the rising edge, and the timer gave the clk_h to clk_q path 3,750 ps instead of 1,875 ps.
-     - Each divided clock comes from an instantiated DFFHQNx1 that loads the complement of the next phase. Its QN carries the clock in its true phase and drives only the mux's A1. The phase registers feed only the next-state logic.
-     - Synthesis check that each clock flop's QN net has exactly one load, the mux's A1. Every bench run on the RTL and in gatesim, and the rtl check in sign-off
+     - Each divided clock comes from a clock flop that holds the complement of the next phase, mapped to DFFHQNx1. Its QN carries the clock in its true phase and drives only the mux's A1, and the generated clock is created there. The phase registers feed only the next-state logic.
+     - Synthesis check that each clock flop's QN net has exactly one load, the mux's A1. Every bench run on the RTL and in gatesim, the rtl check in sign-off, and sign-off's timing with the clocks on the flops

@@ -234,7 +234,7 @@ At power-up you must assert ``cfg_rst_n`` no later than ``rst_n``, give the ``cl
 Modes
 -----
 
-The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are high, and the shift clock of 100 MHz enters on ``clk_ck`` and on ``clk_cfg``. The clk_h and clk_q flops are then clocked by clk_ck through the muxes. Eight chains are used, and each chain holds the flops of one clock domain only, so the shift-mode skew between the bypassed divided clocks and clk_ck touches no chain. Chains 0 to 4 hold the clk_ck flops, chain 5 the clk_h flops and chain 6 the clk_q flops, all shifting on clk_ck, and chain 7 holds the clk_cfg flops and shifts on clk_cfg. The clk_ck chains set the shift length. The divider flops, their phase-load register and the reset synchronizers are on no chain, and no chain ends on a synchronizer's first stage. The chains are stitched by location after global placement and reordered along the clock trees once these are built, so that consecutive flops share a leaf buffer wherever a chain allows it. Each chain keeps its length, its first and last flop and its ports. A shift hop between two leaves carries their skew as a hold requirement, and on the first routed layout such hops took 2,586 of the 8,866 hold buffers. ``rst_n`` and ``cfg_rst_n`` must be high in shift mode.
+The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are high, and the shift clock of 100 MHz enters on ``clk_ck`` and on ``clk_cfg``. The clk_h and clk_q flops are then clocked by clk_ck through the muxes. Eight chains are used, and each chain holds the flops of one clock domain only, so the shift-mode skew between the bypassed divided clocks and clk_ck touches no chain. Chains 0 to 4 hold the clk_ck flops, chain 5 the clk_h flops and chain 6 the clk_q flops, all shifting on clk_ck, and chain 7 holds the clk_cfg flops and shifts on clk_cfg. The clk_ck chains set the shift length. The clock flops, their phase registers, the phase-load register and the reset synchronizers are on no chain, and no chain ends on a synchronizer's first stage. The chains are stitched by location after global placement and reordered along the clock trees once these are built, so that consecutive flops share a leaf buffer wherever a chain allows it. Each chain keeps its length, its first and last flop and its ports. A shift hop between two leaves carries their skew as a hold requirement, and on the first routed layout such hops took 2,586 of the 8,866 hold buffers. ``rst_n`` and ``cfg_rst_n`` must be high in shift mode.
 
 Floorplan
 =========
@@ -411,9 +411,9 @@ Clocking
 
 ``clk_ck`` enters at the middle of the east edge and is carried on M6 to the centre of the core, where the dividers and clock muxes are placed, so that all three trees start at one point. The clk_ck branch is given the delay of the divider and mux, so the three trees are balanced by construction. The divider, the clock muxes, the clock gates and the clock buffers are SLVT. Clock nets are routed on the signal layers, M2 to M7. Held to M5 to M7, the branches that cross the macro columns were detoured by the global router round congested cells, up to three times their length.
 
-Each divided clock comes from a clock flop of its own, ``clocks.half_divider`` and ``clocks.quarter_divider``. Both are DFFHQNx1 cells in SLVT, instantiated by name in ``wdb_clocks`` and clocked by clk_ck. The QN pin of each drives the A1 input of its mux and nothing else, so that pin carries the clock in its true phase and is where a generated clock can be created. Synthesis maps a divider register to the kit's QN-only flop and puts an inverter between QN and the mux, and a clock created on that flop would have to be inverted. The clock flop therefore loads the complement of the next phase, and its QN equals its phase register after every clk_ck edge, the phase load included. The phase registers ``half_phase`` and ``quarter_phase`` keep counting and feed only the next-state logic. Synthesis stops if a clock flop's QN net has any load other than its mux. Note that the cell's model switches QN after the clk_ck registers have updated, so in a simulation without delays clk_h and clk_q rise late within the time step, as in the netlist. A clk_ck to clk_h or clk_q transfer at a common edge then simulates as a zero-cycle path, and the testbench accepts either order at the reset release.
+Each divided clock comes from a clock flop of its own, ``clocks.half_divider_reg`` and ``clocks.quarter_divider_reg``, clocked by clk_ck. The kit's flops that synthesis may use have only QN, and a register mapped in the usual way gets an inverter between QN and its mux, so a clock created on the flop would have to be inverted. Each clock flop therefore holds the complement of its next phase, so that QN carries the clock in its true phase and drives the A1 input of its mux and nothing else. The phase registers ``half_phase`` and ``quarter_phase`` keep counting and feed only the next-state logic. Synthesis maps each clock flop to an SLVT DFFHQNx1 and stops if its QN net has any load other than its mux. The clock flops are assigned with blocking assignments, so that in simulation clk_h and clk_q rise before any clk_ck register updates, as they do in the balanced trees. An instance of the kit's flop takes its simulation model from Liberty, which updates QN after the clk_ck registers, and every clk_ck to clk_h or clk_q transfer at a common edge would then simulate as a zero-cycle path.
 
-clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4. The block's requirements ask for generated clocks on the divider flops, but the constraints create each one on the output of the AO22 gate in its clock mux (``clocks.half_mux.and_or/Y`` and ``clocks.quarter_mux.and_or/Y``), with its source at the ``clk_ck`` port. The timer traces each clock's waveform and source latency from clk_ck through the divider flop, its inverter and the mux, so every register path is timed as from a clock on the flop. A clock on the flop itself was tried on the release 1.0 layout (run record *Generated clocks on the divider flops*). The divider flop has only QN, and an inverter stands between QN and the mux, so that clock must be created inverted, and its registers capture on its falling edge. The latency at every register stayed the same, but the sign-off command's port reference (``at_mean_arrival``) finds no register clocked on the rising edge and stops, the timer gives the one clk_h to clk_q path 3,750 ps instead of 1,875 ps, and the tree stage balances the divided trees a whole period late. The tree builder also crashed on a clock at a divider's own output, and two generated clocks on one mux output stop it with CTS-0114. The mux form is therefore kept. No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
+clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4, created on the QN pins of the clock flops (``clocks.half_divider_reg/QN`` and ``clocks.quarter_divider_reg/QN``) with their source at the ``clk_ck`` port. Neither is inverted, and every register of either clock captures on its rising edge, which rises with a clk_ck rising edge. The sign-off and hand-off constraints use this form. The tree stage alone reads a copy of the functional constraints that creates both clocks on the output of the AO22 gate in each clock mux, because the tree builder stops on a clock at a divider's own output and on two generated clocks at one mux output (CTS-0114). The timer traces the same source latency from clk_ck through the flop and the mux in either form. No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
 
 Insertion delay, dividers included, must stay under 420 ps at the slow corner, to match the controller's other blocks. It is spent as follows:
 
