@@ -17,37 +17,51 @@ module wdb_clocks (
   logic sync_load;
   logic half_phase;
   logic quarter_phase;
+  logic half_next;
+  logic quarter_next;
+  logic half_divider;
+  logic quarter_divider;
+  logic half_clock;
+  logic quarter_clock;
 
   // Register the phase pulse beside the divider
   always_ff @(posedge clk_ck) begin
     sync_load <= clk_sync;
   end
 
-  // Divide by two and by four, loading both high after a phase pulse.
-  // The assignments are blocking so that in simulation clk_h and clk_q rise
-  // before any clk_ck register updates, as they do in the balanced trees.
-  // With nonblocking ones every clk_ck to clk_h or clk_q transfer would
-  // simulate as a zero-cycle path.
+  // Count by two and by four, loading both high after a phase pulse
+  assign half_next = sync_load | ~half_phase;
+  assign quarter_next = sync_load | (quarter_phase ^ ~half_phase);
+
   always_ff @(posedge clk_ck) begin
-    if (sync_load) begin
-      quarter_phase = 1'b1;
-      half_phase = 1'b1;
-    end else begin
-      quarter_phase = quarter_phase ^ ~half_phase;
-      half_phase = ~half_phase;
-    end
+    half_phase <= half_next;
+    quarter_phase <= quarter_next;
   end
+
+  // Make each divided clock in a register of its own that holds the complement of its phase.
+  // The kit's flop has only QN, which then carries the clock to its mux with no inverter between,
+  // and the generated clocks are created on those QN pins.
+  // The assignments are blocking so that in simulation clk_h and clk_q rise before any clk_ck
+  // register updates, as they do in the balanced trees. With nonblocking ones every clk_ck to clk_h
+  // or clk_q transfer would simulate as a zero-cycle path.
+  always_ff @(posedge clk_ck) begin
+    half_divider = ~half_next;
+    quarter_divider = ~quarter_next;
+  end
+
+  assign half_clock = ~half_divider;
+  assign quarter_clock = ~quarter_divider;
 
   // Bypass the dividers in test mode
   wdb_clock_mux half_mux (
-    .clk_function(half_phase),
+    .clk_function(half_clock),
     .clk_test(clk_ck),
     .select(test_mode),
     .clk_out(clk_h)
   );
 
   wdb_clock_mux quarter_mux (
-    .clk_function(quarter_phase),
+    .clk_function(quarter_clock),
     .clk_test(clk_ck),
     .select(test_mode),
     .clk_out(clk_q)
