@@ -8,9 +8,7 @@ set_clock_uncertainty -setup 28.125 [get_clocks clk_ck]
 
 # clk_h and clk_q
 # Both are created on the divider flops, whose QN pins carry the clocks' own phase and drive only the
-# test clock muxes. The source latency runs from the clk_ck port through the flop. The clock tree stage
-# reads a copy of these constraints with both clocks on the muxes, because the tree builder crashes on
-# a generated clock at a divider's own output.
+# test clock muxes. The source latency runs from the clk_ck port through the flop.
 create_generated_clock -name clk_h -source [get_ports clk_ck] -master_clock clk_ck -divide_by 2 \
     [get_pins clocks.half_divider_reg/QN]
 set_clock_uncertainty -setup 56.25 [get_clocks clk_h]

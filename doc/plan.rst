@@ -413,7 +413,7 @@ Clocking
 
 Each divided clock comes from a clock flop of its own, ``clocks.half_divider_reg`` and ``clocks.quarter_divider_reg``, clocked by clk_ck. The kit's flops that synthesis may use have only QN, and a register mapped in the usual way gets an inverter between QN and its mux, so a clock created on the flop would have to be inverted. Each clock flop therefore holds the complement of its next phase, so that QN carries the clock in its true phase and drives the A1 input of its mux and nothing else. The phase registers ``half_phase`` and ``quarter_phase`` keep counting and feed only the next-state logic. Synthesis maps each clock flop to an SLVT DFFHQNx1 and stops if its QN net has any load other than its mux. The clock flops are assigned with blocking assignments, so that in simulation clk_h and clk_q rise before any clk_ck register updates, as they do in the balanced trees. An instance of the kit's flop takes its simulation model from Liberty, which updates QN after the clk_ck registers, and every clk_ck to clk_h or clk_q transfer at a common edge would then simulate as a zero-cycle path.
 
-clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4, created on the QN pins of the clock flops (``clocks.half_divider_reg/QN`` and ``clocks.quarter_divider_reg/QN``) with their source at the ``clk_ck`` port. Neither is inverted, and every register of either clock captures on its rising edge, which rises with a clk_ck rising edge. The sign-off and hand-off constraints use this form. The tree stage alone reads a copy of the functional constraints that creates both clocks on the output of the AO22 gate in each clock mux, because the tree builder stops on a clock at a divider's own output and on two generated clocks at one mux output (CTS-0114). The timer traces the same source latency from clk_ck through the flop and the mux in either form. No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
+clk_h and clk_q are generated clocks of clk_ck, divided by 2 and by 4, created on the QN pins of the clock flops (``clocks.half_divider_reg/QN`` and ``clocks.quarter_divider_reg/QN``) with their source at the ``clk_ck`` port. Neither is inverted, and every register of either clock captures on its rising edge, which rises with a clk_ck rising edge. Every stage, sign-off and the hand-off views use this form. The tree builder finds each divided clock at its clock flop's QN net, skips that net because the mux is its only sink, and builds the tree below the root buffer that the tree stage places after the mux. On the first layout with these clock flops, the tree stage wrote the same database with the clocks on the flops as with the clocks on the muxes (run record *Release run (release 1.2)*). No false path, multicycle path or clock group is set among clk_ck, clk_h and clk_q in any mode. The only exceptions in the constraints are the bounds on the clk_cfg crossings and on the asynchronous resets.
 
 Insertion delay, dividers included, must stay under 420 ps at the slow corner, to match the controller's other blocks. It is spent as follows:
 

@@ -4,9 +4,6 @@
 export FLOW_SHIFT_SDC ?= constraints/wdb_shift.sdc
 
 # Clock trees
-# The tree stage reads constraints of its own, with clk_h and clk_q created
-# on the clock muxes (see the file)
-export CTS_SDC                 ?= constraints/wdb_func_tree.sdc
 export CTS_TRUNK_BUFFER        ?= BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER         ?= BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS             ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
@@ -120,7 +117,7 @@ finish: $(BUILD)/6_final.gds
 
 # Clock trees and repair at both corners
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) $(CTS_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/cts.tcl flow/scan_reorder.tcl,$(CTS_VARS))
+	$(call stamp,$< $(FLOW_SDC) flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/cts.tcl flow/scan_reorder.tcl,$(CTS_VARS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts,5_cts)

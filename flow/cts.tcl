@@ -23,8 +23,7 @@ if {![info exists ::env(CTS_STEP)]} {
     set out [format "%s/%02d_%s.odb" $steps $session $step]
     incr session
     puts "Tree session $session: $step [join $args]"
-    set constraints [expr {$step eq "finish" ? $::env(FLOW_SDC) : $::env(CTS_SDC)}]
-    exec env CTS_STEP=$step CTS_IN=$current CTS_OUT=$out FLOW_SDC=$constraints {*}$args \
+    exec env CTS_STEP=$step CTS_IN=$current CTS_OUT=$out {*}$args \
       openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $tree_script >@ stdout 2>@ stderr
     set current $out
     set channel [open $out.result]
