@@ -130,6 +130,18 @@ proc clock_buffer {cell name x y input_net loads} {
     [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
 }
 
+# Take a buffer out and hand its loads to its input net
+proc remove_buffer {inst} {
+  set input_net [[lindex [signal_inputs $inst] 0] getNet]
+  set output [output_net $inst]
+  foreach iterm [net_loads $output] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Delay a clock pin by a chain of delay buffers that runs from the driver of
 # the pin's net towards the pin: the buffer nearest the driver stands beside
 # it and the others are spread evenly, so that each buffer drives an equal
@@ -828,17 +840,6 @@ proc chain_delay {root head} {
   return [expr {[arrival [lindex [signal_inputs $root] 0]] - [arrival $head]}]
 }
 
-proc remove_buffer {inst} {
-  set input_net [[lindex [signal_inputs $inst] 0] getNet]
-  set output [output_net $inst]
-  foreach iterm [net_loads $output] {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 set root [dict get $root_buffers clk_ck]
 set needed [expr {$cap - [dict get $::env(CTS_DEPTHS) clk_ck]}]
 set trunk 0.0
@@ -995,14 +996,7 @@ dict for {clock net} $roots {
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
       incr resized
     } elseif {[string match clock_pad_* [$inst getName]]} {
-      set input_net [[lindex [signal_inputs $inst] 0] getNet]
-      set output [output_net $inst]
-      foreach iterm [net_loads $output] {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      remove_buffer $inst
       incr removed
     }
   }
@@ -1040,14 +1034,7 @@ if {$target - $depth < $step / 2.0 && !$::env(CTS_FORCE)} {
 set removed 0
 foreach inst [$block getInsts] {
   if {[is_balancing $inst]} {
-    set input_net [[lindex [signal_inputs $inst] 0] getNet]
-    set output [output_net $inst]
-    foreach iterm [net_loads $output] {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    remove_buffer $inst
     incr removed
   }
 }
