@@ -214,9 +214,11 @@ views: $(VIEWS_ODB) $(VIEWS_GDS)
 	  grep "^views:" $(VIEWS)/logs/model_$$corner.log; \
 	done
 	for entry in $(VIEWS_MODES); do \
-	  VIEWS_STEP=sdc VIEWS_MODE=$${entry%%:*} VIEWS_SDC=$${entry#*:} $(VIEWS_OPENROAD) \
-	    > $(VIEWS)/logs/sdc_$${entry%%:*}.log 2>&1 || { tail -n 20 $(VIEWS)/logs/sdc_$${entry%%:*}.log; exit 1; }; \
-	  grep "^views:" $(VIEWS)/logs/sdc_$${entry%%:*}.log; \
+	  for step in sdc flat; do \
+	    VIEWS_STEP=$$step VIEWS_MODE=$${entry%%:*} VIEWS_SDC=$${entry#*:} $(VIEWS_OPENROAD) \
+	      > $(VIEWS)/logs/$${step}_$${entry%%:*}.log 2>&1 || { tail -n 20 $(VIEWS)/logs/$${step}_$${entry%%:*}.log; exit 1; }; \
+	    grep "^views:" $(VIEWS)/logs/$${step}_$${entry%%:*}.log; \
+	  done; \
 	done
 	VIEWS_STEP=check $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS)/logs/check.log
 	@ls -l $(VIEWS)

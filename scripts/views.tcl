@@ -272,6 +272,19 @@ switch $step {
     write_boundary_sdc $mode $::env(VIEWS_SDC) $views/${top}_$mode.sdc
   }
 
+  flat {
+    # Write the mode's constraints as sign-off reads them against the built
+    # tree, the divided clocks generated on the divider flops and each port
+    # budget referred to its register, for timing the block flat from its
+    # netlist and parasitics
+    set mode $::env(VIEWS_MODE)
+    open_timing_session $odb ss "views: $mode:"
+    read_spef $views/$top.spef
+    read_mode_constraints $::env(VIEWS_SDC) "views: $mode:"
+    write_sdc -no_timestamp $views/${top}_${mode}_flat.sdc
+    puts "views: $mode: wrote $views/${top}_${mode}_flat.sdc"
+  }
+
   check {
     # Load each view once, so that one that can't be read stops the build
     read_lef $platform/lef/asap7_tech_1x_201209.lef
