@@ -40,7 +40,7 @@ proc role {inst} {
   switch -glob -- $name {
     clock_trunk - clock_branch - clock_*_root { return root }
     clock_bypass_* { return "bypass delay" }
-    clock_clk_*_delay_* - delaybuf_* { return "balancing delay" }
+    clock_clk_*_delay_* - clock_clk_*_fine_* - delaybuf_* { return "balancing delay" }
     clock_pad_* {
       return [expr {[pad_end $inst] eq "sink" ? "early-sink pad" : "balancing delay"}]
     }
@@ -48,6 +48,7 @@ proc role {inst} {
     clock_half_* { return split }
     clock_split_* - clock_leaf_* - clkbuf_leaf_* { return leaf }
     clkbuf_* { return "tree level" }
+    wire* { return "repair buffer" }
   }
   if {[string match ICG* $master]} {
     return gate
@@ -74,7 +75,7 @@ foreach net [$block getNets] {
   dict incr roles $role
 }
 
-set order {root "bypass delay" divider gate "tree level" leaf split macro "balancing delay" "early-sink pad" other}
+set order {root "bypass delay" divider gate "tree level" leaf split macro "balancing delay" "early-sink pad" "repair buffer" other}
 puts ""
 puts "Clock cells of [file tail $odb] by role"
 puts [format "%-18s %7s" role cells]
@@ -87,7 +88,8 @@ foreach role $order {
 }
 puts [format "%-18s %7d" total $total]
 if {[dict exists $roles other]} {
-  fail "[dict get $roles other] clock cells have no known role"
+  set unknown [dict keys [dict filter $clock_cells value other]]
+  fail "[dict get $roles other] clock cells have no known role: [join [lrange $unknown 0 9] {, }]"
 }
 
 puts "clock_census: done"
