@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the release layout (release 1.1, commit ffa1f58), with extracted parasitics and one corner in each session:
+The mean latency was measured by ``make views`` on the release layout (release 1.2, commit 919fd75), with extracted parasitics and one corner in each session:
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +27,21 @@ The mean latency was measured by ``make views`` on the release layout (release 1
      - TT
      - FF
    * - ``clk_ck``
-     - 323.4 ps
-     - 251.3 ps
-     - 212.5 ps
+     - 315.3 ps
+     - 246.2 ps
+     - 209.2 ps
    * - clk_h
-     - 314.8 ps
-     - 241.8 ps
-     - 202.5 ps
+     - 309.3 ps
+     - 239.3 ps
+     - 201.5 ps
    * - clk_q
-     - 322.7 ps
-     - 249.1 ps
-     - 209.7 ps
+     - 313.8 ps
+     - 243.5 ps
+     - 205.4 ps
    * - ``clk_cfg``
-     - 41.8 ps
-     - 34.5 ps
-     - 30.5 ps
+     - 39.9 ps
+     - 32.7 ps
+     - 28.9 ps
 
 Resets
 ======
@@ -69,7 +69,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 189.8 mW at the typical corner (0.70 V), about 271 mA for each instance.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.1 layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.2 layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
 
 Scan
 ====
@@ -126,6 +126,8 @@ Views
      - Parasitics extracted from the final layout, for flat timing with ``wdb.v``. ASAP7 has one set of extraction rules, so this file serves every corner.
    * - ``wdb_func.sdc``, ``wdb_shift.sdc``
      - The clocks and port budgets of each mode at the block's pins, with clk_h and clk_q as clocks at the boundary. Derates and the crossings inside the block are left out.
+   * - ``wdb_func_flat.sdc``, ``wdb_shift_flat.sdc``
+     - Each mode's constraints as the block's sign-off reads them, with clk_h and clk_q generated on the divider flops and each port budget referred to a register, for timing the block flat with ``wdb.v`` and ``wdb.spef``
    * - ``scan_chains.txt``
      - Order and parity of the scan chains
 
@@ -151,15 +153,31 @@ Each Liberty model describes ``func`` mode, written from the extracted layout in
 Note that the models have limits:
 
 - They carry no on-chip variation and no macro derate, because ``write_timing_model`` sets the derates aside. Apply the chip's own derates to the block's arcs.
-- They time only the ports whose clock enters at a pin (``clk_ck`` and ``clk_cfg``). The ``fe_``, ``fwd_`` and ``sch_`` ports are timed by clk_h and clk_q, which are made inside the block, so the models have no arcs for them. Time those ports flat from ``wdb.v`` and ``wdb.spef``, with clk_h and clk_q generated from ``clk_ck`` on ``clocks.half_mux.and_or/Y`` and ``clocks.quarter_mux.and_or/Y`` as in the block's own constraints, or hold them to their budgets in ``wdb_func.sdc``.
+- They time only the ports whose clock enters at a pin (``clk_ck`` and ``clk_cfg``). The ``fe_``, ``fwd_`` and ``sch_`` ports are timed by clk_h and clk_q, which are made inside the block, so the models have no arcs for them. Time those ports flat, or hold them to their budgets in ``wdb_func.sdc``.
 - ``shift`` mode has no model. Its budgets are in ``wdb_shift.sdc``.
+
+Flat timing
+===========
+
+clk_h and clk_q are generated inside the block on the QN pins of its two clock flops, ``clocks.half_divider_reg/QN`` (divided by 2) and ``clocks.quarter_divider_reg/QN`` (divided by 4). Both are created with their source at the block's ``clk_ck`` pin and with ``clk_ck`` as their master, and neither is inverted. Their rising edges come with a rising edge of ``clk_ck``, and every register of each clock captures on its rising edge. No false path, multicycle path or clock group is set among the three clocks.
+
+To time the ``fe_``, ``fwd_`` and ``sch_`` ports at the chip, read ``wdb.v`` for each instance with ``read_spef -path`` and ``wdb.spef``, and create two generated clocks for each instance on its clock flops, for example for instance ``u_wdb0``:
+
+.. code-block:: tcl
+
+    create_generated_clock -name clk_h_0 -source [get_pins u_wdb0/clk_ck] -master_clock clk_ck \
+        -divide_by 2 [get_pins u_wdb0/clocks.half_divider_reg/QN]
+    create_generated_clock -name clk_q_0 -source [get_pins u_wdb0/clk_ck] -master_clock clk_ck \
+        -divide_by 4 [get_pins u_wdb0/clocks.quarter_divider_reg/QN]
+
+Propagate every clock, and hold ``test_mode`` and ``scan_en`` of each instance at 0. The front end's and the scheduler's own clk_h and clk_q are then timed against these clocks on their paths to and from the block, and need the same phase (see Clocks). To time the block alone flat, read ``wdb.v``, ``wdb.spef`` and ``wdb_func_flat.sdc``.
 
 Every timing figure of the block, the models included, rests on the register files' typical-only timing view and is therefore an estimate.
 
 Misses
 ======
 
-The block is not signed off. On the release layout (release 1.1, commit ffa1f58) the sign-off command gives SIGNOFF PASS, timing in both modes included, and one row of the project's own clock report misses. It is listed with its figure in ``signoff/pending``.
+The block is not signed off. On the release layout (release 1.2, commit 919fd75) the sign-off command gives SIGNOFF PASS, timing in both modes included, and two rows of the project's own clock report miss. They are listed with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +187,7 @@ The block is not signed off. On the release layout (release 1.1, commit ffa1f58)
      - Limit
      - Figure
      - What it means for the chip
-   * - The clk_ck tree's segment of the insertion budget
+   * - The clk_h and clk_q trees' segments of the insertion budget
      - 230 ps
-     - 243.9 ps at SS (clk_h 228.3 and clk_q 228.8 ps, within theirs)
-     - none: the total insertion of 382.4 ps is within the 420 ps that the chip's tree is planned against
+     - 238.1 and 240.9 ps at SS (clk_ck 223.5 ps, within its segment)
+     - none: the total insertion of 372.7 ps is within the 420 ps that the chip's tree is planned against

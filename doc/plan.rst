@@ -434,9 +434,9 @@ Insertion delay, dividers included, must stay under 420 ps at the slow corner, t
    * - Total
      - 420 ps
 
-The release run of release 1.1 measured 382.4 ps at SS on its extracted layout: 51.8 ps of trunk, 86.6 ps of clk_ck branch against the divider and mux's 91.9 (clk_h) and 82.6 ps (clk_q), and trees of 243.9 (clk_ck), 228.3 (clk_h) and 228.8 ps (clk_q), which leaves 37.6 ps of margin and puts the clk_h and clk_q trees within their segment. The trees are balanced to the depth of the deepest padded tree, which is clk_h's, so each tree's figure is what that depth leaves after the trunk and the branch or divider. clk_q's root delay counts into its tree, and clk_ck's into its branch. The clk_ck tree misses its segment by 13.9 ps: its root takes whole delay steps only (86.6 ps of its 100), and the padding below the root brings its latest sink 10.4 ps past clk_h's. A branch filled to 100 ps with no clk_ck sink later than clk_h's would bring it to about 220 ps. Release 1.0 measured 389.6 ps, with trees of 250.7, 236.5 and 243.7 ps (the clk_ck figure read with the corrected root) and 72.2 ps of clock-path slew at SS, where release 1.1 reads 57.8 ps (run records *Tree stage trials for release 1.1* and *Release run (release 1.1)*).
+The release run of release 1.2 measured 372.7 ps at SS on its extracted layout: 52.6 ps of trunk, 96.6 ps of clk_ck branch against the divider and mux's 72.8 (clk_h) and 68.8 ps (clk_q), and trees of 223.5 (clk_ck), 238.1 (clk_h) and 240.9 ps (clk_q), which leaves 47.3 ps of margin. The trees are balanced to the depth of the deepest padded tree, which is clk_h's, so each tree's figure is what that depth leaves after the trunk and the branch or divider. clk_q's root delay counts into its tree, and clk_ck's into its branch. The clk_ck branch is filled with finer delay cells past its whole steps, and a sink that the padding put past the balance is brought back by a faster delay buffer, so the clk_ck tree is now within its segment. The clock flops drive their muxes directly, which takes 19 ps off the divider and mux, and clk_h's own tree, 253.8 ps deep below its mux on the placement estimate, sets the balance, so the clk_h and clk_q trees miss their segments by 8.1 and 10.9 ps. Release 1.1 measured 382.4 ps with trees of 243.9, 228.3 and 228.8 ps, and release 1.0 389.6 ps with trees of 250.7, 236.5 and 243.7 ps (run records *Tree stage trials for release 1.2* and *Release run (release 1.2)*).
 
-The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). Each clock gate is placed halfway from its root to the middle of its registers, so that neither the gate's input wire nor its own tree gets long. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. The tree stage then runs as a string of sessions, each of which reads the database that the one before wrote, because within one session the placement estimate kept the old wires of nets edited through the database (a net that read 14.9 ps of slew in the session read 145.5 ps in a fresh one). Every clock buffer and gate is upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still too slow is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it. The split adds the same stage to every load of the net, so the tree below stays balanced. Before the balancing only nets over 90 ps are split, because the balancing's delay buffers take pins off the nets above them and most slower nets are fast enough once padded. After each balancing pass a net above the leaves is split over 72 ps and a leaf net over 60 ps. On the release 1.0 layout the extracted slew read up to 1.04 times the estimate above the leaves and up to 1.25 times on leaf nets, so these thresholds keep the routed clock-pin slew 5 ps under the constraints' 80 ps. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. Because the padding makes the nets above it lighter, each pass measures how deep the padded trees are without their delay buffers. Where the target lies half a step or more past that depth, or a net was split after the pass, the next pass removes every delay buffer and balances again to the measured depth, each root taking its steps from its own tree's padded depth. The stage runs up to four passes. The tree builder's own delay chains, which balance each register tree against the gated trees of its clock, are kept: removed, they left the clk_h register tree's root on the clk_h root net, which was then split (run record *Tree stage trials for release 1.1*).
+The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). Each clock gate is placed halfway from its root to the middle of its registers, so that neither the gate's input wire nor its own tree gets long. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. The tree stage then runs as a string of sessions, each of which reads the database that the one before wrote, because within one session the placement estimate kept the old wires of nets edited through the database (a net that read 14.9 ps of slew in the session read 145.5 ps in a fresh one). Every clock buffer and gate is upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still too slow is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it. The split adds the same stage to every load of the net, so the tree below stays balanced. Before the balancing only nets over 90 ps are split, because the balancing's delay buffers take pins off the nets above them and most slower nets are fast enough once padded. After each balancing pass a net above the leaves is split over 72 ps and a leaf net over 60 ps. On the release 1.0 layout the extracted slew read up to 1.04 times the estimate above the leaves and up to 1.25 times on leaf nets, so these thresholds keep the routed clock-pin slew 5 ps under the constraints' 80 ps. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. Because the padding makes the nets above it lighter, each pass measures how deep the padded trees are without their delay buffers. Where the target lies half a step or more past that depth, or a net was split after the pass, the next pass removes every delay buffer and balances again to the measured depth, each root taking its steps from its own tree's padded depth. The stage runs up to four passes. The tree builder's own delay chains, which balance each register tree against the gated trees of its clock, are kept: removed, they left the clk_h register tree's root on the clk_h root net, which was then split (run record *Tree stage trials for release 1.1*). In each pass after the first, finer delay cells fill the clk_ck branch past the root's whole steps, up to the balance or 99 ps on the estimate. After each pass's splits, a sink left past the balance gets a faster size of the lowest delay or macro buffer above it, or loses that delay buffer, because a delay buffer that drives a long wire adds more than a step. No clk_ck sink may pass the divided clocks' latest sink (run record *Tree stage trials for release 1.2*).
 
 Skew must stay within 80 ps in each domain, and between the clk_ck, clk_h and clk_q sinks that exchange data. The two divider flops are clocked at the branch point, about 330 ps ahead of the other clk_ck sinks. They take data only from the phase registers and the phase-load register, and they drive only their muxes, so they are left out of the skew figures, and the reports say so. The phase registers and the phase-load register are placed beside them but are clocked as ordinary leaves of the clk_ck tree, like the slot counter's own copy of ``clk_sync``. The ``clk_sync`` budget counts from the mean clock arrival, so a phase-load register at the branch point would lose those 330 ps and miss it. From these leaf-level registers to the divider flops the capture clock is early, which leaves about 500 ps for those short paths and makes their hold trivial.
 

@@ -137,3 +137,46 @@ What was not done
 =================
 
 The sign-off's message points to ``mean_clock_arrival``. That was not tried, because the ports would then be fixed numbers against each clock's falling edge, and the flow's hold sessions that load both corners would time the FF port paths against the SS mean. It would also leave the clk_h to clk_q window at 3,750 ps. A waveform whose falling edge lies at 0 (a negative edge shift) was not tried either. ``scripts/clock_slew.tcl`` and the tree stage's balancing take a divided clock's source to be its mux and its registers' edge to be at 0, and were not changed. ``make views`` and the flow after the tree were not run with the flop form. The unplanned tree stage ran on this branch's own synthesis and placement, and wrote no database.
+
+Clocks on the clock flops (release 1.2)
+=======================================
+
+Release 1.2 makes each divided clock in a clock flop of its own, ``clocks.half_divider_reg`` and ``clocks.quarter_divider_reg``. Each holds the complement of its next phase, so that its QN carries the clock in its true phase and drives only A1 of its mux's AO22 gate. Synthesis checks that single load, and the check stopped synthesis on an RTL copy that gave ``half_clock`` a second load (``selection contains 2 elements instead of the asserted 1``). The phase registers feed only the next-state logic, so no clock net is read as data. The clocks are created on the QN pins, not inverted, with their source at the ``clk_ck`` port:
+
+.. code-block:: tcl
+
+    create_generated_clock -name clk_h -source [get_ports clk_ck] -master_clock clk_ck -divide_by 2 \
+        [get_pins clocks.half_divider_reg/QN]
+    create_generated_clock -name clk_q -source [get_ports clk_ck] -master_clock clk_ck -divide_by 4 \
+        [get_pins clocks.quarter_divider_reg/QN]
+
+Every stage reads this form. The tree stage ran once with it on the release candidate's placement (run record *Tree stage trials for release 1.2*) and wrote the same database as with the clocks on the muxes, so it keeps no constraints of its own.
+
+The form was judged on the release layout (run record *Release run (release 1.2)*), because no routed database of the new clock flops existed before that run. The release's sign-off run, whose timing, clocks, exceptions, constrained and sdc checks read this form, passed. Scratch OpenROAD sessions, which are not part of the project, then read each form in turn on that layout with the sign-off run's parasitics, one corner a session, the mux form from a copy of the constraints with both clocks on the AO22 outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clocks on the muxes
+     - Clocks on the clock flops
+   * - clk_h waveform (ps)
+     - rise 0, fall 937.5, period 1,875
+     - the same
+   * - clk_q waveform (ps)
+     - rise 0, fall 1,875, period 3,750
+     - the same
+   * - Registers on the rising edge of clk_ck, clk_h, clk_q
+     - 8,650, 1,221, 161
+     - the same, and none on a falling edge
+   * - Late clock latency at each register and macro clock pin, SS and FF
+     - 8,698 pins
+     - equal at every pin
+   * - clk_h to clk_q window, ``clocks.rst_h_n_reg`` to ``sched_link.lookup_ready_reg``
+     - 1,875 ps, setup +1,568.5 ps at SS
+     - the same
+   * - Worst setup and hold slack of each clock pair, SS and FF
+     - 
+     - equal, but for the port paths below
+
+Two port-path figures differ at SS, each far from its limit: the setup slack from ``fe_valid`` to the enable of ``ingress.skid_gate.icg`` (clk_h) reads +495.3 ps on the flops against +499.9 on the muxes, and from ``sch_wr_ready`` (clk_q) +1,545.5 against +1,548.8. Both forms refer these budgets to the same registers (``ingress.skid_data[242]_reg`` and ``sched_link.read_took_q_reg``), and the difference was not traced further. The mux stage is clock source latency in one form and clock network in the other, which the timer may treat differently for a port budget referred to a register. At FF the same two differ by 2.7 and 2.1 ps, and five port-path figures by 0.05 ps or less. The clk_ck budgets refer to another register in each form (``drain.merge_mask[238]_reg`` on the flops, ``entries.age[61]_reg`` on the muxes), because with the clocks on the muxes the two clock flops count as clk_ck registers (7,246 against 7,244), which moves the mean by 0.08 ps.

@@ -257,3 +257,33 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,864
      - *Release run (release 1.1)*
+   * - Tree stage trials with fill and fit, clock gate positions, and the tree stage with the clocks on the flops
+     - 0800164 to 919fd75
+     - clock trees, placement estimate
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - none
+     - not recorded
+     - *Tree stage trials for release 1.2*
+   * - Release candidate of e992648, stopped in detailed routing
+     - e992648
+     - detailed route
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not finished
+     - not recorded
+     - *Release run (release 1.2)*
+   * - Release run, one make signoff from a fresh clone (release 1.2)
+     - 919fd75
+     - GDS and signoff run --record (SIGNOFF PASS), own checks, views, faults, signoff run --release
+     - +17.3 (sign-off, extracted)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,857
+     - *Release run (release 1.2)*
