@@ -251,6 +251,11 @@ The views
 
 The boundary constraints (``wdb_func.sdc``) keep clk_h and clk_q as clocks at the block's pins, each with a comment that names its flop, and ``wdb_func_flat.sdc`` creates them with ``create_generated_clock -divide_by 2`` and ``-divide_by 4`` on ``clocks.half_divider_reg/QN`` and ``clocks.quarter_divider_reg/QN``.
 
+Faults
+======
+
+``make signoff-faults`` on the release layout, from the release commit, caught all 8 deliberate faults: each own check failed on its fault as it must (``signoff-faults: 0 of 8 faults not caught``).
+
 What was not done
 =================
 
