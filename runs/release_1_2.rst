@@ -170,7 +170,7 @@ Release 1.1 against release 1.2
      - 315.3 / 309.3 / 313.8 / 39.9
      - reported
 
-The clock cells by role, from ``make clock-census`` on each final layout. Release 1.2's census counts the clock flops and the muxes as dividers, since each flop's QN now carries a clock, the finer delay cells as balancing delay, and one repair buffer that the flow put on a clock leaf net (``wire10470``, a BUFx16f below ``clknet_leaf_7_ingress.in_clock``).
+The clock cells by role, from ``make clock-census`` on each final layout. The release script's census, run from the release commit, failed on three clock cells without a role, and was run again from commit 0bbb1f5, which names them. Release 1.2's census counts the clock flops and the muxes as dividers, since each flop's QN now carries a clock, the finer delay cells as balancing delay, and one repair buffer that the flow put on a clock leaf net (``wire10470``, a BUFx16f below ``clknet_leaf_7_ingress.in_clock``).
 
 .. list-table::
    :header-rows: 1
