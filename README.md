@@ -61,6 +61,8 @@ Open, each own miss in `signoff/pending` with its figure:
 - The clk_h and clk_q trees' segments of the plan's insertion budget: 238.1 and 240.9 ps at SS against 230, while the insertion (372.7 ps) keeps 47.3 ps of margin and the clk_ck tree (223.5 ps, 243.9 in release 1.1) is now within its segment. Cause: the balance is set by clk_h's own deepest sinks, below the gate of `forward.out_clock`, a split buffer and a net of 80.7 um, 253.8 ps below the mux on the placement estimate with no delay buffer on the path. The clock flop now drives its mux directly, so the divider and mux take 72.8 ps instead of 91.9, and clk_h's tree segment keeps all of that depth; clk_q is padded to the same latest sink. Attempts: the four-pass balance of release 1.1 (228.3 and 228.8 ps on its own placement), the fill and fit sessions of this release (which brought the clk_ck tree within its segment), and the clock gates three quarters of the way to their registers (clk_h 12.8 ps deeper on the estimate) or a quarter of the way (trees 244.9, 249.4 and 251.3 ps on the estimate against 245.4, 258.5 and 265.0, about 228, 229 and 231 ps routed by release 1.1's ratio; not routed). Run record *Tree stage trials for release 1.2*.
 - The ECO's detailed route passes the whole die (about 1,040 nets, 1,572 s of the ECO's time): this OpenROAD's detailed router takes no net list or area, and its first passes build a worker on every tile.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
+- A repair in the flow put one buffer (`wire10470`, BUFx16f) on a clock leaf net below `clknet_leaf_7_ingress.in_clock`, outside the tree stage's balance. The clock checks pass with it, and the census counts it.
+- The tree stage's fit sessions also run after a pass whose splits make the next pass rebalance from scratch, which discards their delay-buffer edits (about 2 minutes a pass).
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
