@@ -22,6 +22,8 @@ export CTS_GATE_CELL           ?= ICGx4_ASAP7_75t_SL
 # Place each clock gate this share of the way from its clock root to the
 # middle of its registers
 export CTS_GATE_POSITION       ?= 0.5
+# Clock gates whose registers spread further than this (um) are copied
+export CTS_GATE_SPAN           ?= 150
 # The smallest divider flop is the fastest here, because it drives only the
 # mux beside it (about 48 ps to QN at ss, against 63 ps for DFFHQx4)
 export CTS_DIVIDER_CELL        ?= DFFHQNx1_ASAP7_75t_SL

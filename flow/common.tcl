@@ -125,11 +125,25 @@ proc hold_exceptions {class} {
   }
 }
 
+# Mark every clock net dont_touch, or clear the mark, around the repairs
+# after the tree stage, so that no repair buffers or resizes a clock net.
+# The mark must be cleared again, because the database keeps it and a
+# dont_touch net takes no new connection (ODB-0370).
+proc keep_clock_nets {flag} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch $flag
+    }
+  }
+}
+
 proc repair_hold {margin {class all}} {
   hold_exceptions $class
   unset_dont_use $::env(CTS_HOLD_CELLS)
+  keep_clock_nets 1
   repair_timing -hold -hold_margin $margin \
     -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+  keep_clock_nets 0
   set_dont_use $::env(CTS_HOLD_CELLS)
   if {$class ne "all"} {
     set ::hold_class $class

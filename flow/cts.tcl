@@ -307,6 +307,58 @@ foreach clock [all_clocks] {
   }
 }
 set gates [clock_gates $gate_roots]
+
+# Copy each clock gate whose registers spread over more than CTS_GATE_SPAN
+# um, one copy for each group of them along the longer side. The gate of
+# forward.out_clock serves the forward output registers, which follow the
+# fwd_ pins up the whole west edge: in release 1.2 its tree was 253.8 ps
+# deep on the estimate, and every other tree was padded to it.
+set copies 0
+foreach gate $gates {
+  set output [output_net $gate]
+  set loads [clock_pin_loads $output]
+  set places [lmap iterm $loads {[[$iterm getInst] getLocation]}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set axis [expr {$width > $height ? 0 : 1}]
+  set count [expr {int(ceil(max($width, $height) / $::env(CTS_GATE_SPAN)))}]
+  if {$count < 2} {
+    continue
+  }
+
+  # Sort the loads along the longer side and cut them into equal groups
+  set sorted [lsort -integer -index 1 [lmap iterm $loads place $places {list $iterm [lindex $place $axis]}]]
+  set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+  for {set group 1} {$group < $count} {incr group} {
+    set name "[$gate getName]_copy_$group"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [signal_inputs $gate] {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy_$group"]
+    $net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach entry [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    lappend gates $copy
+    incr copies
+  }
+  puts [format "Clock gate %s: %d loads over %.1f by %.1f um, %d copies" [$gate getName] \
+    [llength $loads] $width $height [expr {$count - 1}]]
+}
+puts "Clock gates: $copies copies added"
+
 set position $::env(CTS_GATE_POSITION)
 foreach gate $gates {
   set x 0
@@ -358,6 +410,9 @@ foreach iterm [concat $divider_pins $bypass_pins] {
 }
 
 # Build the trees below the branch point
+# The builder's own repair of long clock wires is left out. In release 1.2
+# it put a BUFx16f on a leaf net, which the split sessions then had to work
+# around, and the split sessions fix slew on every clock net anyway.
 # Stop the tree builder at the trunk and branch nets, which carry only the
 # dividers, the muxes and the root buffers. Dummy loads are left out because
 # the builder looks them up in the fast library, which has no layout.
@@ -369,7 +424,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets \
   -dont_use_dummy_load
 estimate_parasitics -placement
 report_cts
@@ -1058,7 +1112,9 @@ if {$::env(CTS_SNAPSHOT)} {
 }
 
 # Repair setup. Hold follows in a stage of its own.
+keep_clock_nets 1
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+keep_clock_nets 0
 
 # Legalize the repaired cells
 legalize -retry

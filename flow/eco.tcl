@@ -47,8 +47,10 @@ odb::dbDatabase_destroy $routed
 
 # Repair slew, setup and hold
 global_route -start_incremental
+keep_clock_nets 1
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+keep_clock_nets 0
 repair_hold $::env(ECO_HOLD_MARGIN) ports
 
 # Find the new and resized cells, and the nets whose pins changed

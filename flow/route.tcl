@@ -81,8 +81,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Repair with wire parasitics, then route the moved cells again
   if {$::env(ROUTE_REPAIR) && $overflow <= $::env(ROUTE_ALLOWED_OVERFLOW)} {
     global_route -start_incremental
+    keep_clock_nets 1
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+    keep_clock_nets 0
     # Port paths only: register paths need one corner a session, and the
     # ECO repairs those on the extracted wires
     repair_hold $::env(ROUTE_HOLD_MARGIN) ports
