@@ -317,7 +317,7 @@ set copies 0
 foreach gate $gates {
   set output [output_net $gate]
   set loads [clock_pin_loads $output]
-  set places [lmap iterm $loads {[[$iterm getInst] getLocation]}]
+  set places [lmap iterm $loads {[$iterm getInst] getLocation}]
   set xs [lmap place $places {lindex $place 0}]
   set ys [lmap place $places {lindex $place 1}]
   set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
