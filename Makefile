@@ -251,7 +251,7 @@ SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS
 	SIGNOFF_WORK=$(SIGNOFF_WORK) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CLOCK_SLEW_MODES="$(CLOCK_SLEW_MODES)"
 SIGNOFF_OPENROAD := FLOW_THREADS=$(SIGNOFF_THREADS) openroad -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)
 
-.PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-pairs-fault clock-slew-fault \
+.PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-pairs-fault clock-slew-fault clock-census-fault \
 	scan-shift-fault four-state-fault slvt-share-fault outline-fault check-floorplan-routed-fault
 
 signoff: $(BUILD)/6_final.gds
@@ -276,7 +276,7 @@ clock-slew:
 # Plant each check's fault in a copy and pass only where the check fails.
 # The clock report's fault target stands with the clock tree stages.
 FAULTS := $(BUILD)/faults
-SIGNOFF_FAULTS := clock-report-fault clock-pairs-fault clock-slew-fault scan-shift-fault four-state-fault slvt-share-fault \
+SIGNOFF_FAULTS := clock-report-fault clock-pairs-fault clock-slew-fault clock-census-fault scan-shift-fault four-state-fault slvt-share-fault \
 	outline-fault check-floorplan-routed-fault
 
 signoff-faults:
@@ -324,6 +324,14 @@ clock-slew-fault:
 	$(call expect_failure,clock_slew,CLOCK_SLEW_ODB=$(SIGNOFF_ODB) CLOCK_SLEW_WORK=$(FAULTS)/clock_slew/work \
 	  CLOCK_SLEW_MODES="$(call slew_modes,tests/cases/faults/clock_slew_tight_limit.sdc)" \
 	  $(SIGNOFF_OPENROAD) scripts/clock_slew.tcl,$(FAULTS)/clock_slew/report.log,pins over the limit)
+
+# A repair buffer on a clock leaf net
+clock-census-fault:
+	rm -rf $(FAULTS)/clock_census && mkdir -p $(FAULTS)/clock_census
+	FAULT_ODB=$(SIGNOFF_ODB) FAULT_OUTPUT=$(FAULTS)/clock_census/repair_buffer.odb \
+	  $(SIGNOFF_OPENROAD) tests/cases/faults/clock_census_repair_buffer.tcl
+	$(call expect_failure,clock_census,CLOCK_CENSUS_ODB=$(FAULTS)/clock_census/repair_buffer.odb \
+	  $(SIGNOFF_OPENROAD) scripts/clock_census.tcl,$(FAULTS)/clock_census/report.log,repair buffers on clock nets)
 
 # One flop of chain 3 left off its chain
 scan-shift-fault:

@@ -20,9 +20,11 @@ export CTS_CLUSTER_DIAMETER    ?= 30
 export CTS_BUF_DISTANCE        ?= 40
 export CTS_GATE_CELL           ?= ICGx4_ASAP7_75t_SL
 # Place each clock gate this share of the way from its clock root to the
-# middle of its registers
-export CTS_GATE_POSITION       ?= 0.5
-# Clock gates whose registers spread further than this (um) are copied
+# middle of its registers. A quarter took 9 ps off clk_h's tree on the
+# estimate against a half, and three quarters added 13 ps.
+export CTS_GATE_POSITION       ?= 0.25
+# Copy a clock gate whose registers spread further than this (um), one copy
+# for each such length
 export CTS_GATE_SPAN           ?= 150
 # The smallest divider flop is the fastest here, because it drives only the
 # mux beside it (about 48 ps to QN at ss, against 63 ps for DFFHQx4)
@@ -30,8 +32,10 @@ export CTS_DIVIDER_CELL        ?= DFFHQNx1_ASAP7_75t_SL
 export CTS_MACRO_BUFFER        ?= BUFx8_ASAP7_75t_SL
 export CTS_MACRO_BUFFER_SIZES  ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_DELAY_BUFFER        ?= BUFx4_ASAP7_75t_SL
-# About the divider's clock to output (38 ps at FF), on each mux bypass input
-export CTS_BYPASS_DELAY        ?= BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# About the clock flop's clock to QN (27 ps at FF), on each mux bypass input.
+# Three BUFx4, sized for the flop and inverter of release 1.1, put the clk_h
+# and clk_q trees 14 ps late in shift mode and took 206 hold cells.
+export CTS_BYPASS_DELAY        ?= BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 export CTS_BALANCE_STEP        ?= 25
 # Finer delay cells that fill the clk_ck branch past the root's whole steps,
 # and the branch's limit on the placement estimate, in ps

@@ -92,4 +92,10 @@ if {[dict exists $roles other]} {
   fail "[dict get $roles other] clock cells have no known role: [join [lrange $unknown 0 9] {, }]"
 }
 
+# Fail on a repair buffer, which stands outside the tree stage's balance
+if {[dict exists $roles "repair buffer"]} {
+  set repairs [dict keys [dict filter $clock_cells value "repair buffer"]]
+  fail "[dict get $roles {repair buffer}] repair buffers on clock nets: [join [lrange $repairs 0 9] {, }]"
+}
+
 puts "clock_census: done"

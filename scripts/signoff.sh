@@ -77,6 +77,11 @@ clock_slew() {
   CLOCK_SLEW_ODB=$odb CLOCK_SLEW_WORK=$work/clock_slew timeout $limit $openroad scripts/clock_slew.tcl
 }
 
+clock_census() {
+  need "$odb" || return 1
+  CLOCK_CENSUS_ODB=$odb timeout $limit $openroad scripts/clock_census.tcl
+}
+
 slvt_share() {
   need "$odb" || return 1
   SLVT_INPUT=$odb timeout $limit $openroad scripts/slvt_share.tcl
@@ -114,7 +119,8 @@ signoff_command() {
 }
 
 start=$(date +%s)
-names="clock_report clock_slew clock_pairs scan_shift four_state slvt_share outline check_floorplan"
+checks="clock_report clock_slew clock_pairs clock_census scan_shift four_state slvt_share outline check_floorplan"
+names=$checks
 
 # Run the command first, alone, since it loads the machine
 if [ "$what" = all ]; then
@@ -124,7 +130,7 @@ fi
 
 # Run the own checks a few at a time, the longest first
 running=0
-for name in clock_report clock_slew clock_pairs scan_shift four_state slvt_share outline check_floorplan; do
+for name in $checks; do
   if [ $running -ge "$jobs" ]; then
     wait -n
     running=$((running - 1))
