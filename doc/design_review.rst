@@ -2,7 +2,7 @@
 Design review
 #############
 
-Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, and WR-25 from the trial of generated clocks on the divider flops. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
+Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, WR-25 from the trial of generated clocks on the divider flops, and WR-26 and WR-27 from the layouts of release 1.2. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,15 @@ Each row is a case in which the plan failed as first written, worked through to 
      - The requirements ask for generated clocks on the divider flops. The divider registers were mapped to the kit's QN-only flop with an inverter between QN and the clock mux, and the same nets fed the next-state logic. A clock created on QN had to be inverted, so its registers captured on its falling edge. Sign-off's port reference then found no register clocked on the rising edge, and the timer gave the clk_h to clk_q path 3,750 ps instead of 1,875 ps.
      - Each divided clock comes from a clock flop that holds the complement of the next phase, mapped to DFFHQNx1. Its QN carries the clock in its true phase and drives only the mux's A1, and the generated clock is created there. The phase registers feed only the next-state logic.
      - Synthesis check that each clock flop's QN net has exactly one load, the mux's A1. Every bench run on the RTL and in gatesim, the rtl check in sign-off, and sign-off's timing with the clocks on the flops
+   * - WR-26
+     -
+     - Low
+     - In shift mode the clock muxes pass clk_ck to the clk_h and clk_q trees through a bypass delay that was sized for the divider flop and its inverter. With the clock flop driving its mux directly, the bypass (three BUFx4 and the mux, 57.0 ps at FF) ran 13.6 ps longer than the divider path (43.4 ps). Every shift-mode path into the clk_h and clk_q trees lost that much hold, and the tree stage's shift-mode session added 206 hold cells (137 on ``fe_`` inputs, 16 on ``sch_`` inputs, 53 on clk_ck to clk_h or clk_q paths), where release 1.1 needed 23.
+     - Each bypass input is given three BUFx2, which match the clock flop's clock to QN and mux within 0.4 ps at FF and 2.2 ps at SS.
+     - The shift-mode hold session's cell count in the release run, and sign-off's shift-mode hold
+   * - WR-27
+     -
+     - Medium
+     - One clock gate (``forward.out_gate``) serves the forward output registers, which follow the ``fwd_`` pins along the whole west edge, 180 um from end to end. The tree below it was the deepest of the block, 253.8 ps below the mux on the placement estimate, and the tree stage padded every other tree to that depth, so the clk_h and clk_q trees missed their 230 ps segments (238.1 and 240.9 ps in release 1.2).
+     - The tree stage copies a clock gate whose registers spread over more than 150 um, one copy for each 150 um along the longer side, each with the same enable and test enable and placed among its group, and places each gate a quarter of the way from its root to its registers.
+     - The clock report and the proof of the final netlist against the RTL in the release run, the gate-level runs and the scan check

@@ -1004,19 +1004,14 @@ fit {
 # run one at the driver of a 45 um leaf wire added 48.6 ps and put
 # entries.state[719]_reg 10.5 ps past the target. Each round takes the
 # lowest delay or macro buffer above every sink past its limit, and moves it
-# to the next faster size, or takes a delay buffer out at the fastest. A
-# sink with no such buffer above it gets a faster leaf buffer: in a trial of
-# release 1.3, line_store.groups[0].mask_cycle_reg ended a 40 um leaf of 30
-# registers on a BUFx8, 9 ps past the divided clocks' latest sink. No clk_ck
-# sink may pass the divided clocks' latest sink.
+# to the next faster size, or takes a delay buffer out at the fastest. No
+# clk_ck sink may pass the divided clocks' latest sink.
 proc is_sink {inst output} {
   return [expr {[[$inst getMaster] isBlock] || $output eq "NULL" ||
     ([is_register $inst] && [$output getSigType] ne "CLOCK")}]
 }
 
-# The lowest delay or macro buffers above the sinks past the limit, and the
-# leaf buffers of such sinks where none stands above them
-proc late_pads {net limit {padded 0}} {
+proc late_pads {net limit} {
   set found {}
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
@@ -1024,29 +1019,15 @@ proc late_pads {net limit {padded 0}} {
     if {[is_sink $inst $output]} {
       continue
     }
-    set pad [expr {[string match clock_pad_* [$inst getName]] || [string match clock_macro_* [$inst getName]]}]
-    set below [late_pads $output $limit [expr {$padded || $pad}]]
+    set below [late_pads $output $limit]
     if {[llength $below] > 0} {
       lappend found {*}$below
-    } elseif {$pad && [latest_below $output] > $limit} {
-      lappend found $inst
-    } elseif {!$padded && !$pad && [is_buffer $inst] && [late_sinks $output $limit]} {
+    } elseif {([string match clock_pad_* [$inst getName]] || [string match clock_macro_* [$inst getName]]) &&
+        [latest_below $output] > $limit} {
       lappend found $inst
     }
   }
   return $found
-}
-
-# Whether a net drives a register or macro clock pin later than the limit
-proc late_sinks {net limit} {
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    if {[is_sink $inst [output_net $inst]] &&
-        [get_property [sta_pin $iterm] arrival_max_rise] > $limit} {
-      return 1
-    }
-  }
-  return 0
 }
 
 set target $::env(CTS_TARGET)
@@ -1057,19 +1038,14 @@ dict for {clock net} $roots {
   set limit [expr {$clock eq "clk_ck" ? min($target, $divided) : $target}]
   set latest [latest_below $net]
   set pads [late_pads $net [expr {$limit + $::env(CTS_FIT_TOLERANCE)}]]
-  puts [format "Fit round %d: %s latest %.1f ps, limit %.1f ps, %d buffers past it" \
+  puts [format "Fit round %d: %s latest %.1f ps, limit %.1f ps, %d delay buffers past it" \
     $::env(CTS_ROUND) $clock $latest $limit [llength $pads]]
   foreach inst $pads {
     set sizes $::env(CTS_FIT_SIZES)
     if {[string match clock_macro_* [$inst getName]]} {
       set sizes $::env(CTS_MACRO_BUFFER_SIZES)
-    } elseif {![string match clock_pad_* [$inst getName]]} {
-      set sizes $::env(CTS_BUFFER_SIZES)
     }
     set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {$index < 0 && $sizes eq $::env(CTS_BUFFER_SIZES)} {
-      continue
-    }
     if {$index < [llength $sizes] - 1} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
       incr resized
@@ -1079,7 +1055,7 @@ dict for {clock net} $roots {
     }
   }
 }
-puts "Fit round $::env(CTS_ROUND): $resized buffers resized, $removed delay buffers removed"
+puts "Fit round $::env(CTS_ROUND): $resized delay buffers resized, $removed removed"
 dict set result changed [expr {$resized + $removed}]
 end_session
 }

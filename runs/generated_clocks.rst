@@ -180,3 +180,34 @@ The form was judged on the release layout (run record *Release run (release 1.2)
      - equal, but for the port paths below
 
 Two port-path figures differ at SS, each far from its limit: the setup slack from ``fe_valid`` to the enable of ``ingress.skid_gate.icg`` (clk_h) reads +495.3 ps on the flops against +499.9 on the muxes, and from ``sch_wr_ready`` (clk_q) +1,545.5 against +1,548.8. Both forms refer these budgets to the same registers (``ingress.skid_data[242]_reg`` and ``sched_link.read_took_q_reg``), and the difference was not traced further. The mux stage is clock source latency in one form and clock network in the other, which the timer may treat differently for a port budget referred to a register. At FF the same two differ by 2.7 and 2.1 ps, and five port-path figures by 0.05 ps or less. The clk_ck budgets refer to another register in each form (``drain.merge_mask[238]_reg`` on the flops, ``entries.age[61]_reg`` on the muxes), because with the clocks on the muxes the two clock flops count as clk_ck registers (7,246 against 7,244), which moves the mean by 0.08 ps.
+
+The two port-path differences
+=============================
+
+The two port-path differences above come from clock reconvergence pessimism, and from nothing else. Scratch sessions on the release 1.2 layout at SS (``6_final.odb`` with the sign-off run's SS parasitics, one corner loaded) reported both paths in each form with the full clock path expanded. Source latency, data arrival, capture arrival and the input delay's reference pins are the same in both forms, edge for edge. In these sessions both forms referred the budgets to ``ingress.in_addr[0]_reg`` (clk_h) and ``sched_link.lookup_addr[0]_reg`` (clk_q), not to the registers named above, which the earlier sessions read with other free ports. Only the pessimism removal differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS
+     - Check
+     - Clocks on the flops (ps)
+     - Clocks on the muxes (ps)
+   * - ``fe_valid`` to ``ingress.skid_gate.icg/ENA``
+     - setup
+     - +495.30, pessimism removed 12.06
+     - +499.90, pessimism removed 16.66
+   * - ``fe_valid`` to ``ingress.in_valid_reg/D``
+     - hold
+     - +139.37
+     - +143.97
+   * - ``sch_wr_ready`` to ``sched_link.sch_wr_addr[7]_reg/D``
+     - setup
+     - +1,545.47
+     - +1,548.79
+   * - ``sch_wr_ready`` to ``sched_link.sch_wr_addr[7]_reg/D``
+     - hold
+     - +270.40
+     - +273.72
+
+For a port path whose budget is referred to a register, the timer removes pessimism only up to the generated clock's own source pin. Each credit equals the late minus the early arrival at that pin: 98.58 - 86.52 = 12.06 ps at ``clocks.half_divider_reg/QN``, and 125.32 - 108.66 = 16.66 ps at ``clocks.half_mux.and_or/Y``. With the clocks on the flops the AO22 mux lies past the source, so its own spread of late against early delay (4.6 ps on clk_h, 3.3 ps on clk_q at SS, 2.7 and 2.1 ps at FF) is no longer credited. The shared buffers below the mux are credited in neither form. Register-to-register paths keep the same slack, because their common point lies deeper in the tree. The flop form is the more pessimistic of the two, so sign-off's figures are safe. The rule was inferred from these numbers, and the timer's source was not read.
