@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the release layout (release 1.2, commit 919fd75), with extracted parasitics and one corner in each session:
+The mean latency was measured by ``make views`` on the release layout (release 1.3, commit 06d171b), with extracted parasitics and one corner in each session:
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +27,21 @@ The mean latency was measured by ``make views`` on the release layout (release 1
      - TT
      - FF
    * - ``clk_ck``
-     - 315.3 ps
-     - 246.2 ps
-     - 209.2 ps
+     - 307.4 ps
+     - 240.2 ps
+     - 204.4 ps
    * - clk_h
-     - 309.3 ps
-     - 239.3 ps
-     - 201.5 ps
+     - 297.4 ps
+     - 229.7 ps
+     - 193.4 ps
    * - clk_q
-     - 313.8 ps
-     - 243.5 ps
-     - 205.4 ps
+     - 306.8 ps
+     - 236.9 ps
+     - 199.1 ps
    * - ``clk_cfg``
-     - 39.9 ps
+     - 39.8 ps
      - 32.7 ps
-     - 28.9 ps
+     - 28.8 ps
 
 Resets
 ======
@@ -69,7 +69,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 189.8 mW at the typical corner (0.70 V), about 271 mA for each instance.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.2 layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.3 layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
 
 Scan
 ====
@@ -177,7 +177,7 @@ Every timing figure of the block, the models included, rests on the register fil
 Misses
 ======
 
-The block is not signed off. On the release layout (release 1.2, commit 919fd75) the sign-off command gives SIGNOFF PASS, timing in both modes included, and two rows of the project's own clock report miss. They are listed with their figures in ``signoff/pending``.
+The block is not signed off. On the release layout (release 1.3, commit 06d171b) the sign-off command gives SIGNOFF PASS, timing in both modes included, and two rows of the project's own clock report miss. They are listed with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -189,5 +189,5 @@ The block is not signed off. On the release layout (release 1.2, commit 919fd75)
      - What it means for the chip
    * - The clk_h and clk_q trees' segments of the insertion budget
      - 230 ps
-     - 238.1 and 240.9 ps at SS (clk_ck 223.5 ps, within its segment)
-     - none: the total insertion of 372.7 ps is within the 420 ps that the chip's tree is planned against
+     - 230.3 and 230.6 ps at SS (clk_ck 228.8 ps, within its segment)
+     - none: the total insertion of 366.4 ps is within the 420 ps that the chip's tree is planned against

@@ -434,7 +434,7 @@ Insertion delay, dividers included, must stay under 420 ps at the slow corner, t
    * - Total
      - 420 ps
 
-The release run of release 1.2 measured 372.7 ps at SS on its extracted layout: 52.6 ps of trunk, 96.6 ps of clk_ck branch against the divider and mux's 72.8 (clk_h) and 68.8 ps (clk_q), and trees of 223.5 (clk_ck), 238.1 (clk_h) and 240.9 ps (clk_q), which leaves 47.3 ps of margin. The trees are balanced to the depth of the deepest padded tree, which is clk_h's, so each tree's figure is what that depth leaves after the trunk and the branch or divider. clk_q's root delay counts into its tree, and clk_ck's into its branch. The clk_ck branch is filled with finer delay cells past its whole steps, and a sink that the padding put past the balance is brought back by a faster delay buffer, so the clk_ck tree is now within its segment. The clock flops drive their muxes directly, which takes 19 ps off the divider and mux, and clk_h's own tree, 253.8 ps deep below its mux on the placement estimate, sets the balance, so the clk_h and clk_q trees miss their segments by 8.1 and 10.9 ps. Release 1.1 measured 382.4 ps with trees of 243.9, 228.3 and 228.8 ps, and release 1.0 389.6 ps with trees of 250.7, 236.5 and 243.7 ps (run records *Tree stage trials for release 1.2* and *Release run (release 1.2)*).
+The release run of release 1.3 measured 366.4 ps at SS on its extracted layout: 51.4 ps of trunk, 86.2 ps of clk_ck branch against the divider and mux's 72.6 (clk_h) and 68.5 ps (clk_q), and trees of 228.8 (clk_ck), 230.3 (clk_h) and 230.6 ps (clk_q), which leaves 53.6 ps of margin. The trees are balanced to the depth of the deepest padded tree, which is clk_h's, so each tree's figure is what that depth leaves after the trunk and the branch or divider. clk_q's root delay counts into its tree, and clk_ck's into its branch. The clock flops drive their muxes directly, so the divider and mux take 72.6 ps and the clk_h tree segment keeps the whole depth of its gated trees. Copying the widest clock gates and placing every gate a quarter of the way to its registers took the clk_h and clk_q trees from 238.1 and 240.9 ps in release 1.2 to 230.3 and 230.6, still 0.3 and 0.6 ps over their segments. The latest clk_ck sink, a macro's read clock, lies 12.1 ps past the divided clocks' latest sink. Release 1.2 measured 372.7 ps with trees of 223.5, 238.1 and 240.9 ps, release 1.1 382.4 ps, and release 1.0 389.6 ps (run records *Tree stage trials for release 1.3* and *Release run (release 1.3)*).
 
 The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). A clock gate whose registers spread over more than 150 um is copied, one copy for each 150 um along the longer side of its registers, and each copy takes its share of them, sorted along that side, with the same enable and test enable. One gate in front of the forward output registers, which follow the ``fwd_`` pins along the whole west edge, had a tree below it 253.8 ps deep on the estimate, and every other tree was padded to it. Each clock gate is then placed a quarter of the way from its root to the middle of its registers, which took 9 ps off the deepest tree against halfway. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. The tree stage then runs as a string of sessions, each of which reads the database that the one before wrote, because within one session the placement estimate kept the old wires of nets edited through the database (a net that read 14.9 ps of slew in the session read 145.5 ps in a fresh one). Every clock buffer and gate is upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still too slow is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it. The split adds the same stage to every load of the net, so the tree below stays balanced. Before the balancing only nets over 90 ps are split, because the balancing's delay buffers take pins off the nets above them and most slower nets are fast enough once padded. After each balancing pass a net above the leaves is split over 72 ps and a leaf net over 60 ps. On the release 1.0 layout the extracted slew read up to 1.04 times the estimate above the leaves and up to 1.25 times on leaf nets, so these thresholds keep the routed clock-pin slew 5 ps under the constraints' 80 ps. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. Because the padding makes the nets above it lighter, each pass measures how deep the padded trees are without their delay buffers. Where the target lies half a step or more past that depth, or a net was split after the pass, the next pass removes every delay buffer and balances again to the measured depth, each root taking its steps from its own tree's padded depth. The stage runs up to four passes. The tree builder's own delay chains, which balance each register tree against the gated trees of its clock, are kept: removed, they left the clk_h register tree's root on the clk_h root net, which was then split (run record *Tree stage trials for release 1.1*). In each pass after the first, finer delay cells fill the clk_ck branch past the root's whole steps, up to the balance or 99 ps on the estimate. After each pass's splits, a sink left past the balance gets a faster size of the lowest delay or macro buffer above it, or loses that delay buffer, because a delay buffer that drives a long wire adds more than a step. No clk_ck sink may pass the divided clocks' latest sink (run record *Tree stage trials for release 1.2*).
 

@@ -287,3 +287,23 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,857
      - *Release run (release 1.2)*
+   * - Tree stage trials with clock gate copies and gate positions, and a leaf-buffer fit
+     - f20b71b to 774eae4
+     - clock trees, placement estimate
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - none
+     - not recorded
+     - *Tree stage trials for release 1.3*
+   * - Release run, one make signoff from a fresh clone (release 1.3)
+     - 06d171b
+     - GDS and signoff run --record (SIGNOFF PASS), own checks, views, faults, signoff run --release
+     - +17.1 (sign-off, extracted)
+     - 0
+     - +0.3 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,862
+     - *Release run (release 1.3)*

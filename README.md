@@ -2,41 +2,42 @@
 
 The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It takes half-line write beats from the front end on clk_h, merges them into 64-byte lines in 256 entries (32 sets of `WAYS` ways), and drains each line to the DFI as four beats of 128 data and 16 DMI bits when the scheduler grants its set. Partial lines become a read-merge-write when on-die ECC or link ECC is on, and reads that hit a buffered line are forwarded. The block is RTL in SystemVerilog, built flat in ASAP7 at clk_ck 1,066.7 MHz (SS, 0.63 V, 100 C) with its own Yosys and OpenROAD scripts, 22 register-file macros and about 49,000 cells.
 
-![Final layout](runs/layout_release_1_2.png)
+![Final layout](runs/layout_release_1_3.png)
 
-Release 1.2 is the layout of its release run (run record *Release run (release 1.2)* in `runs/`): one `make signoff` from a fresh clone of commit 919fd75 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, with clk_h and clk_q generated on the clock flops, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too (29 checks). Two rows of the project's own clock report miss, the clk_h and clk_q trees' segments of the plan's insertion budget, so the design is **not signed off**. The release carries those misses, listed in `signoff/pending` and below.
+Release 1.3 is the layout of its release run (run record *Release run (release 1.3)* in `runs/`): one `make signoff` from a fresh clone of commit 06d171b with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, with clk_h and clk_q generated on the clock flops, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too (29 checks). Two rows of the project's own clock report miss by less than a picosecond, the clk_h and clk_q trees' segments of the plan's insertion budget, so the design is **not signed off**. The release carries those misses, listed in `signoff/pending` and below.
 
-Release 1.2 makes clk_h and clk_q in clock flops of their own, each holding the complement of its phase so that its QN drives its mux with no inverter between, and creates both clocks on those QN pins in every stage, in sign-off and in the hand-off views. Its tree stage fills the clk_ck branch with finer delay cells and brings back sinks that the padding put past the balance. The route and ECO reports give each mode's slack with that mode's case analysis, and the report scripts share one set of session procedures. Against release 1.1 the clk_ck tree is within its segment (223.5 ps against 243.9), the insertion is 372.7 ps instead of 382.4, and the clk_h and clk_q trees now miss theirs (238.1 and 240.9 ps against 228.3 and 228.8).
+Release 1.3 copies each clock gate whose registers spread over more than 150 um, places every gate a quarter of the way from its root to its registers, and gives the shift-mode bypass of each clock mux three BUFx2, which match the clock flop's clock to QN. The tree builder no longer repairs clock wires on its own, the repairs after the tree stage leave clock nets alone, and the clock census, now an own check, fails on a repair buffer on a clock net. Against release 1.2 the insertion is 366.4 ps instead of 372.7, the clk_h and clk_q trees take 230.3 and 230.6 ps instead of 238.1 and 240.9, the clk_ck tree 228.8 ps, and the tree stage's shift-mode hold session adds no hold cell instead of 206.
 
-Release 1.1 (commit ffa1f58, run record *Release run (release 1.1)*) gave SIGNOFF PASS with the clk_ck tree over its segment, and release 1.0 (commit 20eef98, run record *Release run (release 1.0)*) with all three trees over theirs.
+Release 1.2 (commit 919fd75, run record *Release run (release 1.2)*) gave SIGNOFF PASS with the clk_h and clk_q trees over their segments, release 1.1 (commit ffa1f58) with the clk_ck tree over its segment, and release 1.0 (commit 20eef98) with all three trees over theirs.
 
 ## Targets and measured results
 
-Figures come from the release run of release 1.2 (commit 919fd75), through `signoff run --record` and the own checks of `make signoff` (run record *Release run (release 1.2)*, with the command's lines, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
+Figures come from the release run of release 1.3 (commit 06d171b), through `signoff run --record` and the own checks of `make signoff` (run record *Release run (release 1.3)*, with the command's lines, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +17.3 ps, hold +3.4 ps, worst over both modes and every corner | signoff, release 1.2 |
-| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, release 1.2 |
-| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, release 1.2 |
-| Size | about 49,000 cells as placed | 47,579 placed cells before the clock tree, 49,706 after the ECO | release 1.2 |
-| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.15 x 192.24 um (1.6000:1, 23,097.6 um2), 54.04% | own check and signoff goals, release 1.2 |
-| SLVT share | at most 25% of cells | 1.99% | own check, release 1.2 |
-| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release 1.2 |
-| Static IR drop | under 3% per rail | 2.13% (14.9 mV) on VSS, 1.67% on VDD | signoff, release 1.2 |
-| Final netlist against the RTL | proved | proved, with 3 of 29,481 compare points resting on 20,000 random cycles | signoff, release 1.2 |
-| clk_h and clk_q | generated clocks on the divider flops | created on the clock flops' QN pins, not inverted, source the clk_ck port; every register on the rising edge, latencies and pair slacks equal to the mux form's but for two port paths | signoff and scratch timing sessions, release 1.2 |
-| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit), 75 ps as the flow's goal | met: sign-off's clock checks pass; 57.7 ps at SS and 50.2 ps at FF on the own check | signoff and own check, release 1.2 |
-| Insertion delay, dividers included | 420 ps at SS, with 30 ps of margin | 372.7 ps at SS (margin 47.3), 246.4 ps at FF | own check, release 1.2 |
-| Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss** on the clk_h and clk_q trees: 238.1 and 240.9 ps at SS; clk_ck tree 223.5, trunk 52.6, clk_ck branch 96.6 | own check, release 1.2 |
-| Skew in each domain | 80 ps | clk_ck 42.9, clk_h 39.5, clk_q 25.3 ps at SS; 34.4, 24.5, 18.0 at FF | own check, release 1.2 |
-| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 41.7, 29.9, 20.5 ps at SS and 32.0, 26.0, 14.4 at FF (pair report) | own checks, release 1.2 |
-| Hold cells | well under 2,000 after the tree | 1,268 (553 functional, 51 on scan hops, 664 on port paths) | `scripts/hold_buffers.tcl`, release 1.2 |
-| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release 1.2 |
-| Four-state reset simulation | no control output unknown | pass | own check, release 1.2 |
-| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release 1.2; CI |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release 1.2; CI |
-| Power | reported | 190.0 mW on the workload at TT, 5.95 mW of it in the clock cells | signoff, release 1.2 |
+| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +17.1 ps, hold +0.3 ps, worst over both modes and every corner | signoff, release 1.3 |
+| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, release 1.3 |
+| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, release 1.3 |
+| Size | about 49,000 cells as placed | 47,579 placed cells before the clock tree, 49,611 after the ECO | release 1.3 |
+| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.15 x 192.24 um (1.6000:1, 23,097.6 um2), 54.04% | own check and signoff goals, release 1.3 |
+| SLVT share | at most 25% of cells | 1.98% | own check, release 1.3 |
+| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release 1.3 |
+| Static IR drop | under 3% per rail | 2.13% (14.9 mV) on VSS, 1.67% on VDD | signoff, release 1.3 |
+| Final netlist against the RTL | proved | proved, the gate copies included, with 3 of 29,481 compare points resting on 20,000 random cycles | signoff, release 1.3 |
+| clk_h and clk_q | generated clocks on the divider flops | created on the clock flops' QN pins, not inverted, source the clk_ck port | signoff, release 1.3 |
+| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit), 75 ps as the flow's goal | met: sign-off's clock checks pass; 57.8 ps at SS and 50.8 ps at FF on the own check | signoff and own check, release 1.3 |
+| Insertion delay, dividers included | 420 ps at SS, with 30 ps of margin | 366.4 ps at SS (margin 53.6), 239.3 ps at FF | own check, release 1.3 |
+| Insertion budget by segment (plan) | trunk 60, branch 100, tree 230, margin 30 ps | **miss** on the clk_h and clk_q trees: 230.3 and 230.6 ps at SS; clk_ck tree 228.8, trunk 51.4, clk_ck branch 86.2 | own check, release 1.3 |
+| Skew in each domain | 80 ps | clk_ck 47.8, clk_h 36.0, clk_q 24.5 ps at SS; 33.9, 22.5, 14.6 at FF | own check, release 1.3 |
+| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 36.9, 32.2, 7.1 ps at SS and 33.2, 29.2, 1.9 at FF (pair report) | own checks, release 1.3 |
+| Clock cells | reported | 844 by role, no repair buffer on a clock net | own check (census), release 1.3 |
+| Hold cells | well under 2,000 after the tree | 1,179 (635 functional, 41 on scan hops, 503 on port paths) | `scripts/hold_buffers.tcl`, release 1.3 |
+| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release 1.3 |
+| Four-state reset simulation | no control output unknown | pass | own check, release 1.3 |
+| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release 1.3; CI |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release 1.3; CI |
+| Power | reported | 190.0 mW on the workload at TT, 5.98 mW of it in the clock cells | signoff, release 1.3 |
 
 ## What is closed and what is open
 
@@ -46,11 +47,13 @@ Closed:
 - The entry protocol is model-checked in Murphi (`make model`), and each of eight deliberate protocol bugs gives a counterexample.
 - The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck. The testbench is locked and equals the locked copy (`signoff lock`).
 - The flow from RTL to GDS as one `make signoff`, with an ECO stage on the routed layout that times the extracted wires against the port budgets as sign-off does, repairs shift-mode hold and then functional setup and hold, and the hand-off views (`make views`), built from the release layout.
-- Release 1.2: one `make signoff` from a clean checkout (commit 919fd75) whose layout passes every item of the sign-off command, `signoff run --release` on it (SIGNOFF PASS, 29 checks), and its hand-off views. Releases 1.1 (commit ffa1f58) and 1.0 (commit 20eef98) stay in `runs/` as history.
+- Release 1.3: one `make signoff` from a clean checkout (commit 06d171b) whose layout passes every item of the sign-off command, `signoff run --release` on it (SIGNOFF PASS, 29 checks), and its hand-off views. Releases 1.2 (commit 919fd75), 1.1 (commit ffa1f58) and 1.0 (commit 20eef98) stay in `runs/` as history.
 - Every item of the sign-off command on the release layout: timing in both modes at every corner, slew and load, clocks, static IR drop, the proof of the final netlist against the RTL, routing, DRC, LVS, crossings, structure, equivalence, the gate-level runs, coverage and mutants (SIGNOFF PASS).
-- clk_h and clk_q are generated clocks on the QN pins of their clock flops, not inverted, with their source at the clk_ck port, in every stage (the tree stage included), in sign-off and in the hand-off views' flat-timing constraints. The clock flops hold the complement of the next phase and drive only their muxes, which synthesis checks. On the release layout every register's clock latency and every clock pair's worst slack equal those of clocks created on the muxes, but for two port paths (run record *Generated clocks on the divider flops*).
-- The clock trees' insertion, skew, pair spread and clock-path slew at SS and FF, and the clk_ck tree's segment (223.5 ps). The tree stage runs its edits in sessions of their own, balances in passes to the depth of the padded trees, fills the clk_ck branch with finer delay cells past its whole steps, and brings back sinks that the padding put past the balance (run records *Tree stage trials for release 1.1* and *Tree stage trials for release 1.2*).
-- Hold cells: 1,268 on the release layout, with hold repaired by class of path and the routed layout's hold sessions timing their edited nets by placement estimate.
+- clk_h and clk_q are generated clocks on the QN pins of their clock flops, not inverted, with their source at the clk_ck port, in every stage (the tree stage included), in sign-off and in the hand-off views' flat-timing constraints. The clock flops hold the complement of the next phase and drive only their muxes, which synthesis checks. On the release 1.2 layout every register's clock latency and every clock pair's worst slack equal those of clocks created on the muxes, but for two port paths, which lose the mux's own pessimism credit (3 to 5 ps at SS) because the timer removes pessimism only up to a generated clock's source pin (run record *Generated clocks on the divider flops*).
+- The clock trees' insertion (366.4 ps, 6.3 ps below release 1.2), skew, pair spread and clock-path slew at SS and FF, and the clk_ck tree's segment (228.8 ps). The tree stage runs its edits in sessions of their own, copies each clock gate whose registers spread over more than 150 um, places every gate a quarter of the way to its registers, balances in passes to the depth of the padded trees, fills the clk_ck branch with finer delay cells past its whole steps, and brings back sinks that the padding put past the balance (run records *Tree stage trials for release 1.1*, *Tree stage trials for release 1.2* and *Tree stage trials for release 1.3*, review row WR-27).
+- No repair buffer stands on a clock net. The tree builder no longer repairs clock wires on its own (it had put `wire10470` on a clock leaf net in release 1.2), the repairs after the tree stage mark clock nets dont_touch, and the clock census fails on a repair buffer on a clock net, as an own check of `make signoff` and on its deliberate fault.
+- Shift-mode hold: each clock mux's bypass of three BUFx2 matches the clock flop's clock to QN, and the tree stage's shift-mode session adds no hold cell (206 in release 1.2, review row WR-26).
+- Hold cells: 1,179 on the release layout, with hold repaired by class of path and the routed layout's hold sessions timing their edited nets by placement estimate.
 - The clock report and the pair report give one spread for each pair, the pair report's, and the clock report takes the clk_ck root from the chain that fans out (it took a mux bypass chain before).
 - The route and ECO stages share one detailed-route procedure. Their reports read the constraints again after the extracted wires and give each mode's worst slack with that mode's case analysis, one corner a session, so that their hold figures agree with sign-off's. The report scripts read Liberty and set up their sessions through one set of procedures (`scripts/timing_session.tcl`).
 
@@ -58,15 +61,17 @@ The RTL is frozen at commit b256afa. Two changes followed with their reasons. Co
 
 Open, each own miss in `signoff/pending` with its figure:
 
-- The clk_h and clk_q trees' segments of the plan's insertion budget: 238.1 and 240.9 ps at SS against 230, while the insertion (372.7 ps) keeps 47.3 ps of margin and the clk_ck tree (223.5 ps, 243.9 in release 1.1) is now within its segment. Cause: the balance is set by clk_h's own deepest sinks, below the gate of `forward.out_clock`, a split buffer and a net of 80.7 um, 253.8 ps below the mux on the placement estimate with no delay buffer on the path. The clock flop now drives its mux directly, so the divider and mux take 72.8 ps instead of 91.9, and clk_h's tree segment keeps all of that depth; clk_q is padded to the same latest sink. Attempts: the four-pass balance of release 1.1 (228.3 and 228.8 ps on its own placement), the fill and fit sessions of this release (which brought the clk_ck tree within its segment), and the clock gates three quarters of the way to their registers (clk_h 12.8 ps deeper on the estimate) or a quarter of the way (trees 244.9, 249.4 and 251.3 ps on the estimate against 245.4, 258.5 and 265.0, about 228, 229 and 231 ps routed by release 1.1's ratio; not routed). Run record *Tree stage trials for release 1.2*.
-- The ECO's detailed route passes the whole die (about 1,040 nets, 1,572 s of the ECO's time): this OpenROAD's detailed router takes no net list or area, and its first passes build a worker on every tile.
+- The clk_h and clk_q trees' segments of the plan's insertion budget: 230.3 and 230.6 ps at SS against 230, while the insertion (366.4 ps) keeps 53.6 ps of margin and the clk_ck tree (228.8 ps) is within its segment. Cause: every tree is balanced to the deepest gated tree, and on the tree stage's estimate the tree below the northern copy of the `forward.out_clock` gate still takes 188 ps from the gate's clock pin to its latest register, because the tree builder strings its 146 registers, 90 um along the west edge, on nets of 74.6 and 106.9 um around a split buffer. Attempts: the four-pass balance of release 1.1, the fill and fit sessions of release 1.2, and in release 1.3 gate copies at 150, 100 and 50 um with gates at a tenth, a quarter, a half and nine tenths of the way, and a faster leaf buffer for late sinks (run record *Tree stage trials for release 1.3*). The release's setting (copies at 150 um, gates at a quarter) took the two trees from 238.1 and 240.9 ps to 230.3 and 230.6.
+- The latest clk_ck sink, a macro's read clock (`line_store.groups[1].slices[4].data.memory/rclk`, 366.4 ps at SS), lies 12.1 ps past the divided clocks' latest sink. It hangs below a macro buffer at its largest size, and the fit rounds act only on the lowest delay or macro buffer above a late sink, so the delay buffer two levels above it was left in place.
+- Clock power at TT is 5.98 mW against 5.95 in release 1.2: the trees took 90 fewer delay cells but 97 more of the tree builder's levels and 21 more splits, and the clock cells fell from 848 to 844 only.
+- The functional register hold cells at FF rose from 490 to 624 in the tree stage, and sign-off's hold slack at FF fell from +3.4 to +0.3 ps. Not traced.
+- The ECO's detailed route passes the whole die (1,039 nets, 2,239 s for the ECO stage): this OpenROAD's detailed router takes no net list or area, and its first passes build a worker on every tile.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
-- A repair in the flow put one buffer (`wire10470`, BUFx16f) on a clock leaf net below `clknet_leaf_7_ingress.in_clock`, outside the tree stage's balance. The clock checks pass with it, and the census counts it.
 - The tree stage's fit sessions also run after a pass whose splits make the next pass rebalance from scratch, which discards their delay-buffer edits (about 2 minutes a pass).
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
-`make signoff-faults` on the release 1.2 layout caught all 8 faults.
+`make signoff-faults` on the release 1.3 layout caught all 9 faults, the clock census's repair buffer among them.
 
 The block is flat, so there is no flat-timing script across levels.
 
@@ -87,7 +92,7 @@ The test command is `bash .ci/run`. It installs what it needs, then runs `make c
 | `make signoff` | Everything to GDS, `signoff run signoff/wdb.toml`, then the own checks, failing on any miss; `SIGNOFF_ARGS=--record` records the command's figures in `runs/signoff.csv` |
 | `make signoff-scripts`, `make signoff-faults` | The own checks alone, and each check on its deliberate fault (`tests/cases/faults`) |
 | `make clock-report`, `make clock-pairs` | Tree insertion and skew, and the per-pair arrival spread of clk_ck, clk_h and clk_q |
-| `make clock-census` | The clock cells of a database (`CLOCK_ODB`) counted by role |
+| `make clock-census` | The clock cells of a database (`CLOCK_ODB`) counted by role, failing on a repair buffer on a clock net (an own check of `make signoff`) |
 | `make mutant-proof` | The formal proofs for the surviving fill-choice mutant (outside CI; it stops at the first undecided invariant group) |
 | `make picture` | The layout picture from a database |
 
