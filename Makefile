@@ -234,6 +234,8 @@ SIGNOFF_CHAINS    ?= $(BUILD)/scan_chains.txt
 SIGNOFF_REPORTS   ?= $(REPORTS)
 SIGNOFF_WORK      ?= $(BUILD)/signoff_scripts
 SIGNOFF_THREADS   ?= 4
+# Output of the sign-off command, which the macro power report reads
+SIGNOFF_RUN       ?= build/signoff/wdb
 # Options of the sign-off command, --record for the closing run
 SIGNOFF_ARGS      ?=
 
@@ -248,11 +250,11 @@ CLOCK_SLEW_MODES  ?= $(call slew_modes)
 
 SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_ODB=$(SIGNOFF_ODB) SIGNOFF_NETLIST=$(SIGNOFF_NETLIST) \
 	SIGNOFF_FLOORPLAN=$(SIGNOFF_FLOORPLAN) SIGNOFF_CHAINS=$(SIGNOFF_CHAINS) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) \
-	SIGNOFF_WORK=$(SIGNOFF_WORK) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CLOCK_SLEW_MODES="$(CLOCK_SLEW_MODES)"
+	SIGNOFF_WORK=$(SIGNOFF_WORK) SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CLOCK_SLEW_MODES="$(CLOCK_SLEW_MODES)"
 SIGNOFF_OPENROAD := FLOW_THREADS=$(SIGNOFF_THREADS) openroad -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)
 
 .PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-pairs-fault clock-slew-fault clock-census-fault \
-	scan-shift-fault four-state-fault slvt-share-fault outline-fault check-floorplan-routed-fault
+	macro-power-fault scan-shift-fault four-state-fault slvt-share-fault outline-fault check-floorplan-routed-fault macro-power
 
 signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF_SETTINGS) scripts/signoff.sh all
@@ -260,6 +262,11 @@ signoff: $(BUILD)/6_final.gds
 # The own checks alone, on results that exist
 signoff-scripts:
 	$(SIGNOFF_SETTINGS) scripts/signoff.sh scripts
+
+# Macro power by pin, and with each port clocked only when enabled
+macro-power:
+	@mkdir -p $(SIGNOFF_REPORTS)
+	python3 scripts/macro_power.py $(SIGNOFF_RUN) signoff/wdb.limits.toml 2>&1 | tee $(SIGNOFF_REPORTS)/macro_power.txt
 
 # Arrival spread of each pair of synchronous clocks at both corners
 clock-pairs:
@@ -276,7 +283,7 @@ clock-slew:
 # Plant each check's fault in a copy and pass only where the check fails.
 # The clock report's fault target stands with the clock tree stages.
 FAULTS := $(BUILD)/faults
-SIGNOFF_FAULTS := clock-report-fault clock-pairs-fault clock-slew-fault clock-census-fault scan-shift-fault four-state-fault slvt-share-fault \
+SIGNOFF_FAULTS := clock-report-fault clock-pairs-fault clock-slew-fault clock-census-fault macro-power-fault scan-shift-fault four-state-fault slvt-share-fault \
 	outline-fault check-floorplan-routed-fault
 
 signoff-faults:
@@ -332,6 +339,15 @@ clock-census-fault:
 	  $(SIGNOFF_OPENROAD) tests/cases/faults/clock_census_repair_buffer.tcl
 	$(call expect_failure,clock_census,CLOCK_CENSUS_ODB=$(FAULTS)/clock_census/repair_buffer.odb \
 	  $(SIGNOFF_OPENROAD) scripts/clock_census.tcl,$(FAULTS)/clock_census/report.log,repair buffers on clock nets)
+
+# One line macro left out of the power run's instance table
+macro-power-fault:
+	rm -rf $(FAULTS)/macro_power && mkdir -p $(FAULTS)/macro_power/run/power $(FAULTS)/macro_power/run/activity
+	cp $(SIGNOFF_RUN)/report.json $(FAULTS)/macro_power/run
+	cp $(SIGNOFF_RUN)/activity/activity.tcl $(FAULTS)/macro_power/run/activity
+	grep -v "^line_store.groups\[1\].slices\[7\].data.memory	" $(SIGNOFF_RUN)/power/instances.tsv \
+	  > $(FAULTS)/macro_power/run/power/instances.tsv
+	$(call expect_failure,macro_power,python3 scripts/macro_power.py $(FAULTS)/macro_power/run signoff/wdb.limits.toml,$(FAULTS)/macro_power/report.log,more than 1% from the run)
 
 # One flop of chain 3 left off its chain
 scan-shift-fault:

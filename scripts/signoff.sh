@@ -12,6 +12,7 @@ floorplan=${SIGNOFF_FLOORPLAN:-$build/2_floorplan.odb}
 chains=${SIGNOFF_CHAINS:-$build/scan_chains.txt}
 reports=${SIGNOFF_REPORTS:-$build/reports}
 work=${SIGNOFF_WORK:-$build/signoff_scripts}
+run=${SIGNOFF_RUN:-build/signoff/wdb}
 jobs=${SIGNOFF_JOBS:-3}
 limit=${SIGNOFF_SCRIPT_TIMEOUT:-1800}
 threads=${FLOW_THREADS:-4}
@@ -102,6 +103,11 @@ check_floorplan() {
   CHECK_ODB=$odb CHECK_CHAINS=$chains timeout $limit $openroad scripts/check_floorplan.tcl
 }
 
+macro_power() {
+  need "$run/report.json" || return 1
+  timeout $limit python3 scripts/macro_power.py "$run" signoff/wdb.limits.toml
+}
+
 four_state() {
   FOUR_STATE_WORK=$work/four_state timeout $limit scripts/four_state.sh
 }
@@ -119,7 +125,7 @@ signoff_command() {
 }
 
 start=$(date +%s)
-checks="clock_report clock_slew clock_pairs clock_census scan_shift four_state slvt_share outline check_floorplan"
+checks="clock_report clock_slew clock_pairs clock_census scan_shift four_state slvt_share outline check_floorplan macro_power"
 names=$checks
 
 # Run the command first, alone, since it loads the machine
