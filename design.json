@@ -3,6 +3,7 @@
   "files": [
     "rtl/wdb_sync.sv",
     "rtl/wdb_clock_gate.sv",
+    "rtl/wdb_sram_clocks.sv",
     "rtl/wdb_clock_mux.sv",
     "rtl/wdb_sram_128x64.sv",
     "rtl/wdb_sram_32x46.sv",

@@ -2,7 +2,7 @@
 Design review
 #############
 
-Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, WR-25 from the trial of generated clocks on the divider flops, and WR-26 and WR-27 from the layouts of release 1.2. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
+Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, WR-25 from the trial of generated clocks on the divider flops, WR-26 and WR-27 from the layouts of release 1.2, and WR-28 from release 1.3's power on the workload. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +176,9 @@ Each row is a case in which the plan failed as first written, worked through to 
      - One clock gate (``forward.out_gate``) serves the forward output registers, which follow the ``fwd_`` pins along the whole west edge, 180 um from end to end. The tree below it was the deepest of the block, 253.8 ps below the mux on the placement estimate, and the tree stage padded every other tree to that depth, so the clk_h and clk_q trees missed their 230 ps segments (238.1 and 240.9 ps in release 1.2).
      - The tree stage copies a clock gate whose registers spread over more than 150 um, one copy for each 150 um along the longer side, each with the same enable and test enable and placed among its group, and places each gate a quarter of the way from its root to its registers.
      - The clock report and the proof of the final netlist against the RTL in the release run, the gate-level runs and the scan check
+   * - WR-28
+     -
+     - Medium
+     - Every macro port was clocked by clk_ck on every edge, and the plan hung the macros on ungated branches. The macros' Liberty charges 1.345 pJ on each clock edge whatever ``ren_in`` and ``wen_in`` hold, so on release 1.3's workload the 44 clock pins drew 126.2 mW, three quarters of the macros' 168.4 mW and two thirds of the block's 190.0 mW at TT, while the ports were enabled in 18% of their cycles.
+     - Each macro port's clock is gated by the port's own enable in the macro's wrapper, with ``scan_en`` as the test enable, 44 gates in all. The tree stage hangs each macro's two gates below a buffer beside the macro, a sibling of the nearest register leaf's parent, sized to clock the macro with that leaf. The tag read enable is chosen by slot registers decoded a cycle ahead, so every gate enable comes from registers through a few gates.
+     - ``make macro-power`` in the release run (clock-pin and other power of each macro, and the power that the enables predict), sign-off's power, timing, proof and gate-level runs, and the clock census's macro gates

@@ -67,7 +67,7 @@ Each unit is one module in one file, named as below in the RTL, the scripts and 
 
 A beat is accepted on ``fe_`` at a clk_h edge, held in the skid register and handed to clk_ck. The tag SRAMs have one read port, which is shared in a fixed pattern. Each clk_q cycle holds four clk_ck slots on it. Two belong to ingress, one to a scheduler lookup and one to the drain, which reads the tag of the line that it is about to issue because the line address on the write and merge-read notices exists only in the tag SRAMs. The slot phase comes from a clk_ck phase counter among the leaf-level flops, never from the divider flops, because those are clocked far ahead of the other clk_ck sinks.
 
-In its slot, the tag row of the beat's set is read. On the next clk_ck edge the compare and way select are registered, which is the one clk_ck cycle that the architecture allows for them. One cycle later the entry state and the tag are updated, and the beat's data and strobes are written into the line macros with the strobes expanded to a bit mask. A tag written in one cycle is bypassed to a read of the same set in that cycle.
+In its slot, the tag row of the beat's set is read. On the next clk_ck edge the compare and way select are registered, which is the one clk_ck cycle that the architecture allows for them. One cycle later the entry state and the tag are updated, and the beat's data and strobes are written into the line macros with the strobes expanded to a bit mask. A tag written in one cycle is bypassed to a read of the same set in that cycle. The slot owner is decoded one cycle ahead into two registers, so the tag read enable, which also opens the tag macros' read clock gates, is a choice among three registered requests and waits for no slot count.
 
 Wide registers that load once per beat or per line (the read registers, the serializer's line register and the forward capture) are clock-gated through ``wdb_clock_gate``. Cells are LVT and RVT. SLVT is kept to the clock path and to logic paths that need it, and to at most 25% of the cells.
 
@@ -101,7 +101,7 @@ All macros are the kit's register files, each behind its wrapper.
 
 A beat writes the four data macros of its half in one group, with its strobes expanded to bits as the write mask. It sets its strobes in the group's mask macro by a masked write of ones. A new allocation writes the whole 64-bit mask row, so the mask never needs a read-modify-write. A drain or a forward reads 512 data bits and 64 mask bits from one group in one clk_ck cycle. For ``WAYS`` below 8 the unused ways are never allocated, and all 22 macros are still instantiated.
 
-Every macro port is clocked by clk_ck. A read returns the row as it was before a write to the same row at the same edge, and the output holds until the next read. The kit gives the macros a typical timing view only (218 ps from clock to read data, 50 ps setup and hold on every input). A 10% derate is applied to them, so you should count 240 ps for a read and 55 ps for setup and hold. Every figure that rests on these views is an estimate. The macros have all their signal pins on one vertical edge, on M4, and block M1 to M4 over their whole area. Their supply pins are M4 stripes across the full width at a pitch of 0.768 um.
+Every macro port is clocked by clk_ck through a clock gate of its own in the macro's wrapper, which the port's enable opens, with ``scan_en`` as its test enable. The macros' Liberty charges 1.345 pJ on every rising and every falling clock edge whatever the enables hold, 2.87 mW for each clock pin at 1,066.7 MHz, so a port clocked on every edge draws that power in every idle cycle. On release 1.3's workload the ports were enabled in 18% of their cycles and the clock pins took 126.2 of the macros' 168.4 mW (run record *Macro power on release 1.3's layout*). A read returns the row as it was before a write to the same row at the same edge, and the output holds until the next read. The kit gives the macros a typical timing view only (218 ps from clock to read data, 50 ps setup and hold on every input). A 10% derate is applied to them, so you should count 240 ps for a read and 55 ps for setup and hold. Every figure that rests on these views is an estimate. The macros have all their signal pins on one vertical edge, on M4, and block M1 to M4 over their whole area. Their supply pins are M4 stripes across the full width at a pitch of 0.768 um.
 
 Entry protocol
 ==============
@@ -444,7 +444,9 @@ The spread between two of the synchronous clocks is measured over the sinks that
 
 In shift mode the clock muxes pass clk_ck to the clk_h and clk_q trees without the dividers. Each mux bypass input is therefore given three BUFx2, about a clock flop's clock to QN (27 ps at the fast corner), so the three trees keep their functional balance in shift mode and the shift paths into the divided trees need only a few hold buffers. Release 1.2 kept the three BUFx4 that had matched the divider and its inverter, so the clk_h and clk_q trees came 14 ps late in shift mode and the shift-mode hold session took 206 hold cells (review row WR-26).
 
-The line and tag macros are clocked from the register tree, not from a tree of their own, and their clock pins are balanced to arrive about 30 ps before the mean of the registers, inside the 80 ps window. A macro must hang on an ungated branch, because a macro below a clock gate would be clocked only while that gate is open. Every macro input needs 55 ps of hold plus 8 ps of uncertainty, and a register beside it gives about 30 ps of clock-to-output at the fast corner. The early macro clock covers most of that difference on about 3,000 macro inputs, which would otherwise need one or two delay cells each. The macros' read paths gain the same 30 ps.
+The line and tag macros are clocked from the register tree, not from a tree of their own. Each macro port has a clock gate of its own in the macro's wrapper, opened by the port's enable (``read_enable`` or ``write_enable``), the enable that the macro's own ``ren_in`` or ``wen_in`` takes, and ``scan_en`` as its test enable. The 44 gates are not shared. The data slices of a group share one read enable and pairs of slices one write enable, so sharing would save gates, but a shared gate serves macros spread over 130 um of the die's height and needs a tree of its own below it, while a gate at each clock pin keeps the macros where the macro buffers had them. The 44 gates take about 25 um2, and each loads its clock net with 2 to 6 fF and takes a few fJ on each edge, against 1.345 pJ at a macro clock pin. The tree stage takes the gates off clk_ck before the tree builder runs and hangs each macro on a buffer beside it, a sibling of the nearest register leaf's parent. The buffer drives the macro's two gates, each at its clock pin, so the macro sees two stages below that net as the leaf's registers do. The buffer and the gates are sized together (BUFx2 to BUFx12f, ICGx4 to ICGx8DC) so that the macro is clocked with that leaf's registers, and the balancing pads a macro that is still early. The trials behind this choice are in run record *Tree stage trials for release 1.4*. A macro must not hang below a register gate, because it would then be clocked only while that gate is open.
+
+Every macro input needs 55 ps of hold plus 8 ps of uncertainty, and a register beside it gives about 30 ps of clock-to-output at the fast corner, so the macro inputs take hold cells. A gate's enable is set up against the gate's own clock pin, one stage ahead of the macro's, and every enable comes from registers through a few gates: the data and mask read enables are registers, the write enables decode the beat and fill registers, and the tag read enable chooses among three registered requests by the slot registers (*Pipeline* above). The gates' setup is timed at sign-off without an exception.
 
 Budgets
 =======

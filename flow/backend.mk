@@ -26,11 +26,22 @@ export CTS_GATE_POSITION       ?= 0.25
 # Copy a clock gate whose registers spread further than this (um), one copy
 # for each such length
 export CTS_GATE_SPAN           ?= 150
+# Hang each macro's gates beside it below the register tree (1), or leave
+# them to the tree builder as other gates (0)
+export CTS_MACRO_GATE_HANG     ?= 1
+# Macro buffer and gates, sizes slowest first. The DC gates drive a macro
+# clock pin in about 25 ps at ss, against 37 ps for ICGx5.
+export CTS_MACRO_BUFFER        ?= BUFx8_ASAP7_75t_SL
+export CTS_MACRO_BUFFER_SIZES  ?= BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+	BUFx12f_ASAP7_75t_SL
+# Hang the macro buffer beside the nearest leaf (1) or beside its parent (2)
+export CTS_MACRO_BUFFER_LEVEL  ?= 2
+export CTS_MACRO_GATE_CELL     ?= ICGx5p33DC_ASAP7_75t_SL
+export CTS_MACRO_GATE_SIZES    ?= ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL \
+	ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 # The smallest divider flop is the fastest here, because it drives only the
 # mux beside it (about 48 ps to QN at ss, against 63 ps for DFFHQx4)
 export CTS_DIVIDER_CELL        ?= DFFHQNx1_ASAP7_75t_SL
-export CTS_MACRO_BUFFER        ?= BUFx8_ASAP7_75t_SL
-export CTS_MACRO_BUFFER_SIZES  ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_DELAY_BUFFER        ?= BUFx4_ASAP7_75t_SL
 # About the clock flop's clock to QN (27 ps at FF), on each mux bypass input.
 # Three BUFx4, sized for the flop and inverter of release 1.1, put the clk_h

@@ -164,6 +164,21 @@ proc clock_network {nets} {
   return $cells
 }
 
+# A clock gate whose loads are all macro clock pins
+proc is_macro_gate {inst} {
+  set output [output_net $inst]
+  if {![string match ICG* [[$inst getMaster] getName]] || $output eq "NULL"} {
+    return 0
+  }
+  set loads [net_loads $output]
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return [expr {[llength $loads] > 0}]
+}
+
 proc clock_pin_loads {net} {
   return [lmap iterm [net_loads $net] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set iterm } else continue

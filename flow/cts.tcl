@@ -218,9 +218,9 @@ foreach inst $dividers {
   }
 }
 
-# Gather the divider clock pins and the macro clock pins on clk_ck
+# Gather the divider clock pins and the clock pins of the macros' gates on clk_ck
 set divider_pins {}
-set macro_pins {}
+set macro_gate_pins {}
 foreach iterm [$master_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isOutputSignal]} {
@@ -228,16 +228,17 @@ foreach iterm [$master_net getITerms] {
   }
   if {[lsearch -exact $dividers $inst] >= 0} {
     lappend divider_pins $iterm
-  } elseif {[[$inst getMaster] isBlock]} {
-    lappend macro_pins $iterm
+  } elseif {$::env(CTS_MACRO_GATE_HANG) && [is_macro_gate $inst]} {
+    lappend macro_gate_pins $iterm
   }
 }
-puts "Macro clock pins: [llength $macro_pins]"
+puts "Macro gate clock pins: [llength $macro_gate_pins]"
 
-# Disconnect the macro clock pins
+# Disconnect the macro gates
 # The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the registers. They are hung on the register tree after it is built.
-foreach iterm $macro_pins {
+# ahead of the registers. Their gates are hung on the register tree after it
+# is built, below a buffer beside their macro.
+foreach iterm $macro_gate_pins {
   $iterm disconnect
 }
 
@@ -552,11 +553,16 @@ foreach iterm $bypass_pins {
   incr index
 }
 
-# Hang each macro on a buffer beside the nearest register leaf
-# A macro clock pin loads 25 fF, so it gets a sibling of the leaf buffer
-# rather than a place on a leaf net.
+# Hang each macro on a buffer beside it, a sibling of the nearest register
+# leaf's parent. The buffer drives the macro's two gates, which stand at its
+# clock pins, so the macro sees two stages below that net, as the leaf's
+# registers do, and the balancing pads it to the target. Gates hung on the
+# leaf's parent net without the buffer put two gate clock pins of 2 to 6 fF
+# there for each macro, and the balancing then split three more nets. A
+# buffer and gate as a sibling of the leaf came 8 to 24 ps late at their
+# largest sizes (run record *Tree stage trials for release 1.4*).
 # Only leaves that no clock gate stands above are taken, because a macro hung
-# below a gate is clocked only while that gate is open.
+# below a register gate is clocked only while that gate is open.
 set ck_root_net [output_net $ck_root_buffer]
 set leaves {}
 set nets [list $ck_root_net]
@@ -578,15 +584,37 @@ while {[llength $nets] > 0} {
   }
 }
 puts "Register leaves of clk_ck: [llength $leaves]"
-set macro_clocks [dict create]
-foreach iterm $macro_pins {
-  dict lappend macro_clocks [$iterm getInst] $iterm
+set macro_gates [dict create]
+foreach iterm $macro_gate_pins {
+  set pin [lindex [net_loads [output_net [$iterm getInst]]] 0]
+  dict lappend macro_gates [$pin getInst] $iterm
 }
-set macro_buffers {}
-dict for {macro pins} $macro_clocks {
-  set pin_box [[lindex $pins 0] getBBox]
-  set pin_x [$pin_box xCenter]
-  set pin_y [$pin_box yCenter]
+set index 0
+dict for {macro iterms} $macro_gates {
+  # Place each gate at its own clock pin
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    set gate [$iterm getInst]
+    set output [output_net $gate]
+    set box [[lindex [net_loads $output] 0] getBBox]
+    set macro_box [$macro getBBox]
+    if {[$box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$box xCenter]} {
+      set gate_x [expr {[microns [$macro_box xMin]] - 2.0}]
+    } else {
+      set gate_x [expr {[microns [$macro_box xMax]] + 1.0}]
+    }
+    $output setSigType CLOCK
+    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_GATE_CELL)]
+    $gate setLocation [expr {round($gate_x * $dbu)}] [$box yCenter]
+    $gate setPlacementStatus PLACED
+    incr pin_x [$box xCenter]
+    incr pin_y [$box yCenter]
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
+
+  # Drive the gates from a sibling of the nearest leaf
   set nearest ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
@@ -596,18 +624,15 @@ dict for {macro pins} $macro_clocks {
       set best $distance
     }
   }
-  set macro_box [$macro getBBox]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[microns [$macro_box xMin]] - 2.0}]
-  } else {
-    set x [expr {[microns [$macro_box xMax]] + 1.0}]
-  }
   set input_net [[lindex [signal_inputs $nearest] 0] getNet]
-  set buffer [clock_buffer $::env(CTS_MACRO_BUFFER) clock_macro_[llength $macro_buffers] \
-    $x [microns $pin_y] $input_net $pins]
-  lappend macro_buffers $buffer
-  set sibling($buffer) $nearest
+  set parent [[$input_net getFirstOutput] getInst]
+  if {$::env(CTS_MACRO_BUFFER_LEVEL) == 2 && $parent ne $ck_root_buffer} {
+    set input_net [[lindex [signal_inputs $parent] 0] getNet]
+  }
+  set buffer [clock_buffer $::env(CTS_MACRO_BUFFER) clock_macro_$index $gate_x [microns $pin_y] \
+    $input_net $iterms]
   odb::dbStringProperty_create $buffer sibling [$nearest getName]
+  incr index
 }
 end_session
 }
@@ -622,23 +647,37 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# Size each macro buffer to the registers of the leaf beside it
+# Size each macro buffer and the two gates below it to the registers of the
+# leaf beside it
 for {set index 0} {[set buffer [$block findInst clock_macro_$index]] ne "NULL"} {incr index} {
   set sibling [$block findInst [[odb::dbStringProperty_find $buffer sibling] getValue]]
-  set pins [get_pins -of_objects [get_nets [[output_net $buffer] getName]] -filter "direction == input"]
-  set registers [get_pins -of_objects [get_nets [[output_net $sibling] getName]] -filter "direction == input"]
+  set gates [lmap iterm [net_loads [output_net $buffer]] {$iterm getInst}]
+  set pins {}
+  foreach gate $gates {
+    lappend pins {*}[lmap iterm [net_loads [output_net $gate]] {sta_pin $iterm}]
+  }
+  set registers [lmap iterm [net_loads [output_net $sibling]] {sta_pin $iterm}]
   set target [mean_arrival $registers]
   set best ""
   foreach cell $::env(CTS_MACRO_BUFFER_SIZES) {
-    replace_cell [$buffer getName] $cell
-    set error [expr {[mean_arrival $pins] - $target}]
-    if {$best eq "" || abs($error) < abs($best)} {
-      set best $error
-      set best_cell $cell
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    foreach gate_cell $::env(CTS_MACRO_GATE_SIZES) {
+      foreach gate $gates {
+        $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+      }
+      set error [expr {[mean_arrival $pins] - $target}]
+      if {$best eq "" || abs($error) < abs($best)} {
+        set best $error
+        set best_cells [list $cell $gate_cell]
+      }
     }
   }
-  replace_cell [$buffer getName] $best_cell
-  puts [format "Macro clock %s: %s, %+.1f ps from its leaf" [$buffer getName] $best_cell $best]
+  lassign $best_cells cell gate_cell
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+  }
+  puts [format "Macro clock %s: %s and %s, %+.1f ps from its leaf" [$buffer getName] $cell $gate_cell $best]
 }
 
 # Buffer the clock pins that lie far from their clock driver, ahead of the
@@ -1040,6 +1079,20 @@ dict for {clock net} $roots {
   set pads [late_pads $net [expr {$limit + $::env(CTS_FIT_TOLERANCE)}]]
   puts [format "Fit round %d: %s latest %.1f ps, limit %.1f ps, %d delay buffers past it" \
     $::env(CTS_ROUND) $clock $latest $limit [llength $pads]]
+  # Take a delay step off the root of a tree whose late sinks have no delay
+  # or macro buffer above them. In the first trial of macro gates one
+  # clk_q register, left far from its leaf with a leaf buffer of its own,
+  # ended 17.7 ps past the target, and the root's four steps put it there.
+  set steps [lmap inst [$block getInsts] {
+    if {[string match clock_${clock}_delay_* [$inst getName]]} { set inst } else continue
+  }]
+  if {[llength $pads] == 0 && [llength $steps] > 0 &&
+      $latest - $limit > [delay_step] / 2.0 + $::env(CTS_FIT_TOLERANCE)} {
+    remove_buffer [lindex $steps end]
+    puts [format "Fit round %d: %s root takes one delay step fewer" $::env(CTS_ROUND) $clock]
+    incr removed
+    continue
+  }
   foreach inst $pads {
     set sizes $::env(CTS_FIT_SIZES)
     if {[string match clock_macro_* [$inst getName]]} {

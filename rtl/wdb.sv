@@ -279,6 +279,7 @@ module wdb #(
   ) tag_match (
     .clk_ck(clk_ck),
     .rst_ck_n(rst_ck_n),
+    .scan_en(scan_en),
     .slot_sync(slot_sync),
     .phase(phase),
     .next_valid(next_valid),

@@ -133,6 +133,7 @@ module wdb_line_store (
 
       wdb_sram_128x64 data (
         .clk(clk_ck),
+        .test_enable(scan_en),
         .read_enable(data_read[g]),
         .read_address({access_entry[7:3], access_entry[1:0]}),
         .read_data(data_out[g][k]),
@@ -173,6 +174,7 @@ module wdb_line_store (
 
     wdb_sram_128x64 mask (
       .clk(clk_ck),
+      .test_enable(scan_en),
       .read_enable(mask_read[g]),
       .read_address({access_entry[7:3], access_entry[1:0]}),
       .read_data(mask_out[g]),

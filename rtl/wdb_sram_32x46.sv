@@ -2,6 +2,7 @@
 
 module wdb_sram_32x46 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [4:0]  read_address,
   output logic [45:0] read_data,
@@ -11,12 +12,24 @@ module wdb_sram_32x46 (
   input  logic [45:0] write_mask
 );
 
+  logic read_clock;
+  logic write_clock;
+
+  wdb_sram_clocks clocks (
+    .clk(clk),
+    .test_enable(test_enable),
+    .read_enable(read_enable),
+    .write_enable(write_enable),
+    .read_clock(read_clock),
+    .write_clock(write_clock)
+  );
+
   fakeregfile_32x46 memory (
-    .rclk(clk),
+    .rclk(read_clock),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clock),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),

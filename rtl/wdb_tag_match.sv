@@ -5,6 +5,7 @@ module wdb_tag_match #(
 ) (
   input  logic        clk_ck,
   input  logic        rst_ck_n,
+  input  logic        scan_en,
   input  logic        slot_sync,
   output logic [1:0]  phase,
 
@@ -61,6 +62,8 @@ module wdb_tag_match #(
   localparam logic [7:0] WAY_PRESENT = 8'((16'd1 << WAYS) - 16'd1);
 
   logic        beat_write;
+  logic        lookup_slot;
+  logic        pick_slot;
   logic        read_enable;
   logic [4:0]  read_set;
   logic        read_done;
@@ -128,22 +131,25 @@ module wdb_tag_match #(
     end
   end
 
+  // Decode the next slot a cycle early. The read enable also opens the tag
+  // clocks' gates, which see the clock ahead of the macros.
+  always_ff @(posedge clk_ck) begin
+    lookup_slot <= !slot_sync && phase == 2'd0;
+    pick_slot <= !slot_sync && phase == 2'd2;
+  end
+
   // Choose the slot owner: ingress reads at slots 1 and 3, the lookup at 2, the drain at 0
   always_comb begin
-    case (phase)
-      2'd1: begin
-        read_enable = lookup_live;
-        read_set = lookup_line[4:0];
-      end
-      2'd3: begin
-        read_enable = pick_valid;
-        read_set = pick_entry[7:3];
-      end
-      default: begin
-        read_enable = next_valid;
-        read_set = next_set;
-      end
-    endcase
+    if (lookup_slot) begin
+      read_enable = lookup_live;
+      read_set = lookup_line[4:0];
+    end else if (pick_slot) begin
+      read_enable = pick_valid;
+      read_set = pick_entry[7:3];
+    end else begin
+      read_enable = next_valid;
+      read_set = next_set;
+    end
   end
 
   always_ff @(posedge clk_ck) begin
@@ -158,6 +164,7 @@ module wdb_tag_match #(
   for (genvar m = 0; m < 4; m++) begin : tags
     wdb_sram_32x46 memory (
       .clk(clk_ck),
+      .test_enable(scan_en),
       .read_enable(read_enable),
       .read_address(read_set),
       .read_data(tag_row[m]),

@@ -50,6 +50,9 @@ proc role {inst} {
     clkbuf_* { return "tree level" }
     wire* { return "repair buffer" }
   }
+  if {[is_macro_gate $inst]} {
+    return "macro gate"
+  }
   if {[string match ICG* $master]} {
     return gate
   }
@@ -75,7 +78,7 @@ foreach net [$block getNets] {
   dict incr roles $role
 }
 
-set order {root "bypass delay" divider gate "tree level" leaf split macro "balancing delay" "early-sink pad" "repair buffer" other}
+set order {root "bypass delay" divider gate "tree level" leaf split macro "macro gate" "balancing delay" "early-sink pad" "repair buffer" other}
 puts ""
 puts "Clock cells of [file tail $odb] by role"
 puts [format "%-18s %7s" role cells]
