@@ -67,9 +67,9 @@ Resets
 Power
 =====
 
-``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 189.8 mW at the typical corner (0.70 V), about 271 mA for each instance.
+``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 86.1 mW at the typical corner (0.70 V), about 123 mA for each instance: 5.73 mW in the clock cells, 9.47 mW in the registers, 6.00 mW in the logic and 64.88 mW in the macros, of which 39.20 mW is the specification's macro power for static IR drop. Each macro port's clock is gated by its enable, so the macros' power follows their accesses.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.3 layout the block's own drop is 2.13% (14.9 mV) on VSS and 1.67% on VDD.
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.4 layout the block's own drop is 1.19% (8.36 mV) on VSS and 0.98% on VDD at that power. On the same grid with every macro clocked on every edge (release 1.3, 190.0 mW) it was 2.13% (14.9 mV) and 1.67%.
 
 Scan
 ====
@@ -177,7 +177,7 @@ Every timing figure of the block, the models included, rests on the register fil
 Misses
 ======
 
-The block is not signed off. On the release layout (release 1.3, commit 06d171b) the sign-off command gives SIGNOFF PASS, timing in both modes included, and two rows of the project's own clock report miss. They are listed with their figures in ``signoff/pending``.
+The block is not signed off. On the release layout (release 1.4, commit 94d8cf9) the sign-off command gives SIGNOFF PASS, timing in both modes included, and one row of the project's own clock report misses. They are listed with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -307,3 +307,23 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,862
      - *Release run (release 1.3)*
+   * - Tree stage trials for release 1.4, macro gates (A to E)
+     - 94d8cf9's sources, before the gate module
+     - clock trees on one placement
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - 6,614 (placement)
+     - *Tree stage trials for release 1.4*
+   * - Release run, one make signoff from a fresh clone (release 1.4)
+     - 94d8cf9
+     - GDS and signoff run --record (SIGNOFF PASS), own checks, views, faults, signoff run --release
+     - +17.5 (sign-off, extracted)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,887
+     - *Release run (release 1.4)*
