@@ -53,8 +53,8 @@ Closed:
 - The macro clocks: each macro port's clock is gated by the port's enable, and the macros draw 64.88 mW on the workload at TT (168.44 in release 1.3), equal to what release 1.3's enable counts predicted. `make macro-power`, an own check of `make signoff`, splits each macro's power by pin and fails on its deliberate fault.
 - The clock trees' insertion (352.5 ps, 13.9 ps below release 1.3), skew, pair spread and clock-path slew at SS and FF, and the clk_h and clk_q trees' segments (227.0 and 220.0 ps). The tree stage runs its edits in sessions of their own, copies each clock gate whose registers spread over more than 150 um, places every gate a quarter of the way to its registers, balances in passes to the depth of the padded trees, fills the clk_ck branch with finer delay cells past its whole steps, and brings back sinks that the padding put past the balance (run records *Tree stage trials for release 1.1*, *Tree stage trials for release 1.2* and *Tree stage trials for release 1.3*, review row WR-27).
 - No repair buffer stands on a clock net. The tree builder no longer repairs clock wires on its own (it had put `wire10470` on a clock leaf net in release 1.2), the repairs after the tree stage mark clock nets dont_touch, and the clock census fails on a repair buffer on a clock net, as an own check of `make signoff` and on its deliberate fault.
-- Shift-mode hold: each clock mux's bypass of three BUFx2 matches the clock flop's clock to QN, and the tree stage's shift-mode session adds no hold cell (206 in release 1.2, review row WR-26).
-- Hold cells: 1,179 on the release layout, with hold repaired by class of path and the routed layout's hold sessions timing their edited nets by placement estimate.
+- Shift-mode hold: each clock mux's bypass of three BUFx2 matches the clock flop's clock to QN, and the tree stage's shift-mode session adds 7 hold cells (none in release 1.3, 206 in release 1.2, review row WR-26).
+- Hold cells: 926 on the release layout (1,179 in release 1.3), with hold repaired by class of path and the routed layout's hold sessions timing their edited nets by placement estimate.
 - The clock report and the pair report give one spread for each pair, the pair report's, and the clock report takes the clk_ck root from the chain that fans out (it took a mux bypass chain before).
 - The route and ECO stages share one detailed-route procedure. Their reports read the constraints again after the extracted wires and give each mode's worst slack with that mode's case analysis, one corner a session, so that their hold figures agree with sign-off's. The report scripts read Liberty and set up their sessions through one set of procedures (`scripts/timing_session.tcl`).
 
