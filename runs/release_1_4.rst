@@ -4,7 +4,7 @@ Release run (release 1.4)
 
 The release run was one ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`` in a fresh clone of commit 94d8cf9 with an empty build folder, on cores 0 to 11. It started at 21:54 UTC on 26 December 2026 and ended 12,574 s later. Release 1.4 gates each macro port's clock by the port's own enable, 44 clock gates in the macros' wrappers, and takes the tag read enable from slot registers decoded a cycle ahead (review row WR-28). Its tree stage hangs each macro's two gates below a buffer beside the macro, a sibling of the nearest register leaf's parent, and takes a delay step off a tree's root when its late sinks have no delay or macro buffer above them (run record *Tree stage trials for release 1.4*).
 
-The sign-off command gave **SIGNOFF PASS** (28 checks passed, exit status 0). Of the project's own checks, nine pass, the new macro power report among them, and ``clock_report`` misses on one row, as listed in ``signoff/pending``: the clk_ck tree takes 260.4 ps at SS of its 230 ps segment, because the clk_ck branch kept only 41.1 of its 100 ps. ``make signoff`` ended with exit status 2, so release 1.4 is cut from this run with that miss listed, and the design is not signed off. ``signoff run signoff/wdb.toml --release`` on the same layout had not finished when this was written.
+The sign-off command gave **SIGNOFF PASS** (28 checks passed, exit status 0). Of the project's own checks, nine pass, the new macro power report among them, and ``clock_report`` misses on one row, as listed in ``signoff/pending``: the clk_ck tree takes 260.4 ps at SS of its 230 ps segment, because the clk_ck branch kept only 41.1 of its 100 ps. ``make signoff`` ended with exit status 2, so release 1.4 is cut from this run with that miss listed, and the design is not signed off. ``signoff run signoff/wdb.toml --release`` on the same layout gave SIGNOFF PASS (29 checks).
 
 Stages
 ======
@@ -264,6 +264,54 @@ Hold cells
      - 926
 
 The functional cells fell by 270, and the tree stage's register session at FF added 374 cells against 624. The scan-hop class rose by 7 and the port class by 10. Those were not traced to their paths in this run: the port session of the tree stage added 3 cells (509 in release 1.3), so most port cells on this layout come from the placement stage's repair, which this record did not read.
+
+The views
+=========
+
+``make views`` ran on the release layout from the release commit (536 s), one corner a session. The clocks are given as the functional constraints define them, and the mean register clock arrival that the chip's tree balances to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register clock arrival (ps)
+     - SS
+     - TT
+     - FF
+   * - clk_ck
+     - 297.2
+     - 230.9
+     - 195.4
+   * - clk_h
+     - 295.0
+     - 227.6
+     - 191.4
+   * - clk_q
+     - 294.0
+     - 230.0
+     - 196.0
+   * - clk_cfg
+     - 41.2
+     - 34.0
+     - 30.1
+
+The mean arrivals fell by 10.2 (clk_ck), 2.4 (clk_h) and 12.8 ps (clk_q) at SS against release 1.3.
+
+The release check
+=================
+
+``signoff run signoff/wdb.toml -j 4 --release`` ran on the same layout on cores 6 to 11, beside the release run's own command, started when the GDS was written (00:42 UTC):
+
+.. code-block:: text
+
+    PASS  clocks       22 of 22 items passed, 3001 s
+    PASS  rtl          7 of 7 items passed, 3038 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Faults
+======
+
+``make signoff-faults`` on the release layout, from the release commit, was still running when this record was written (the clock report's fault had failed as it must). The new macro power fault was seen to fail on release 1.3's run (``macro_power: FAIL, the pins sum to 160.57 mW, more than 1% from the run's 168.44 mW``).
 
 What was not done
 =================

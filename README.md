@@ -4,7 +4,7 @@ The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It ta
 
 ![Final layout](runs/layout_release_1_4.png)
 
-Release 1.4 is the layout of its release run (run record *Release run (release 1.4)* in `runs/`): one `make signoff` from a fresh clone of commit 94d8cf9 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, with clk_h and clk_q generated on the clock flops, and `signoff run signoff/wdb.toml --release` had not finished when this was written. SIGNOFF PASS in both modes and the passing clock-pair report are the specification's completion test. One row of the project's own clock report misses, the clk_ck tree's segment of the plan's insertion budget (260.4 ps against 230), so `make signoff` exits with status 2 and the design is **not signed off**. The miss is listed in `signoff/pending` and below.
+Release 1.4 is the layout of its release run (run record *Release run (release 1.4)* in `runs/`): one `make signoff` from a fresh clone of commit 94d8cf9 with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. The sign-off command gave **SIGNOFF PASS** on it, with clk_h and clk_q generated on the clock flops, and `signoff run signoff/wdb.toml --release` gave SIGNOFF PASS too (29 checks, started when the GDS was written). SIGNOFF PASS in both modes and the passing clock-pair report are the specification's completion test. One row of the project's own clock report misses, the clk_ck tree's segment of the plan's insertion budget (260.4 ps against 230), so `make signoff` exits with status 2 and the design is **not signed off**. The miss is listed in `signoff/pending` and below.
 
 Release 1.4 gates each macro port's clock by the port's own enable, 44 clock gates in the macros' wrappers, and decodes the tag read slot a cycle ahead so that every gate enable comes from registers. The block's power on the workload at TT fell from 190.0 to 86.1 mW, the macros' from 168.44 to 64.88 mW, the figure that release 1.3's enable counts predicted (run records *Macro power on release 1.3's layout* and *Release run (release 1.4)*). The tree stage hangs each macro's two gates below a buffer beside the macro on the nearest leaf's parent net (run record *Tree stage trials for release 1.4*). Against release 1.3 the insertion is 352.5 ps instead of 366.4, and the clk_h and clk_q trees take 227.0 and 220.0 ps, now within their segments, but the clk_ck tree takes 260.4 ps instead of 228.8.
 
@@ -47,7 +47,7 @@ Closed:
 - The entry protocol is model-checked in Murphi (`make model`), and each of eight deliberate protocol bugs gives a counterexample.
 - The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck. The testbench is locked and equals the locked copy (`signoff lock`).
 - The flow from RTL to GDS as one `make signoff`, with an ECO stage on the routed layout that times the extracted wires against the port budgets as sign-off does, repairs shift-mode hold and then functional setup and hold, and the hand-off views (`make views`), built from the release layout.
-- Release 1.4: one `make signoff` from a clean checkout (commit 94d8cf9) whose layout passes every item of the sign-off command, `signoff run --release` on it (not finished when this was written), and its hand-off views (not finished when this was written). Releases 1.3 (commit 06d171b), 1.2 (commit 919fd75), 1.1 (commit ffa1f58) and 1.0 (commit 20eef98) stay in `runs/` as history.
+- Release 1.4: one `make signoff` from a clean checkout (commit 94d8cf9) whose layout passes every item of the sign-off command, `signoff run --release` on it (SIGNOFF PASS, 29 checks), and its hand-off views. Releases 1.3 (commit 06d171b), 1.2 (commit 919fd75), 1.1 (commit ffa1f58) and 1.0 (commit 20eef98) stay in `runs/` as history.
 - Every item of the sign-off command on the release layout: timing in both modes at every corner, slew and load, clocks, static IR drop, the proof of the final netlist against the RTL, routing, DRC, LVS, crossings, structure, equivalence, the gate-level runs, coverage and mutants (SIGNOFF PASS).
 - clk_h and clk_q are generated clocks on the QN pins of their clock flops, not inverted, with their source at the clk_ck port, in every stage (the tree stage included), in sign-off and in the hand-off views' flat-timing constraints. The clock flops hold the complement of the next phase and drive only their muxes, which synthesis checks. On the release 1.2 layout every register's clock latency and every clock pair's worst slack equal those of clocks created on the muxes, but for two port paths, which lose the mux's own pessimism credit (3 to 5 ps at SS) because the timer removes pessimism only up to a generated clock's source pin (run record *Generated clocks on the divider flops*).
 - The macro clocks: each macro port's clock is gated by the port's enable, and the macros draw 64.88 mW on the workload at TT (168.44 in release 1.3), equal to what release 1.3's enable counts predicted. `make macro-power`, an own check of `make signoff`, splits each macro's power by pin and fails on its deliberate fault.
