@@ -311,7 +311,7 @@ The release check
 Faults
 ======
 
-``make signoff-faults`` on the release layout, from the release commit, was still running when this record was written (the clock report's fault had failed as it must). The new macro power fault was seen to fail on release 1.3's run (``macro_power: FAIL, the pins sum to 160.57 mW, more than 1% from the run's 168.44 mW``).
+``make signoff-faults`` on the release layout, from the release commit, caught all 10 deliberate faults (1,032 s): each own check failed on its fault as it must (``signoff-faults: 0 of 10 faults not caught``). The new fault leaves one line macro out of the power run's instance table, and the macro power report failed with ``macro_power: FAIL, the pins sum to 62.75 mW, more than 1% from the run's 64.88 mW``.
 
 What was not done
 =================

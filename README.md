@@ -72,7 +72,7 @@ Open, each own miss in `signoff/pending` with its figure:
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
-`make signoff-faults` on the release 1.4 layout had not finished when this was written. On the release 1.3 layout it caught all 9 faults, the clock census's repair buffer among them.
+`make signoff-faults` on the release 1.4 layout caught all 10 faults, the macro power report's among them.
 
 The block is flat, so there is no flat-timing script across levels.
 
