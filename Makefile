@@ -254,7 +254,7 @@ SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS
 SIGNOFF_OPENROAD := FLOW_THREADS=$(SIGNOFF_THREADS) openroad -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)
 
 .PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-pairs-fault clock-slew-fault clock-census-fault \
-	macro-power-fault scan-shift-fault four-state-fault slvt-share-fault outline-fault check-floorplan-routed-fault macro-power
+	macro-power-fault scan-shift-fault four-state-fault slvt-share-fault outline-fault check-floorplan-routed-fault macro-power hold-trace clock-subtree
 
 signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF_SETTINGS) scripts/signoff.sh all
@@ -267,6 +267,31 @@ signoff-scripts:
 macro-power:
 	@mkdir -p $(SIGNOFF_REPORTS)
 	python3 scripts/macro_power.py $(SIGNOFF_RUN) signoff/wdb.limits.toml 2>&1 | tee $(SIGNOFF_REPORTS)/macro_power.txt
+
+# Hold cells by class and by the stage that added them, from each stage's
+# database in flow order (a report, not a check: it fails only when a
+# database or listing cannot be read)
+HOLD_TRACE_STAGES := 4_place 5_cts 5_1_hold_ff 5_1_hold_ss 5_1_hold 5_2_shift_hold 6_1_groute 6_route \
+	6_2_eco_shift 6_2_eco_hold_ff 6_2_eco_hold_ss 6_2_eco 6_final
+HOLD_TRACE_WORK   ?= $(BUILD)/hold_trace
+hold-trace:
+	@mkdir -p $(HOLD_TRACE_WORK) $(REPORTS)
+	set -e; for stage in $(HOLD_TRACE_STAGES); do \
+	  rm -f $(HOLD_TRACE_WORK)/$$stage.txt; \
+	  HOLD_BUFFERS_ODB=$(BUILD)/$$stage.odb HOLD_BUFFERS_LIST=$(HOLD_TRACE_WORK)/$$stage.txt \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/hold_buffers.tcl > $(HOLD_TRACE_WORK)/$$stage.log 2>&1 \
+	    || { cat $(HOLD_TRACE_WORK)/$$stage.log; exit 1; }; \
+	  grep -q '^hold_buffers: done' $(HOLD_TRACE_WORK)/$$stage.log || { cat $(HOLD_TRACE_WORK)/$$stage.log; exit 1; }; \
+	done
+	set -o pipefail; python3 scripts/hold_trace.py $(foreach stage,$(HOLD_TRACE_STAGES),$(stage)=$(HOLD_TRACE_WORK)/$(stage).txt) \
+	  | tee $(REPORTS)/hold_trace.txt
+
+# A clock subtree at the slow corner on the placement estimate (a report)
+CLOCK_SUBTREE_ODB   ?= $(BUILD)/5_cts.odb
+CLOCK_SUBTREE_DEPTH ?= 2
+clock-subtree:
+	CLOCK_SUBTREE_ODB=$(CLOCK_SUBTREE_ODB) CLOCK_SUBTREE_ROOTS="$(CLOCK_SUBTREE_ROOTS)" \
+	  CLOCK_SUBTREE_DEPTH=$(CLOCK_SUBTREE_DEPTH) $(OPENROAD) scripts/clock_subtree.tcl
 
 # Arrival spread of each pair of synchronous clocks at both corners
 clock-pairs:

@@ -60,25 +60,42 @@ proc sinks_below {inst only_hold} {
   return $sinks
 }
 
-# The input port above a buffer, through further buffers, if any
+# The name of the input port above a buffer, through further buffers, or
+# an empty string
 proc port_above {inst} {
   for {set step 0} {$step < 256} {incr step} {
     set net [input_net $inst]
     if {$net eq "NULL"} {
-      return 0
+      return ""
     }
     foreach port [$net getBTerms] {
       if {[$port getIoType] eq "INPUT"} {
-        return 1
+        return [$port getName]
       }
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer_master [$driver getInst]]} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
   }
-  return 0
+  return ""
+}
+
+# A sink's name: a port's, or an instance's and pin's
+proc sink_name {sink} {
+  if {[is_port $sink]} {
+    return [$sink getName]
+  }
+  return "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+}
+
+# With HOLD_BUFFERS_LIST set, each hold buffer is written to that file as a
+# line: name, class, cell and the path end it serves (the port, the scan
+# input, or the first pin below it)
+set listing ""
+if {[info exists ::env(HOLD_BUFFERS_LIST)] && $::env(HOLD_BUFFERS_LIST) ne ""} {
+  set listing [open $::env(HOLD_BUFFERS_LIST) w]
 }
 
 # Sort each hold buffer into the first class that fits: a scan hop, a port
@@ -95,24 +112,35 @@ foreach inst [$block getInsts] {
   }
   incr total
   set class functional
+  set end ""
   foreach sink [sinks_below $inst 1] {
     if {![is_port $sink] && [[$sink getMTerm] getName] eq "SI" &&
         [string match SDF* [[[$sink getInst] getMaster] getName]]} {
       set class scan
+      set end [sink_name $sink]
       break
     }
   }
   if {$class eq "functional"} {
-    if {[port_above $inst]} {
+    set end [port_above $inst]
+    if {$end ne ""} {
       set class port
     } else {
-      foreach sink [sinks_below $inst 0] {
+      set sinks [sinks_below $inst 0]
+      foreach sink $sinks {
         if {[is_port $sink]} {
           set class port
+          set end [sink_name $sink]
           break
         }
       }
+      if {$end eq "" && [llength $sinks] > 0} {
+        set end [sink_name [lindex $sinks 0]]
+      }
     }
+  }
+  if {$listing ne ""} {
+    puts $listing "[$inst getName] $class [[$inst getMaster] getName] $end"
   }
   dict incr counts $class
   set master [[$inst getMaster] getName]
@@ -138,5 +166,8 @@ foreach class $classes {
     lappend list "$master [dict get $masters $class $master]"
   }
   puts [format "  %-11s %7d  %s" $class [dict get $counts $class] [join $list ", "]]
+}
+if {$listing ne ""} {
+  close $listing
 }
 puts "hold_buffers: done"
