@@ -2,7 +2,7 @@
 Design review
 #############
 
-Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, WR-25 from the trial of generated clocks on the divider flops, WR-26 and WR-27 from the layouts of release 1.2, and WR-28 from release 1.3's power on the workload. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
+Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, WR-25 from the trial of generated clocks on the divider flops, WR-26 and WR-27 from the layouts of release 1.2, WR-28 from release 1.3's power on the workload, and WR-29 from release 1.4's clk_ck tree. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,9 @@ Each row is a case in which the plan failed as first written, worked through to 
      - Every macro port was clocked by clk_ck on every edge, and the plan hung the macros on ungated branches. The macros' Liberty charges 1.345 pJ on each clock edge whatever ``ren_in`` and ``wen_in`` hold, so on release 1.3's workload the 44 clock pins drew 126.2 mW, three quarters of the macros' 168.4 mW and two thirds of the block's 190.0 mW at TT, while the ports were enabled in 18% of their cycles.
      - Each macro port's clock is gated by the port's own enable in the macro's wrapper, with ``scan_en`` as the test enable, 44 gates in all. The tree stage hangs each macro's two gates below a buffer beside the macro, a sibling of the nearest register leaf's parent, sized to clock the macro with that leaf. The tag read enable is chosen by slot registers decoded a cycle ahead, so every gate enable comes from registers through a few gates.
      - ``make macro-power`` in the release run (clock-pin and other power of each macro, and the power that the enables predict), sign-off's power, timing, proof and gate-level runs, and the clock census's macro gates
+   * - WR-29
+     -
+     - Medium
+     - The split rule gave every load alone in its half a split buffer halfway to it. In release 1.4 a net with two clock buffers, 30 and 78 um from its driver, was split because the far one read 75.0 ps of slew; each got a split buffer, and the one in front of the near buffer (``clock_half_31``) shared no load and repeated no wire. It lay on the clk_ck tree's latest path, which was 348.5 ps deep without its delay buffers, and the clk_ck tree took 260.4 ps of its 230 ps segment.
+     - A clock buffer or gate alone in its half of a split net stays on the net when it lies within 40 um of the driver, the tree builder's buffer distance; a load farther away still gets its split buffer as a repeater.
+     - ``make cts`` and ``make clock-report`` on release 1.4's placement beside an unchanged control (run record *Tree stage, release 1.5*), and the clock report in the release run

@@ -75,6 +75,11 @@ export CTS_SPLIT_SLEW          ?= 72
 export CTS_SPLIT_EARLY_SLEW    ?= 90
 export CTS_SPLIT_LEAF_SLEW     ?= 60
 export CTS_SPLIT_BUFFER        ?= BUFx8_ASAP7_75t_SL
+# A clock buffer or gate alone in its half of a split net stays on the net
+# when it lies within this reach of the driver, in um (Manhattan, centre to
+# centre): the tree builder's own buffer distance, CTS_BUF_DISTANCE. A split
+# buffer in front of it would only add a stage.
+export CTS_SPLIT_REACH         ?= 40
 export CTS_BUFFER_SIZES        ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_GATE_SIZES          ?= ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 export CTS_SETUP_MARGIN        ?= 0

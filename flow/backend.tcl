@@ -196,12 +196,29 @@ proc size_clock_drivers {target families} {
 # loads are halved along the longer side of their box, and each half gets a
 # new buffer at its middle, driven by the net. A load that is alone, on its
 # net or in its half, gets a buffer halfway to it instead. Every load of a
-# split net gains the same stage. A net that drives a register or macro
-# clock pin is split over leaf_target instead. Nets named in skip are left
-# alone. Returns the number of nets split.
+# split net gains the same stage, save one: a clock buffer or gate that is
+# alone in its half and lies within reach (um, driver to load) of the net's
+# driver stays on the net. A split buffer in front of it would share no load
+# and repeat no long wire; it would only add a stage, which the padding
+# below that load then has to match on every other branch. In release 1.4
+# the second split of a net with two clock buffers, one 78 um and one 30 um
+# from its driver, made a split buffer for each, and the one in front of the
+# near buffer lay on the clk_ck tree's latest path (run record *Tree stage,
+# release 1.5*). The far one repeats its wire. A net that drives a register
+# or macro clock pin is split over leaf_target instead. Nets named in skip
+# are left alone. Returns the number of nets that gained a split buffer.
 set ::clock_half_index 0
 
-proc split_clock_nets {target leaf_target families cell {skip {}}} {
+# Whether a load of a clock net is a clock buffer or gate: it drives a clock
+# net and is neither a register nor a macro
+proc is_clock_stage {iterm} {
+  set inst [$iterm getInst]
+  set output [output_net $inst]
+  return [expr {![[$inst getMaster] isBlock] && ![is_register $inst] &&
+                $output ne "NULL" && [$output getSigType] eq "CLOCK"}]
+}
+
+proc split_clock_nets {target leaf_target families cell reach {skip {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set largest [lmap family $families {lindex $family end}]
@@ -231,7 +248,11 @@ proc split_clock_nets {target leaf_target families cell {skip {}}} {
       lappend candidates $net
     }
   }
+  set split 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach net $candidates {
+    lassign [box_centre [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
+    set added 0
     set points {}
     foreach iterm [net_loads $net] {
       lassign [box_centre [[$iterm getInst] getBBox]] x y
@@ -258,13 +279,21 @@ proc split_clock_nets {target leaf_target families cell {skip {}}} {
       set x [expr {$x / [llength $half]}]
       set y [expr {$y / [llength $half]}]
       if {[llength $half] == 1} {
-        lassign [box_centre [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
+        set iterm [lindex $half 0 2]
+        set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+        if {[llength $halves] == 2 && [is_clock_stage $iterm] && $distance <= $reach} {
+          puts [format "Clock net split: %s stays on %s, %.1f um from its driver" \
+            [[$iterm getInst] getName] [$net getName] $distance]
+          continue
+        }
         set x [expr {($x + $driver_x) / 2}]
         set y [expr {($y + $driver_y) / 2}]
       }
       new_clock_buffer $master [free_clock_name clock_half ::clock_half_index] $net \
         [lmap point $half {lindex $point 2}] $x $y
+      set added 1
     }
+    incr split $added
   }
-  return [llength $candidates]
+  return $split
 }

@@ -693,7 +693,9 @@ split {
 # whose driver, at its largest size, still gives its loads more slew than
 # CTS_SLEW, or CTS_LEAF_SLEW on a leaf: two buffers, each at the middle of
 # one half of the loads, take them over. Every load of the net gets the same stage, so the tree
-# below stays balanced, and the balancing that follows sees the new stage.
+# below stays balanced, and the balancing that follows sees the new stage;
+# only a clock buffer or gate alone in its half within CTS_SPLIT_REACH of
+# the driver stays on the net (split_clock_nets in flow/backend.tcl).
 # In the third closing run the tree builder's root of dfi_rx.arrive_clock
 # drove 16 buffers at 32 to 40 um (111 ps on the estimate), parents of far
 # leaves and macro buffers 118 to 144 ps, and the clk_q root buffer its tree
@@ -702,7 +704,7 @@ split {
 set round $::env(CTS_ROUND)
 puts "Clock drivers, round $round: [size_clock_drivers $::env(CTS_SLEW_TARGET) $families] upsized"
 set split [split_clock_nets $::env(CTS_SLEW) $::env(CTS_LEAF_SLEW) $families $::env(CTS_SPLIT_BUFFER) \
-  [list [$trunk_net getName] [$branch_net getName]]]
+  $::env(CTS_SPLIT_REACH) [list [$trunk_net getName] [$branch_net getName]]]
 puts "Clock net split round $round: $split nets split"
 dict set result split $split
 end_session
