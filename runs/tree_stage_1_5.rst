@@ -48,3 +48,62 @@ Neither split buffer shares its load with anything. ``clock_half_30`` repeats a 
       clock_half_31 BUFx8_ASAP7_75t_SL at (56.6, 156.5): input slew 9.6 ps, 1 loads, 1 clock cells, worst load slew 17.5 ps, output arrival 222.5 ps
 
 The cause is the rule, not the slew figure: the split was right for the far load and wrong for the near one. The fix below keeps a clock buffer or gate that is alone in its half on the net when it lies within reach of the driver.
+
+The change
+==========
+
+A clock buffer or gate that is alone in its half of a split net stays on the net when it lies within 40 um of the net's driver (Manhattan, centre to centre; ``CTS_SPLIT_REACH``, the tree builder's own buffer distance). A load alone farther away still gets its split buffer halfway to it, as a repeater, and a register or macro alone in its half keeps it too, since a sink on a leaf net is not padded on its own. The plan's Clocking section and review row WR-29 carry the rule.
+
+Trials on the release's placement
+=================================
+
+Both trials ran ``make cts`` at 12 threads, side by side on seven cores each, in builds of their own that started from the release 1.4 build's placement (``4_place.odb`` of the clone of 94d8cf9; the flow before the tree stage is unchanged, so this is the placement that release 1.5 has), and were judged by ``make clock-report`` on the placement estimate. The control ran the unchanged tree stage (commit 0b66897) and gave exactly release 1.4's estimate figures (insertion 386.8 ps, trees 275.3, 248.5 and 240.6 ps, depth without delay buffers 348.5 ps on clk_ck and 379.6 ps on clk_h in the last pass), so the tree stage repeats at 12 threads on other cores. The change ran from the release commit.
+
+In the change's run, the rule took effect once, in the split round after the first balance pass: ``Clock net split: clock_half_1 stays on clknet_3_5_0_clock_ck_root_net_regs, 29.6 um from its driver``, and ``clock_half_0`` got its repeater as before. No net was split in the last pass (the control split one, a stage late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS on the estimate
+     - Control (release 1.4's tree stage)
+     - The change
+   * - clk_ck depth without delay buffers, passes 1 to 3 (ps)
+     - 336.9, 348.1, 348.5
+     - 336.9, 333.7, 333.9
+   * - Branch fill in the last pass
+     - 1 step, chain 25.9 of 31.1 ps
+     - 1 step and 1 finer cell, chain 44.6 of 45.7 ps
+   * - Trunk, clk_ck branch (ps)
+     - 64.7, 41.6
+     - 64.7, 61.2
+   * - Trees clk_ck / clk_h / clk_q (ps)
+     - 275.3 / 248.5 / 240.6
+     - 255.6 / 248.5 / 240.6
+   * - Insertion, margin (ps)
+     - 386.8, 33.2
+     - 386.8, 33.2
+   * - Skew clk_ck / clk_h / clk_q (ps)
+     - 39.6 / 32.8 / 22.8
+     - 33.6 / 38.5 / 22.8
+   * - Spreads ck/h, ck/q, h/q (ps)
+     - 40.6 / 26.9 / 7.5
+     - 38.8 / 28.7 / 7.5
+   * - At FF: clk_ck tree, skew clk_h, spread ck/h (ps)
+     - 182.3, 38.1, 41.6
+     - 171.7, 43.7, 43.7
+
+The clk_ck tree came 19.7 ps shallower on the estimate and the branch took that much more. Release 1.4's routed trees came to 0.946 (clk_ck) and 0.91 to 0.915 (clk_h, clk_q) of these estimates, so the change alone points to a routed clk_ck tree near 242 ps, still over 230. The trials were not routed; the release run routes the change.
+
+What limits the clk_ck tree now
+===============================
+
+The clk_ck sinks that are latest without delay buffers (``5_cts.odb`` of the change's run, each stage's delay at SS on the estimate) are registers in the north-west below one path, with no delay buffer on it:
+
+.. code-block:: text
+
+    sched_link.copy_pend[29]_reg/CLK at 381.2 ps:
+      clkbuf_3_5_0 21 < clock_half_1 33 < clkbuf_4_10__f 20 < clock_half_12 32 < clkbuf_leaf_49 38
+
+``clock_half_1`` now hangs directly on the upper net, but it stands 4 um from the tree builder's buffer ``clkbuf_4_10__f_clock_ck_root_net_regs`` that it drives, and that buffer drives only the two split buffers that the early split gave its net (``clock_half_12`` and ``clock_half_13``). Two stages stand where the wire needs one. The tag macros' read clocks, below the 78 um repeater ``clock_half_30``, ``clock_half_0``, their macro buffers and gates, come within about 5 ps of that path. A further change would have to take a stage off both.
+
+One such change was tried after the release run had started, on spare cores (three cores, 12 threads) and in a build of its own on the same placement, and was not adopted: after the early split rounds, a session took out each tree builder buffer that drives only clock buffers or gates and stands within 10 um of the split buffer that drives it, and handed its loads to that split buffer's net (``CTS_MERGE_REACH``, in a work tree only, not committed). It took out two: ``clkbuf_4_10__f_clock_ck_root_net_regs`` (5.2 um from ``clock_half_1``) and ``clkbuf_4_5__f_clock_ck_root_net_regs`` (8.0 um from ``clock_half_3``). On the estimate the clk_ck depth without delay buffers came to 325.0, 325.6 and 330.0 ps in the three passes, one net was split in the last pass (a stage late), the branch took 65.2 ps and the clk_ck tree 251.3 ps (4.3 ps below the change alone; clk_h and clk_q trees 248.5 and 240.9, insertion 386.8, skew 36.2 / 38.5 / 22.8, spreads 38.5 / 30.2 / 7.1 ps). At release 1.4's ratio of routed to estimated depth that is about 238 ps routed, still over 230, so the merge alone does not close the segment either.

@@ -95,6 +95,8 @@ The test command is `bash .ci/run`. It installs what it needs, then runs `make c
 | `make clock-report`, `make clock-pairs` | Tree insertion and skew, and the per-pair arrival spread of clk_ck, clk_h and clk_q |
 | `make macro-power` | Each macro's power split into clock pins and other pins from a sign-off run's power and activity, with the enabled cycles of each port and the power that clocks gated by those enables leave (an own check of `make signoff`) |
 | `make clock-census` | The clock cells of a database (`CLOCK_ODB`) counted by role, failing on a repair buffer on a clock net (an own check of `make signoff`) |
+| `make hold-trace` | Hold cells by class (functional, scan hop, port path) and by the stage that added them, from each stage's database, with the ports and scan hops they serve (a report) |
+| `make clock-subtree` | The clock cells below named cells (`CLOCK_SUBTREE_ROOTS`) in a tree stage database, with place, input slew, loads and arrival at SS on the estimate (a report) |
 | `make mutant-proof` | The formal proofs for the surviving fill-choice mutant (outside CI; it stops at the first undecided invariant group) |
 | `make picture` | The layout picture from a database |
 
