@@ -177,7 +177,7 @@ Every timing figure of the block, the models included, rests on the register fil
 Misses
 ======
 
-The block is not signed off. On the release layout (release 1.4, commit 94d8cf9) the sign-off command gives SIGNOFF PASS, timing in both modes included, and one row of the project's own clock report misses. They are listed with their figures in ``signoff/pending``.
+The block is not signed off. On the release layout (release 1.5, commit 785148c) the sign-off command gave SIGNOFF FAIL because its proof against the RTL was killed for memory while a second sign-off run proved the same layout beside it; its 27 other items passed, timing in both modes included. One row of the project's own clock report misses. Both are listed with their figures in ``signoff/pending``. On release 1.4's layout (commit 94d8cf9) the sign-off command gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ The block is not signed off. On the release layout (release 1.4, commit 94d8cf9)
      - Limit
      - Figure
      - What it means for the chip
-   * - The clk_h and clk_q trees' segments of the insertion budget
+   * - The clk_ck tree's segment of the insertion budget
      - 230 ps
-     - 230.3 and 230.6 ps at SS (clk_ck 228.8 ps, within its segment)
-     - none: the total insertion of 366.4 ps is within the 420 ps that the chip's tree is planned against
+     - 247.2 ps at SS (clk_h and clk_q 225.0 and 224.7 ps, within theirs)
+     - none: the total insertion of 359.2 ps is within the 420 ps that the chip's tree is planned against

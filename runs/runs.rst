@@ -327,3 +327,33 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,887
      - *Release run (release 1.4)*
+   * - Tree stage, release 1.5: the split chain traced, the split rule against a control, a merge trial
+     - 0b66897 (control), 785148c (change)
+     - clock trees on release 1.4's placement
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - *Tree stage, release 1.5*
+   * - Hold cells by class and stage, releases 1.3 and 1.4
+     - release 1.3's and 94d8cf9's builds
+     - report on each stage's database
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - *Hold cells by class and stage, releases 1.3 and 1.4*
+   * - Release run, one make signoff from a fresh clone (release 1.5)
+     - 785148c
+     - GDS and signoff run --record (SIGNOFF FAIL: the proof against the RTL killed for memory), own checks, views, faults, signoff run --release
+     - +15.9 (sign-off, extracted)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,885
+     - *Release run (release 1.5)*
