@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the release layout (release 1.4, commit 94d8cf9), with extracted parasitics and one corner in each session:
+The mean latency was measured by ``make views`` on the release layout (release 1.5, commit 785148c), with extracted parasitics and one corner in each session:
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +27,21 @@ The mean latency was measured by ``make views`` on the release layout (release 1
      - TT
      - FF
    * - ``clk_ck``
-     - 297.2 ps
-     - 230.9 ps
-     - 195.4 ps
+     - 302.0 ps
+     - 234.5 ps
+     - 198.6 ps
    * - clk_h
-     - 295.0 ps
-     - 227.6 ps
-     - 191.4 ps
+     - 298.2 ps
+     - 230.1 ps
+     - 193.6 ps
    * - clk_q
-     - 294.0 ps
-     - 230.0 ps
-     - 196.0 ps
+     - 299.2 ps
+     - 234.5 ps
+     - 200.2 ps
    * - ``clk_cfg``
-     - 41.2 ps
-     - 34.0 ps
-     - 30.1 ps
+     - 41.6 ps
+     - 34.3 ps
+     - 30.4 ps
 
 Resets
 ======

@@ -4,7 +4,7 @@ Release run (release 1.5)
 
 The release run was one ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`` in a fresh clone of commit 785148c with an empty build folder, on cores 0 to 11. It started at 02:56 UTC on 27 December 2026 and ended 15,222 s later. Release 1.5 changes the tree stage only: a clock buffer or gate alone in its half of a split net stays on the net within 40 um of the driver (run record *Tree stage, release 1.5*, review row WR-29). The RTL, the testbench and every limit are release 1.4's.
 
-The sign-off command gave **SIGNOFF FAIL** (27 checks passed, one failed): its ``rtl`` item did not run to an end, because the kernel's out-of-memory killer ended its Yosys process (``read_slang: yosys exited with -9``; the kernel log names ``yosys.bin`` at 6.1 GB). The memory ran out because ``signoff run signoff/wdb.toml --release`` on the same layout had been started beside the release run's own sign-off when the GDS was written, as in release 1.4, and both proofs against the RTL ran at once. Every other item passed: timing in both modes at every corner (setup +15.9 ps, hold +3.3 ps), slew and load, clocks, power, static IR drop, routing, DRC, LVS, equivalence, the gate-level runs, coverage and mutants. The ``rtl`` item was then started alone on the same layout (``signoff run signoff/wdb.toml --only rtl``); see *The proof against the RTL* below. Of the project's own checks, nine pass and ``clock_report`` misses on one row, as listed in ``signoff/pending``: the clk_ck tree takes 247.2 ps at SS of its 230 ps segment (260.4 in release 1.4). ``make signoff`` ended with exit status 2. Release 1.5 is cut from this run with these misses listed, and the design is **not signed off**.
+The sign-off command gave **SIGNOFF FAIL** (27 checks passed, one failed): its ``rtl`` item did not run to an end, because the kernel's out-of-memory killer ended its Yosys process (``read_slang: yosys exited with -9``; the kernel log names ``yosys.bin`` at 6.1 GB). The memory ran out because ``signoff run signoff/wdb.toml --release`` on the same layout had been started beside the release run's own sign-off when the GDS was written, as in release 1.4, and both proofs against the RTL ran at once. Every other item passed: timing in both modes at every corner (setup +15.9 ps, hold +3.3 ps), slew and load, clocks, power, static IR drop, routing, DRC, LVS, equivalence, the gate-level runs, coverage and mutants. The ``rtl`` item was then run alone on the same layout (``signoff run signoff/wdb.toml --only rtl --out build/signoff/rtl_alone``, 1,662 s) and passed (7 of 7 items, SIGNOFF PARTIAL since it ran alone); see *The proof against the RTL* below. Of the project's own checks, nine pass and ``clock_report`` misses on one row, as listed in ``signoff/pending``: the clk_ck tree takes 247.2 ps at SS of its 230 ps segment (260.4 in release 1.4). ``make signoff`` ended with exit status 2. Release 1.5 is cut from this run with these misses listed, and the design is **not signed off**.
 
 Stages
 ======
@@ -307,3 +307,71 @@ The clock cells by role, from the census on each final layout:
      - 955
 
 No repair buffer stands on a clock net. The split buffers fell by 3 (the one the new rule kept off, and two fewer splits in the later passes). The balancing delay rose by 62 cells; the role was not traced to its nets in this session, so which branches took the added delay buffers, and why, is open.
+
+The views
+=========
+
+``make views`` ran on the release layout from the release commit (595 s), one corner a session. The mean register clock arrival that the chip's tree balances to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register clock arrival (ps)
+     - SS
+     - TT
+     - FF
+   * - clk_ck
+     - 302.0
+     - 234.5
+     - 198.6
+   * - clk_h
+     - 298.2
+     - 230.1
+     - 193.6
+   * - clk_q
+     - 299.2
+     - 234.5
+     - 200.2
+   * - clk_cfg
+     - 41.6
+     - 34.3
+     - 30.4
+
+The mean arrivals rose by 4.8 (clk_ck), 3.2 (clk_h) and 5.2 ps (clk_q) at SS against release 1.4; the integration notes give the new figures.
+
+The proof against the RTL
+=========================
+
+Run alone on the release layout after the release run, on cores 12 to 14, ``signoff run signoff/wdb.toml --only rtl`` gave:
+
+.. code-block:: text
+
+    PASS  rtl          7 of 7 items passed, 1584 s
+            note: not a full proof: 3 of 29531 compare points rest on 20000 random cycles (dfi_rx.fill_beat[2], drain.queue_passes[0]_reg, drain.queue_passes[1]_reg)
+    SIGNOFF PARTIAL wdb (not signed off): 1 passed; not run: lock, design, bench, ...
+
+with ``8611 of 8611 registers' clocks and edges proved equal to the RTL`` and ``3052 of 3052 macro inputs proved equal to the RTL``. This is one item run on its own, not the release run's verdict: the release run's sign-off stays SIGNOFF FAIL.
+
+The release check
+=================
+
+``signoff run signoff/wdb.toml -j 4 --release`` ran on the same layout on cores 6 to 11, beside the release run's own command, started when the GDS was written (06:33 UTC), 3,856 s:
+
+.. code-block:: text
+
+    ERROR rtl          0 of 1 items passed, 1026 s
+            error run: read_slang: yosys had not finished after 15 minutes (patience = 3 triples every time-out); ...
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL wdb (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own proof against the RTL ran out of time while the release run's proof ran beside it, and the release run's proof was the one that the kernel's out-of-memory killer ended. Starting the release check beside the release run's own sign-off, as in release 1.4, is what failed both; the two must run one after the other on this machine. Every other item of the release check passed.
+
+Faults
+======
+
+``make signoff-faults`` on the release layout, from the release commit, caught all 10 deliberate faults (1,174 s): ``signoff-faults: 0 of 10 faults not caught``.
+
+What was not done
+=================
+
+The clk_ck tree is still over its segment, and the sign-off verdict of the release run is SIGNOFF FAIL for the reason above; neither the release run's sign-off nor the release check was run again in this session. The balancing delay cells' rise (181 to 243), the latest clk_ck sink's 9.9 ps past the divided clocks' latest, and the register hold session's fall from 335 to 221 cells were not traced to their nets or paths.

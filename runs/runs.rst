@@ -349,7 +349,7 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - *Hold cells by class and stage, releases 1.3 and 1.4*
    * - Release run, one make signoff from a fresh clone (release 1.5)
      - 785148c
-     - GDS and signoff run --record (SIGNOFF FAIL: the proof against the RTL killed for memory), own checks, views, faults, signoff run --release
+     - GDS and signoff run --record (SIGNOFF FAIL: the proof against the RTL killed for memory), own checks, views, faults, signoff run --release (SIGNOFF FAIL, same cause)
      - +15.9 (sign-off, extracted)
      - 0
      - +3.3 (sign-off)

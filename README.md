@@ -6,7 +6,7 @@ The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It ta
 
 Release 1.5 is the layout of its release run (run record *Release run (release 1.5)* in `runs/`): one `make signoff` from a fresh clone of commit 785148c with an empty build folder, at 12 threads. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. Release 1.5 changes the tree stage only: a clock buffer or gate alone in its half of a split net stays on the net within 40 um of the driver, because release 1.4's split sessions had put a split buffer that shares no load and repeats no wire on the clk_ck tree's latest path (run record *Tree stage, release 1.5*, review row WR-29). The clk_ck tree fell from 260.4 to 247.2 ps and the clk_ck branch rose from 41.1 to 60.6 ps, but the tree is still 17.2 ps over its 230 ps segment.
 
-The sign-off command gave **SIGNOFF FAIL** on this layout: 27 of its items passed, and its proof against the RTL (`rtl`) did not run to an end, because the kernel's out-of-memory killer ended its Yosys process while `signoff run signoff/wdb.toml --release` proved the same layout beside it. Every other item passed, timing in both modes among them (setup +15.9 ps, hold +3.3 ps). The run record gives what the `rtl` item gave when run alone on the layout. `make signoff` exits with status 2 (the sign-off command and the clk_ck tree's row of the own clock report), so the design is **not signed off**. Both misses are listed in `signoff/pending` and below.
+The sign-off command gave **SIGNOFF FAIL** on this layout: 27 of its items passed, and its proof against the RTL (`rtl`) did not run to an end, because the kernel's out-of-memory killer ended its Yosys process while `signoff run signoff/wdb.toml --release` proved the same layout beside it. Every other item passed, timing in both modes among them (setup +15.9 ps, hold +3.3 ps). Run alone on the layout afterwards, the `rtl` item passed (8,611 of 8,611 registers' clocks and 3,052 of 3,052 macro inputs proved equal to the RTL), but that is one item, not a verdict. `signoff run signoff/wdb.toml --release`, the run beside it, gave SIGNOFF FAIL too, 28 passed, its own `rtl` item out of time for the same reason. `make signoff` exits with status 2 (the sign-off command and the clk_ck tree's row of the own clock report), so the design is **not signed off**. Both misses are listed in `signoff/pending` and below.
 
 Release 1.4 (commit 94d8cf9, run record *Release run (release 1.4)*) gave SIGNOFF PASS in both modes with the clk_ck tree at 260.4 ps over its segment, and gated each macro port's clock by the port's own enable (power on the workload 190.0 to 86.1 mW). Release 1.3 (commit 06d171b) gave SIGNOFF PASS with the clk_h and clk_q trees 0.3 and 0.6 ps over their segments, release 1.2 (commit 919fd75) with the clk_h and clk_q trees over theirs, release 1.1 (commit ffa1f58) with the clk_ck tree over its segment, and release 1.0 (commit 20eef98) with all three trees over theirs.
 
@@ -25,7 +25,7 @@ Figures come from the release run of release 1.5 (commit 785148c), through `sign
 | SLVT share | at most 25% of cells | 2.13% | own check, release 1.5 |
 | Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release 1.5 |
 | Static IR drop | under 3% per rail | 1.19% (8.36 mV) on VSS, 0.98% on VDD at the workload's 86.2 mW with the specification's macro powers added; 2.13% and 1.67% on the same grid at release 1.3's 190.0 mW | signoff, releases 1.5 and 1.3 |
-| Final netlist against the RTL | proved | release 1.5: not run to an end in the release run (Yosys killed for memory); release 1.4: proved, the 44 macro gates included (8,611 of 8,611 registers' clocks, 3,052 of 3,052 macro inputs), with 3 of 8,679 registers' next states resting on 64 random runs of 20,000 cycles | signoff, releases 1.5 and 1.4 |
+| Final netlist against the RTL | proved | release 1.5: not run to an end in the release run (Yosys killed for memory), proved when run alone afterwards (8,611 of 8,611 registers' clocks, 3,052 of 3,052 macro inputs; `--only rtl`, not a verdict); release 1.4: proved, the 44 macro gates included (8,611 of 8,611 registers' clocks, 3,052 of 3,052 macro inputs), with 3 of 8,679 registers' next states resting on 64 random runs of 20,000 cycles | signoff, releases 1.5 and 1.4 |
 | clk_h and clk_q | generated clocks on the divider flops | created on the clock flops' QN pins, not inverted, source the clk_ck port | signoff, release 1.5 |
 | Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit), 75 ps as the flow's goal | met: sign-off's clock checks pass; 66.5 ps at SS and 61.6 ps at FF on the own check | signoff and own check, release 1.5 |
 | Insertion delay, dividers included | 420 ps at SS, with 30 ps of margin | 359.2 ps at SS (margin 60.8), 234.4 ps at FF | own check, release 1.5 |
@@ -76,7 +76,7 @@ Open, each own miss in `signoff/pending` with its figure:
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
-`make signoff-faults` on the release 1.4 layout caught all 10 faults, the macro power report's among them.
+`make signoff-faults` on the release 1.5 layout caught all 10 faults, the macro power report's among them, as on release 1.4's.
 
 The block is flat, so there is no flat-timing script across levels.
 
