@@ -1,6 +1,6 @@
-#########################################
+###################################################
 Hold cells by class and stage, releases 1.3 and 1.4
-#########################################
+###################################################
 
 Release 1.4's port-path hold cells rose from 503 to 513 and its scan-hop cells from 41 to 48 against release 1.3 (run record *Release run (release 1.4)*). This record traces each class to the stage that added its cells and to the ports and scan hops that they serve.
 

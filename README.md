@@ -8,7 +8,7 @@ Release 1.5 is the layout of its release run (run record *Release run (release 1
 
 The sign-off command gave **SIGNOFF FAIL** on this layout: 27 of its items passed, and its proof against the RTL (`rtl`) did not run to an end, because the kernel's out-of-memory killer ended its Yosys process while `signoff run signoff/wdb.toml --release` proved the same layout beside it. Every other item passed, timing in both modes among them (setup +15.9 ps, hold +3.3 ps). Run alone on the layout afterwards, the `rtl` item passed (8,611 of 8,611 registers' clocks and 3,052 of 3,052 macro inputs proved equal to the RTL), but that is one item, not a verdict. `signoff run signoff/wdb.toml --release`, the run beside it, gave SIGNOFF FAIL too, 28 passed, its own `rtl` item out of time for the same reason. `make signoff` exits with status 2 (the sign-off command and the clk_ck tree's row of the own clock report), so the design is **not signed off**. Both misses are listed in `signoff/pending` and below.
 
-Release 1.4 (commit 94d8cf9, run record *Release run (release 1.4)*) gave SIGNOFF PASS in both modes with the clk_ck tree at 260.4 ps over its segment, and gated each macro port's clock by the port's own enable (power on the workload 190.0 to 86.1 mW). Release 1.3 (commit 06d171b) gave SIGNOFF PASS with the clk_h and clk_q trees 0.3 and 0.6 ps over their segments, release 1.2 (commit 919fd75) with the clk_h and clk_q trees over theirs, release 1.1 (commit ffa1f58) with the clk_ck tree over its segment, and release 1.0 (commit 20eef98) with all three trees over theirs.
+Release 1.4 (commit 94d8cf9, run record *Release run (release 1.4)*) gave SIGNOFF PASS in both modes with the clk_ck tree at 260.4 ps, over its segment, and gated each macro port's clock by the port's own enable (power on the workload 190.0 to 86.1 mW). Release 1.3 (commit 06d171b) gave SIGNOFF PASS with the clk_h and clk_q trees 0.3 and 0.6 ps over their segments, release 1.2 (commit 919fd75) with the clk_h and clk_q trees over theirs, release 1.1 (commit ffa1f58) with the clk_ck tree over its segment, and release 1.0 (commit 20eef98) with all three trees over theirs.
 
 ## Targets and measured results
 
