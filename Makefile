@@ -253,7 +253,7 @@ SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS
 	SIGNOFF_WORK=$(SIGNOFF_WORK) SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CLOCK_SLEW_MODES="$(CLOCK_SLEW_MODES)"
 SIGNOFF_OPENROAD := FLOW_THREADS=$(SIGNOFF_THREADS) openroad -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)
 
-.PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-pairs-fault clock-slew-fault clock-census-fault \
+.PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-report-margin-fault clock-report-branch-fault clock-pairs-fault clock-slew-fault clock-census-fault \
 	macro-power-fault scan-shift-fault four-state-fault slvt-share-fault outline-fault check-floorplan-routed-fault macro-power hold-trace clock-subtree
 
 signoff: $(BUILD)/6_final.gds
@@ -308,7 +308,7 @@ clock-slew:
 # Plant each check's fault in a copy and pass only where the check fails.
 # The clock report's fault target stands with the clock tree stages.
 FAULTS := $(BUILD)/faults
-SIGNOFF_FAULTS := clock-report-fault clock-pairs-fault clock-slew-fault clock-census-fault macro-power-fault scan-shift-fault four-state-fault slvt-share-fault \
+SIGNOFF_FAULTS := clock-report-fault clock-report-margin-fault clock-report-branch-fault clock-pairs-fault clock-slew-fault clock-census-fault macro-power-fault scan-shift-fault four-state-fault slvt-share-fault \
 	outline-fault check-floorplan-routed-fault
 
 signoff-faults:
@@ -348,6 +348,27 @@ clock-pairs-fault:
 	  $(SIGNOFF_OPENROAD) tests/cases/faults/clock_pairs_slow_root.tcl
 	$(call expect_failure,clock_pairs,CLOCK_PAIRS_ODB=$(FAULTS)/clock_pairs/slow_root.odb \
 	  CLOCK_PAIRS_WORK=$(FAULTS)/clock_pairs/work $(SIGNOFF_OPENROAD) scripts/clock_pairs.tcl,$(FAULTS)/clock_pairs/report.log,clk_ck/clk_q .*MISS)
+
+# The trunk and the clk_ck branch buffers made regular-Vt, which keeps the
+# insertion under 420 ps but leaves less than the margin. The clock report
+# must fail on the margin left.
+clock-report-margin-fault:
+	rm -rf $(FAULTS)/clock_report_margin && mkdir -p $(FAULTS)/clock_report_margin
+	FAULT_ODB=$(SIGNOFF_ODB) FAULT_OUTPUT=$(FAULTS)/clock_report_margin/slow_trunk.odb \
+	  $(SIGNOFF_OPENROAD) tests/cases/faults/clock_report_slow_trunk.tcl
+	FAULT_ODB=$(FAULTS)/clock_report_margin/slow_trunk.odb FAULT_OUTPUT=$(FAULTS)/clock_report_margin/slow_trunk_branch.odb \
+	  $(SIGNOFF_OPENROAD) tests/cases/faults/clock_report_slow_branch.tcl
+	$(call expect_failure,clock_report,CLOCK_ODB=$(FAULTS)/clock_report_margin/slow_trunk_branch.odb \
+	  CLOCK_WORK=$(FAULTS)/clock_report_margin/work $(SIGNOFF_OPENROAD) scripts/clock_report.tcl,$(FAULTS)/clock_report_margin/report.log,margin left .*MISS)
+
+# The clk_ck branch buffers made regular-Vt. The clock report must fail on
+# the clk_ck branch and tree.
+clock-report-branch-fault:
+	rm -rf $(FAULTS)/clock_report_branch && mkdir -p $(FAULTS)/clock_report_branch
+	FAULT_ODB=$(SIGNOFF_ODB) FAULT_OUTPUT=$(FAULTS)/clock_report_branch/slow_branch.odb \
+	  $(SIGNOFF_OPENROAD) tests/cases/faults/clock_report_slow_branch.tcl
+	$(call expect_failure,clock_report,CLOCK_ODB=$(FAULTS)/clock_report_branch/slow_branch.odb \
+	  CLOCK_WORK=$(FAULTS)/clock_report_branch/work $(SIGNOFF_OPENROAD) scripts/clock_report.tcl,$(FAULTS)/clock_report_branch/report.log,branch and tree, clk_ck .*MISS)
 
 # A clock-path slew limit below what the tree gives, read after each
 # mode's SDC files. The check must fail on slew, not on a missing limit.

@@ -2,7 +2,7 @@
 Design review
 #############
 
-Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, WR-25 from the trial of generated clocks on the divider flops, WR-26 and WR-27 from the layouts of release 1.2, WR-28 from release 1.3's power on the workload, and WR-29 from release 1.4's clk_ck tree. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
+Each row is a case in which the plan failed as first written, worked through to a concrete failure, with the fix that the specification now carries and the test or run that must show it. WR-01 to WR-12 carry the plan's review rows DR-01 to DR-12, named in the second column. WR-13 to WR-17 came from a second reading of the plan, WR-18 to WR-22 from working the specification's own figures through, WR-23 and WR-24 from the protocol models, WR-25 from the trial of generated clocks on the divider flops, WR-26 and WR-27 from the layouts of release 1.2, WR-28 from release 1.3's power on the workload, WR-29 from release 1.4's clk_ck tree, and WR-30 from release 1.5's insertion budget. *Write data buffer specification* and *Write data buffer interface* hold the resulting rules.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +188,9 @@ Each row is a case in which the plan failed as first written, worked through to 
      - The split rule gave every load alone in its half a split buffer halfway to it. In release 1.4 a net with two clock buffers, 30 and 78 um from its driver, was split because the far one read 75.0 ps of slew; each got a split buffer, and the one in front of the near buffer (``clock_half_31``) shared no load and repeated no wire. It lay on the clk_ck tree's latest path, which was 348.5 ps deep without its delay buffers, and the clk_ck tree took 260.4 ps of its 230 ps segment.
      - A clock buffer or gate alone in its half of a split net stays on the net when it lies within 40 um of the driver, the tree builder's buffer distance; a load farther away still gets its split buffer as a repeater.
      - ``make cts`` and ``make clock-report`` on release 1.4's placement beside an unchanged control (run record *Tree stage, release 1.5*), and the clock report in the release run
+   * - WR-30
+     -
+     - Low
+     - The budget split the part below the branch point into 100 ps of divider and mux (or clk_ck branch) and 230 ps of tree. In release 1.5 the clk_ck branch was 60.6 ps and its tree 247.2 ps, a miss of the tree segment, though the clk_ck path below the branch point (307.8 ps) was within the 330 ps that the two segments add up to, and the insertion (359.2 ps) kept 60.8 ps of margin. The tree stage pads every sink to one depth, so the split follows from that depth, and moving delay between the clk_ck branch and its tree changes no arrival, skew, spread or common-path credit. The report showed the margin without failing on it.
+     - Each clock's branch and tree are held together within 330 ps. The clock report fails on the trunk, each clock's branch and tree, the insertion, a margin under 30 ps, each domain's skew and each pair's spread, and prints the branch and tree as figures without a limit.
+     - The clock report in the release run of release 1.6, and ``make signoff-faults`` (``clock-report-margin-fault`` and ``clock-report-branch-fault``)

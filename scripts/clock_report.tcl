@@ -16,8 +16,10 @@ set synchronous {clk_ck clk_h clk_q}
 set domains {clk_ck clk_h clk_q clk_cfg}
 set pairs {{clk_ck clk_h} {clk_ck clk_q} {clk_h clk_q}}
 
-# Insertion budget at the slow corner, in ps
-set budget [dict create trunk 60.0 divider 100.0 tree 230.0 margin 30.0 total 420.0]
+# Insertion budget at the slow corner, in ps. Each clock's branch and tree
+# share one figure below the branch point, since the tree stage balances the
+# sinks and not the segments.
+set budget [dict create trunk 60.0 below 330.0 margin 30.0 total 420.0]
 set skew_limit 80.0
 set spread_limit 80.0
 
@@ -189,19 +191,30 @@ proc measure_corner {odb corner result} {
   puts "clock_report: $corner: done"
 }
 
-# Print a row and count a miss. The margin is only shown, since the total
-# holds the limit.
+# Print a row and count a miss. A limit is a ceiling, a floor is a
+# minimum, and a figure is shown without a limit.
 proc row {corner item value limit {kind limit}} {
   global misses
-  if {$kind eq "margin"} {
-    set result [expr {$value >= $limit ? "kept" : ($value >= 0 ? "used" : "over")}]
-  } else {
-    set result [expr {$value <= $limit ? "pass" : "MISS"}]
+  switch $kind {
+    floor {
+      set result [expr {$value >= $limit ? "pass" : "MISS"}]
+    }
+    figure {
+      set result "shown"
+      set limit "-"
+    }
+    default {
+      set result [expr {$value <= $limit ? "pass" : "MISS"}]
+    }
   }
   if {$result eq "MISS"} {
     incr misses
   }
-  puts [format "%-6s %-34s %9.1f %9.1f   %s" $corner $item $value $limit $result]
+  if {$kind eq "figure"} {
+    puts [format "%-6s %-34s %9.1f %9s   %s" $corner $item $value $limit $result]
+  } else {
+    puts [format "%-6s %-34s %9.1f %9.1f   %s" $corner $item $value $limit $result]
+  }
 }
 
 # Measure each corner in a session of its own, since with both loaded a
@@ -233,19 +246,16 @@ puts [format "%-6s %-34s %9s %9s   %s" corner item measured limit result]
 dict for {corner figures} $results {
   set trunk [dict get $figures trunk]
   row $corner "trunk to branch point" $trunk [dict get $budget trunk]
-  set divider 0.0
-  set tree 0.0
   foreach clock $synchronous {
     set name [expr {$clock eq "clk_ck" ? "branch delay" : "divider and mux"}]
-    row $corner "$name, $clock" [dict get $figures divider $clock] [dict get $budget divider]
-    set divider [expr {max($divider, [dict get $figures divider $clock])}]
-  }
-  foreach clock $synchronous {
-    row $corner "tree, $clock" [dict get $figures tree $clock] [dict get $budget tree]
+    row $corner "$name, $clock" [dict get $figures divider $clock] {} figure
+    row $corner "tree, $clock" [dict get $figures tree $clock] {} figure
+    set below [expr {[dict get $figures divider $clock] + [dict get $figures tree $clock]}]
+    row $corner "branch and tree, $clock" $below [dict get $budget below]
   }
   set total [dict get $figures total]
-  row $corner "margin left" [expr {[dict get $budget total] - $total}] [dict get $budget margin] margin
   row $corner "insertion delay" $total [dict get $budget total]
+  row $corner "margin left" [expr {[dict get $budget total] - $total}] [dict get $budget margin] floor
   foreach clock $domains {
     row $corner "skew, $clock ([dict get $figures sinks $clock] sinks)" [dict get $figures skew $clock] $skew_limit
   }
