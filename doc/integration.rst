@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the release layout (release 1.5, commit 785148c), with extracted parasitics and one corner in each session:
+The mean latency was measured by ``make views`` on the release layout (release 1.6, commit 9b0e6d6), with extracted parasitics and one corner in each session:
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 86.1 mW at the typical corner (0.70 V), about 123 mA for each instance: 5.73 mW in the clock cells, 9.47 mW in the registers, 6.00 mW in the logic and 64.88 mW in the macros, of which 39.20 mW is the specification's macro power for static IR drop. Each macro port's clock is gated by its enable, so the macros' power follows their accesses.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.4 layout the block's own drop is 1.19% (8.36 mV) on VSS and 0.98% on VDD at that power. On the same grid with every macro clocked on every edge (release 1.3, 190.0 mW) it was 2.13% (14.9 mV) and 1.67%.
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.6 layout, as on releases 1.4 and 1.5, the block's own drop is 1.19% (8.36 mV) on VSS and 0.98% on VDD at that power. On the same grid with every macro clocked on every edge (release 1.3, 190.0 mW) it was 2.13% (14.9 mV) and 1.67%.
 
 Scan
 ====
@@ -174,20 +174,7 @@ Propagate every clock, and hold ``test_mode`` and ``scan_en`` of each instance a
 
 Every timing figure of the block, the models included, rests on the register files' typical-only timing view and is therefore an estimate.
 
-Misses
-======
+Sign-off
+========
 
-The block is not signed off. On the release layout (release 1.5, commit 785148c) the sign-off command gave SIGNOFF FAIL because its proof against the RTL was killed for memory while a second sign-off run proved the same layout beside it; its 27 other items passed, timing in both modes included. One row of the project's own clock report misses. Both are listed with their figures in ``signoff/pending``. On release 1.4's layout (commit 94d8cf9) the sign-off command gave SIGNOFF PASS.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 25 25
-
-   * - Check
-     - Limit
-     - Figure
-     - What it means for the chip
-   * - The clk_ck tree's segment of the insertion budget
-     - 230 ps
-     - 247.2 ps at SS (clk_h and clk_q 225.0 and 224.7 ps, within theirs)
-     - none: the total insertion of 359.2 ps is within the 420 ps that the chip's tree is planned against
+The block is signed off on release 1.6's layout (commit 9b0e6d6): the sign-off command gave SIGNOFF PASS in both modes, and every one of the project's own checks passed, the clock report and the clock-pair report among them. The insertion budget was restated in release 1.6. Up to release 1.5 it split the part below the branch point into 100 ps of divider and 230 ps of tree, which the clk_ck tree missed (247.2 ps in release 1.5, 260.4 in release 1.4). Since then each clock's branch and tree together must stay within 330 ps (clk_ck 307.8 ps), because the tree stage balances the sinks to one depth and moving delay between the clk_ck branch and its tree changes no arrival. For the chip only the insertion matters, 359.2 ps at SS against the 420 ps that the chip's tree is planned against, and the mean latencies above.

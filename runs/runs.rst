@@ -357,3 +357,23 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,885
      - *Release run (release 1.5)*
+   * - Clock traces on release 1.5's layout: the latest clk_ck sink, the rule on late clk_ck sinks, the balancing delay cells
+     - 785148c's and 94d8cf9's builds
+     - reports on the tree stage and final databases
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - *Clock traces on release 1.5's layout*
+   * - Release run, one make signoff from a fresh clone (release 1.6)
+     - 9b0e6d6
+     - GDS and signoff run --record (SIGNOFF PASS), own checks (all pass), signoff run --release, views, faults
+     - +15.9 (sign-off, extracted)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,885
+     - *Release run (release 1.6)*
