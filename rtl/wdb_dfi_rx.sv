@@ -42,6 +42,7 @@ module wdb_dfi_rx (
   logic         decode_clock;
   logic [127:0] decoded_data;
   logic         decoded_bad;
+  logic [1:0]   decoded_single;
   logic         take_beat;
   logic [1:0]   beat_count;
   logic         bad_so_far;
@@ -100,10 +101,8 @@ module wdb_dfi_rx (
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
       decoded <= 1'b0;
-      ecc_corrected <= 2'd0;
     end else begin
       decoded <= use_beat;
-      ecc_corrected <= (use_beat && link_ecc_en) ? 2'(single[0]) + 2'(single[1]) : 2'd0;
     end
   end
 
@@ -117,12 +116,22 @@ module wdb_dfi_rx (
   always_ff @(posedge decode_clock) begin
     decoded_data <= link_ecc_en ? {corrected[1], corrected[0]} : arrived_data;
     decoded_bad <= link_ecc_en && |double;
+    decoded_single <= link_ecc_en ? single : 2'b00;
   end
 
   // Count the beats of the oldest outstanding merge read, dropping beats that no read waits for
   assign take_beat = decoded && head_valid;
   assign merge_done = take_beat && beat_count == 2'd3;
   assign merge_bad = bad_so_far || decoded_bad;
+
+  // Count corrected words only of beats that a merge read takes
+  always_ff @(posedge clk_ck) begin
+    if (!rst_ck_n) begin
+      ecc_corrected <= 2'd0;
+    end else begin
+      ecc_corrected <= take_beat ? 2'(decoded_single[0]) + 2'(decoded_single[1]) : 2'd0;
+    end
+  end
 
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin

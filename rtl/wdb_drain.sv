@@ -73,7 +73,7 @@ module wdb_drain (
   localparam int ISSUE_DEPTH = 8;
   localparam int RETIRE_DEPTH = 16;
 
-  logic [15:0] now;
+  logic [16:0] now;
   logic        closing;
   logic        grant_take;
   logic [7:0]  grant_entry;
@@ -87,12 +87,14 @@ module wdb_drain (
     closing <= phase == 2'd1;
   end
 
-  // Run the time base for retirement and merge timeouts
+  // Run the time base for retirement and merge timeouts.
+  // It is one bit wider than MERGE_TIMEOUT, so that the elapsed count, taken
+  // modulo its width, holds every wait up to MERGE_TIMEOUT + 2.
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin
-      now <= 16'd0;
+      now <= 17'd0;
     end else begin
-      now <= now + 16'd1;
+      now <= now + 17'd1;
     end
   end
 
@@ -318,7 +320,7 @@ module wdb_drain (
   logic [22:0] merge_tag [4];
   logic [63:0] merge_mask [4];
   logic [1:0]  merge_tries [4];
-  logic [15:0] merge_time [4];
+  logic [16:0] merge_time [4];
   logic [2:0]  merge_head;
   logic [2:0]  merge_head_next;
   logic [2:0]  merge_accepted;
@@ -428,7 +430,7 @@ module wdb_drain (
 
   // Flag a merge read that is late, once, and keep waiting for it
   assign merge_late = merge_head_valid && !timeout_seen
-      && 17'(now - merge_time[merge_head[1:0]]) > 17'(merge_timeout) + 17'd1;
+      && now - merge_time[merge_head[1:0]] > 17'(merge_timeout) + 17'd1;
 
   always_ff @(posedge clk_ck) begin
     if (!rst_ck_n) begin

@@ -42,6 +42,7 @@ module wdb_reg_port #(
 
   logic        cfg_reset_n;
   logic        core_ready;
+  logic        core_ready_sampled;
   logic        request;
   logic        acknowledge;
   logic        ack_seen;
@@ -96,6 +97,14 @@ module wdb_reg_port #(
     .q(core_ready)
   );
 
+  // Sample the reset state once more, so that completion changes only at clk_cfg edges.
+  // The synchronizer is cleared at any time, and the request, acknowledge and read data
+  // flops each decode completion, so a fall that reached them on both sides of one edge
+  // would split the handshake.
+  always_ff @(posedge clk_cfg) begin
+    core_ready_sampled <= core_ready;
+  end
+
   // Synchronize the acknowledge into clk_cfg
   wdb_sync #(
     .WIDTH(1)
@@ -107,7 +116,7 @@ module wdb_reg_port #(
   );
 
   assign start = cfg_req & ~request & ~acknowledge;
-  assign finish = request & ack_seen & core_ready;
+  assign finish = request & ack_seen & core_ready_sampled;
 
   // Run the four-phase handshake on clk_cfg.
   // cfg_ack falls only after the clk_ck acknowledge has, so a new request never meets a stale one.
