@@ -54,6 +54,7 @@ module wdb_reg_port #(
 
   logic        request_seen;
   logic        ack_ck;
+  logic        core_on;
   logic        access;
   logic        write;
   logic [31:0] read_value;
@@ -166,7 +167,13 @@ module wdb_reg_port #(
     .q(request_seen)
   );
 
-  assign access = request_seen & ~ack_ck;
+  // Sample the core reset in clk_ck. From its fall on no access starts and the read data holds,
+  // because an access performed before the fall can still be acknowledged after it.
+  always_ff @(posedge clk_ck) begin
+    core_on <= rst_ck_n;
+  end
+
+  assign access = request_seen & ~ack_ck & core_on;
   assign write = access & request_we;
 
   // Acknowledge each access once, until the request drops
