@@ -27,7 +27,7 @@ PLACE_VARS     := $(sort $(filter PLACE_%,$(.VARIABLES)) FLOW_VT FLOW_FREE_PORTS
 SYNTH_FILES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.v flow/synth.tcl))
 
 .PHONY: all ci synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault picture model bench \
-	views signoff clean-flow FORCE
+	reg-port-reset views signoff clean-flow FORCE
 
 all: place
 
@@ -143,6 +143,13 @@ model:
 bench:
 	signoff run signoff/wdb.toml --only design,bench --out build/signoff/bench
 
+# Register port with rst_n falling in every phase of an access, with the split
+# that a fall at a clk_cfg edge can leave deposited into the flops
+REG_PORT_RESET_WORK ?= $(BUILD)/reg_port_reset
+
+reg-port-reset:
+	REG_PORT_RESET_WORK=$(REG_PORT_RESET_WORK) scripts/reg_port_reset.sh
+
 # Proof that drain's inverted fill choice changes no port, outside CI: the
 # entries step with a shadow state, then the premise that a judged return
 # names a lone MERGE_WAIT entry, each with its deliberate fault. The premise
@@ -254,7 +261,8 @@ SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS
 SIGNOFF_OPENROAD := FLOW_THREADS=$(SIGNOFF_THREADS) openroad -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)
 
 .PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-report-margin-fault clock-report-branch-fault clock-pairs-fault clock-slew-fault clock-census-fault \
-	macro-power-fault scan-shift-fault four-state-fault slvt-share-fault outline-fault check-floorplan-routed-fault macro-power hold-trace clock-subtree
+	macro-power-fault scan-shift-fault four-state-fault reg-port-reset-fault reg-port-reload-fault slvt-share-fault outline-fault check-floorplan-routed-fault macro-power hold-trace \
+	clock-subtree
 
 signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF_SETTINGS) scripts/signoff.sh all
@@ -309,7 +317,7 @@ clock-slew:
 # The clock report's fault target stands with the clock tree stages.
 FAULTS := $(BUILD)/faults
 SIGNOFF_FAULTS := clock-report-fault clock-report-margin-fault clock-report-branch-fault clock-pairs-fault clock-slew-fault clock-census-fault macro-power-fault scan-shift-fault four-state-fault slvt-share-fault \
-	outline-fault check-floorplan-routed-fault
+	outline-fault check-floorplan-routed-fault reg-port-reset-fault reg-port-reload-fault
 
 signoff-faults:
 	@mkdir -p $(FAULTS)
@@ -408,6 +416,20 @@ four-state-fault:
 	@mkdir -p $(FAULTS)/four_state
 	$(call expect_failure,four_state,FOUR_STATE_WORK=$(FAULTS)/four_state/work \
 	  scripts/four_state.sh tests/cases/faults/four_state_no_enable_reset.patch,$(FAULTS)/four_state/report.log,fe_ready unknown in)
+
+# Completion decided from the asynchronously cleared core_ready again. The
+# split at the finishing edge must perform the acknowledged CTRL write twice.
+reg-port-reset-fault:
+	@mkdir -p $(FAULTS)/reg_port_reset
+	$(call expect_failure,reg_port_reset,REG_PORT_RESET_WORK=$(FAULTS)/reg_port_reset/work \
+	  scripts/reg_port_reset.sh tests/cases/faults/reg_port_completion_split.patch,$(FAULTS)/reg_port_reset/report.log,CTRL.ENABLE set again after the release)
+
+# Accesses started in clk_ck during the reset again. A read acknowledged
+# after the fall must then return the reloaded reset value.
+reg-port-reload-fault:
+	@mkdir -p $(FAULTS)/reg_port_reload
+	$(call expect_failure,reg_port_reset,REG_PORT_RESET_WORK=$(FAULTS)/reg_port_reload/work \
+	  scripts/reg_port_reset.sh tests/cases/faults/reg_port_read_reload.patch,$(FAULTS)/reg_port_reload/report.log,read of TWTR acknowledged at clk_cfg edge [12] after the fall)
 
 # A third of the logic cells moved to SLVT
 slvt-share-fault:

@@ -131,7 +131,7 @@ Each row is a case in which the plan failed as first written, worked through to 
    * - WR-20
      -
      - Low
-     - Every crossing among clk_ck, clk_h and clk_q is one clk_ck cycle long, but the timer applies the capturing clock's uncertainty. A path into clk_q loses 112.5 ps (3% of 3,750 ps), 84 ps more than a clk_ck path, and a path into clk_h loses 56.3 ps. The plan gave only clk_ck's 28 ps.
+     - A crossing between clk_ck and a divided clock is one clk_ck cycle long, but the timer applies the capturing clock's uncertainty. A path into clk_q loses 112.5 ps (3% of 3,750 ps), 84 ps more than a clk_ck path, and a path into clk_h loses 56.3 ps. The plan gave only clk_ck's 28 ps.
      - No change to the targets. The budgets use the capturing clock's uncertainty, and every crossing is register to register, which leaves 655 ps for the last step of the lookup answer.
      - Setup at SS in sign-off
    * - WR-21

@@ -261,7 +261,7 @@ Scheduler link
      - out
      - 1
      - clk_q
-     - A beat waits for its set
+     - A beat waits for its set, sampled once in each clk_q cycle
    * - ``sch_stall_set``
      - out
      - 5
@@ -408,7 +408,7 @@ Handshakes and timing
 Ingress
 -------
 
-The block takes one beat at each clk_h edge at which ``fe_valid`` and ``fe_ready`` are high, so a line of two beats enters in two clk_h cycles. ``fe_ready`` is low while ``rst_n`` is asserted, while ``CTRL.ENABLE`` is 0, and after ``rst_n`` until ``sch_merge_pend`` has been seen low once. A beat waits when its line is held by a closed entry, or when it misses in a set with no FREE way. While it waits, ``sch_stall_valid`` is high with its set on ``sch_stall_set``, the block takes at most two more beats, and ``fe_ready`` then stays low until the wait ends. Beats are written in the order in which they were accepted.
+The block takes one beat at each clk_h edge at which ``fe_valid`` and ``fe_ready`` are high, so a line of two beats enters in two clk_h cycles. ``fe_ready`` is low while ``rst_n`` is asserted, while ``CTRL.ENABLE`` is 0, and after ``rst_n`` until ``sch_merge_pend`` has been seen low once. A beat waits when its line is held by a closed entry, or when it misses in a set with no FREE way. While it waits, its set is reported on ``sch_stall_valid`` and ``sch_stall_set`` with the timing that the Pipeline section gives, so a wait that ends within a clk_q cycle may not be reported. The block takes at most two more beats, and ``fe_ready`` then stays low until the wait ends. Beats are written in the order in which they were accepted.
 
 Every accepted beat is written. Its bytes with strobe 1 replace the line's bytes, and bytes with strobe 0 are left alone. A beat with no strobe set is accepted and opens or keeps an entry like any other.
 
@@ -448,7 +448,7 @@ Grants
 
 A grant is taken at a clk_q edge at which ``sch_grant_valid`` and ``sch_grant_ready`` are high, and at most one is taken in each clk_q cycle. It names a set. The oldest full OPEN entry of that set, or the oldest partial one when none is full, is queued for draining. An entry counts as full here when each half was written by a beat with all 32 strobes set. A grant that finds no OPEN entry in its set is dropped and counted in ``GRANT_DROPS``, with no other effect. ``sch_pend`` is a hint taken one or more cycles earlier, so a grant chosen from it can still be dropped.
 
-Queued lines are closed one at a time, in an order that changes bank group (``A[1:0]``) from one line to the next where the queue allows it. The sequencer takes the oldest queued line whose bank group differs from that of the line closed before it, or the oldest line when none differs or when the oldest has been passed three times. Write notices follow the close order, except that a line that needs a merge read gets its write notice after its fill.
+Queued lines are closed one at a time, in an order that changes bank group (``A[1:0]``) from one line to the next where the queue allows it. The sequencer takes the oldest queued line whose bank group differs from that of the line closed before it, or the oldest line when none differs or when the oldest has been passed three times. Age here is the order in which lines joined the issue queue. Write notices follow the close order, except that a line that needs a merge read gets its write notice after its fill.
 
 Write notices and the data phase
 --------------------------------
@@ -460,7 +460,7 @@ Merge reads and their returns
 
 A merge-read notice is taken at the clk_q edge at which ``sch_rd_valid`` and ``sch_rd_ready`` are high. Its data returns as four beats marked by ``dfi_rddata_valid`` and ``dfi_rddata_merge`` at clk_ck edges, beat 0 first. The returns of accepted merge-read notices come in notice order, and the beats of one return are never interleaved with those of another merge read, though unmarked beats of other reads may come between them. The block takes every marked beat at the edge at which it is on the bus, since the DFI read path has no ready.
 
-The returned bytes fill only the bytes of the line whose mask bit is 0. With ``CTRL.LINK_ECC_EN`` set, each word passes the decoder first. A single-bit error is corrected and counted in ``ECC_CORRECTED``, one count for each word. A return with any uncorrectable word is counted once in ``ECC_UNCORRECTED`` and is not used, and the block gives a new merge-read notice for the same line. A line gets at most three merge reads. If the third return is also uncorrectable, its data is used as decoded, ``STATUS.UNCORR_ERR`` is set, and the line is written. The check bits sent with that write are computed over the filled data.
+The returned bytes fill only the bytes of the line whose mask bit is 0. With ``CTRL.LINK_ECC_EN`` set, each word passes the decoder first. A single-bit error, in a data bit or a check bit, is corrected and counted in ``ECC_CORRECTED``, one count for each word. A return with any uncorrectable word is counted once in ``ECC_UNCORRECTED`` and is not used, and the block gives a new merge-read notice for the same line. A line gets at most three merge reads. If the third return is also uncorrectable, its data is used as decoded, an uncorrectable word as received. ``STATUS.UNCORR_ERR`` is set and the line is written. The check bits sent with that write are computed over the filled data.
 
 A merge read whose four beats have not all returned ``MERGE_TIMEOUT`` clk_ck cycles after its notice was taken sets ``STATUS.MERGE_TIMEOUT``. The block keeps waiting for it and never issues it again.
 
@@ -551,12 +551,12 @@ To decode, the syndrome s is the recomputed c[6:0] XOR the received c[6:0], and 
 Register port
 -------------
 
-The port runs a four-phase handshake on clk_cfg. You raise ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` held stable. The block raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. You then drop ``cfg_req``, the block drops ``cfg_ack``, and you may start the next request at the first edge at which ``cfg_ack`` is low. While ``rst_n`` is high, ``cfg_ack`` rises at the third or fourth clk_cfg edge after the edge at which ``cfg_req`` is first sampled high, and it falls no later than the third edge after the edge at which ``cfg_req`` is first sampled low. While ``rst_n`` holds the register file in reset, ``cfg_ack`` does not rise. A read returns the register as it was just before the access.
+The port runs a four-phase handshake on clk_cfg. You raise ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` held stable. The block raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. You then drop ``cfg_req``, the block drops ``cfg_ack``, and you may start the next request at the first edge at which ``cfg_ack`` is low. While ``rst_n`` is high, ``cfg_ack`` rises at the third or fourth clk_cfg edge after the edge at which ``cfg_req`` is first sampled high, and it falls no later than the third edge after the edge at which ``cfg_req`` is first sampled low. While ``rst_n`` holds the register file in reset, ``cfg_ack`` does not rise, except just after the fall for an access that was performed before it (*Write data buffer specification*, Resets). A read returns the register as it was just before the access.
 
 Registers
 =========
 
-Addresses are word addresses on ``cfg_addr``. An unmapped address reads 0 and ignores writes.
+Addresses are word addresses on ``cfg_addr``. An unmapped address reads 0 and ignores writes. Bits outside a register's fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -625,6 +625,7 @@ The block relies on the following rules. A testbench should check each of them o
 - Every merge-read notice that the scheduler accepts returns exactly four beats marked by ``dfi_rddata_merge``, in notice order, never interleaved with another merge read's beats. ``dfi_rddata_merge`` is high only with ``dfi_rddata_valid``.
 - ``sch_merge_pend`` is high from the edge at which a merge-read notice is accepted until its fourth beat has returned, for every merge read of this block, across a reset of this block too.
 - From the edge at which a lookup is taken until its answer, and after a partial hit until it has issued that read's DRAM command, the scheduler takes no write notice for the same line. Otherwise the line could take a newer beat and drain between the lookup's cut-off and the DRAM read, and the read would return a mix of old and new bytes. Counting only from the answer is not enough.
+- The scheduler presents no lookup of a line whose write notice is offered until it has taken that notice. Such a lookup is answered with a retry while a beat of the line waits behind the line's closed entry, and under the rule above a scheduler that repeated it at every clk_q edge would never take the notice, so ingress would stop for good.
 - After ``rst_n`` alone, the scheduler presents again every lookup whose answer had not arrived, and cancels every DRAM write whose four data beats had not all been driven when ``rst_n`` fell.
 - The front end does not write one line at every clk_h edge without pause. A lookup is answered with a retry while a beat of its line is in flight, so a read of such a line would retry without bound. The scheduler may instead hold such a read back until the front end pauses.
 - The scheduler grants a set reported on ``sch_stall_set`` within a bounded time while its ``sch_pend`` bit is set, because the waiting beat stops ingress.
@@ -653,7 +654,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Grant and beat on one line
      - A beat that is matched to the entry before the sequencer closes it is part of that line's write. A beat matched after the close waits until the entry is FREE and then opens a new entry. At the ports, every accepted beat's bytes appear in exactly one write data phase of its line, and no beat appears in an earlier write than a beat of the same line accepted before it.
    * - Grant and allocation in one set
-     - A new entry is queued by a grant only if it is OPEN when the grant is processed. Otherwise the grant takes another OPEN entry, or is dropped and counted. The order is free.
+     - A new entry is queued by a grant only if it is OPEN when the grant is processed. Otherwise the grant takes another OPEN entry, or is dropped and counted. The Pipeline section gives the cycle (Grants and the drain).
    * - Lookup and retirement of the line
      - An entry with a forward pending is not freed until the forward has read the SRAMs, so a lookup that hits in the last RETIRE cycle still forwards the retiring line.
    * - Forward and allocation on one way

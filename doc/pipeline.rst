@@ -38,7 +38,7 @@ Each resource serves one requester per slot. Reads return the row as it was befo
      -
      - Beats
 
-The read register beside the macros loads at slot 1 for a drain and at slot 3 for a forward, so the two never meet. Each read request is registered one edge before its slot, and each macro keeps its own copy of the slot parity for its write port. Every event that moves an entry (allocation, grant, close, decision, fill, retirement and release) reaches the entries as a one-hot set and way held in registers, so an entry's next state is decoded from nearby flops and no slot count. Every register that clk_h or clk_q samples from clk_ck is loaded at a slot at which that clock does not rise. Each crossing between the three clocks is therefore one clk_ck cycle from register to register, and it simulates the same way at the RTL and in the netlist.
+The read register beside the macros loads at slot 1 for a drain and at slot 3 for a forward, so the two never meet. Each read request is registered one edge before its slot, and each macro keeps its own copy of the slot parity for its write port. Every event that moves an entry (allocation, grant, close, decision, fill, retirement and release) reaches the entries as a one-hot set and way held in registers, so an entry's next state is decoded from nearby flops and no slot count. Every register that clk_h or clk_q samples from clk_ck is loaded at a slot at which that clock does not rise, so each crossing between clk_ck and a divided clock is one clk_ck cycle from register to register. A crossing between clk_h and clk_q is one clk_h cycle. Every crossing simulates the same way at the RTL and in the netlist.
 
 Beats
 ~~~~~
@@ -105,7 +105,7 @@ Grants and the drain
 
 A grant taken at clk_q edge n is registered in clk_ck at edge 1. The OPEN entries, full flags and age order of its set are registered at edge 2 as they are after edge 1, the choice is registered at edge 3, and at edge 4, slot 0 of the next clk_q cycle, the chosen entry becomes QUEUED and joins the issue queue, or the grant is dropped and counted. A QUEUED entry still takes beats.
 
-At every slot 3 the sequencer closes one queued line, if the issue queue holds one and fewer than four lines are between their close and the loading of their write notice on the port. It takes the oldest line whose bank group differs from that of the previously closed line, or the oldest line when none differs or when the oldest has been passed three times. A line queued at a slot 0 can be closed at the slot 3 that follows it at the earliest. Closing a line at edge p (slot 3) goes on as follows.
+At every slot 3 the sequencer closes one queued line, if the issue queue holds one and fewer than four lines are between their close and the loading of their write notice on the port. It takes the oldest line whose bank group differs from that of the previously closed line, or the oldest line when none differs or when the oldest has been passed three times. Age here is the order in which lines joined the issue queue. A line queued at a slot 0 can be closed at the slot 3 that follows it at the earliest. Closing a line at edge p (slot 3) goes on as follows.
 
 .. list-table::
    :header-rows: 1
@@ -123,14 +123,14 @@ At every slot 3 the sequencer closes one queued line, if the issue queue holds o
      - Decision: a full mask, or both ECC modes off, gives DRAIN and a write notice. Otherwise the entry goes to MERGE_WAIT and the line to the merge queue.
    * - p+7
      - Head of the notice queue copied for clk_q (slot 2)
-   * - p+8
-     - ``sch_wr_valid`` or ``sch_rd_valid`` loaded at the clk_q edge, if the port is free
+   * - p+9
+     - ``sch_wr_valid`` or ``sch_rd_valid`` loaded at the clk_q edge (slot 0), if the port is free
 
 A notice stays on the port until the scheduler takes it, and the next one is loaded at the same clk_q edge, so notices can be taken at consecutive clk_q edges.
 
 For a write notice taken at clk_q edge c, the line is read at slot 0 edge c+4m, with m = ⌊``WRLAT`` / 4⌋ - 1, and moved into the serializer at c+4m+2. Each beat is encoded into a beat register and then delayed by ``WRLAT`` mod 4 cycles, so beat b is loaded into the DFI output registers at edge c + ``WRLAT`` + b. The read needs at least one clk_q cycle after the notice, so ``WRLAT`` must be 8 or more, which is the register's lower limit. DMI is computed before the beat register, from the link-ECC encoder or from the inverted byte mask.
 
-The entry moves to RETIRE at edge c + ``WRLAT`` + 3, the edge that loads the fourth beat, and becomes FREE ``TWTR`` edges later. A ``TWTR`` of 0 acts as 1. If a lookup found the entry at its compare (edge 3), the release waits for the next slot 3, by which the forward has read the line. This holds for a lookup answered with a retry too, because the retry is known only one edge later. At most 16 lines may be between the loading of their write notice on the port and their release. That covers full rate for ``WRLAT`` plus ``TWTR`` up to about 48, the defaults included. With larger settings the next write notice waits, and you see fewer than one notice per clk_q cycle.
+The entry moves to RETIRE at edge c + ``WRLAT`` + 3, the edge that loads the fourth beat, and becomes FREE ``TWTR`` edges later. A ``TWTR`` of 0 acts as 1. If a lookup found the entry at its compare (edge 3), the release waits for the next slot 3, by which the forward has read the line. This holds for a lookup answered with a retry too, because the retry is known only one edge later. At most 16 lines may be between the loading of their write notice on the port and their release. At the limit, whether a release at the edge of the slot 2 copy makes room for that copy's notice is free, so the notice may come one clk_q cycle later. The limit covers full rate for ``WRLAT`` plus ``TWTR`` up to about 48, the defaults included. With larger settings the next write notice waits, and you see fewer than one notice per clk_q cycle.
 
 The merge-read notice of a partial line follows the same path from the decision to ``sch_rd_valid``.
 
@@ -151,7 +151,7 @@ Up to four lines can be in the merge queue, in notice order. A merge-read notice
    * - Return
      - Outcome at edge a+3 of the fourth beat
    * - Clean, corrected, or third uncorrectable
-     - Entry moves to DRAIN and the line joins the write-notice queue. The mask row is set to all ones at the next slot 0 or 2, which is never before the last fill.
+     - Entry moves to DRAIN and the line joins the write-notice queue. The mask row is set to all ones at the next slot 0 or 2, which is never before the last fill. From the first slot 2 after edge a+3, the write notice goes on as a decided line's does from edge p+7 of the close table.
    * - Uncorrectable, first or second read
      - Line goes to the end of the merge queue for a new notice. Its fills are overwritten by the next return, and the mask row is left as it was.
 

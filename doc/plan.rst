@@ -145,7 +145,7 @@ Each entry is in one of seven states. A line has at most one entry that is not F
      - no
      - yes
 
-A beat that hits an OPEN or QUEUED entry merges into it. A beat that misses allocates a FREE way of its set and opens a new entry. A beat whose line is held by a closed entry (ISSUE, MERGE_WAIT, DRAIN or RETIRE) waits until that entry is FREE and then allocates a new one. A beat that misses in a set with no FREE way also waits. While a beat waits, ingress is stopped and its set is reported to the scheduler, which must grant it.
+A beat that hits an OPEN or QUEUED entry merges into it. A beat that misses allocates a FREE way of its set and opens a new entry. A beat whose line is held by a closed entry (ISSUE, MERGE_WAIT, DRAIN or RETIRE) waits until that entry is FREE and then allocates a new one. A beat that misses in a set with no FREE way also waits. While a beat waits, ingress is stopped and its set is reported to the scheduler, which must grant it. A wait that ends within a clk_q cycle may not be reported (Status outputs).
 
 A grant names a set. The sequencer takes the oldest full OPEN entry of that set, or the oldest partial one when none is full, and moves it to QUEUED. An entry counts as full for this choice when each half was written by a beat with all 32 strobes set. A grant for a set with no OPEN entry is dropped and counted. Queued lines are closed in an order that changes bank group from one line to the next where the queue allows it, and no line is passed more than three times.
 
@@ -190,7 +190,7 @@ Clocks
 
 The dividers are two flops on clk_ck without a reset, and they run through every reset. clk_h is the half-rate flop and clk_q the quarter-rate flop, arranged so that every clk_q rising edge coincides with a clk_h and a clk_ck rising edge. Their phase is loaded from ``clk_sync``, a clk_ck-synchronous pulse that the controller's clock control gives to every block on the same clk_ck, so the front end, the scheduler and this block see one clk_h and clk_q phase. A pulse in phase changes nothing. The phase relation at the port is given in *Write data buffer interface*.
 
-Each divided clock passes through ``wdb_clock_mux``, which selects clk_ck when ``test_mode`` is high. clk_h and clk_q are created as generated clocks on the mux outputs, with clk_ck as their master. Every path between clk_ck, clk_h and clk_q is timed as a one-clk_ck-cycle path at the tightest edge pair, with no false path, multicycle path or clock group among them, so you must keep those crossings register to register. clk_cfg is asynchronous to all three.
+Each divided clock passes through ``wdb_clock_mux``, which selects clk_ck when ``test_mode`` is high. clk_h and clk_q are generated clocks of clk_ck on the QN pins of their clock flops (see Clocking). Each path among the three clocks is timed at its tightest edge pair, which is one clk_ck cycle between clk_ck and a divided clock and one clk_h cycle between clk_h and clk_q. No false path, multicycle path or clock group is set among them, so you must keep those crossings register to register. clk_cfg is asynchronous to all three.
 
 Resets
 ------
@@ -205,7 +205,7 @@ Resets
      - While it is asserted
      - After it is released
    * - ``rst_n``
-     - From the falling edge, ``fe_ready``, ``fwd_valid``, ``sch_req_ready``, ``sch_rsp_valid``, ``sch_grant_ready``, ``sch_wr_valid``, ``sch_rd_valid``, ``sch_stall_valid`` and ``dfi_wrdata_en`` are low. Every buffered line and every beat in flight is lost. A lookup taken before the fall whose answer has not been given gets none. A write whose notice was taken but whose four beats have not all been driven gets no further beats, so its DRAM line is undefined unless the controller cancels the write. Marked DFI returns are dropped. A register request gets no ``cfg_ack``, while an acknowledge given before the fall stays until ``cfg_req`` is low. The dividers keep running in phase.
+     - From the falling edge, ``fe_ready``, ``fwd_valid``, ``sch_req_ready``, ``sch_rsp_valid``, ``sch_grant_ready``, ``sch_wr_valid``, ``sch_rd_valid``, ``sch_stall_valid`` and ``dfi_wrdata_en`` are low. Every buffered line and every beat in flight is lost. A lookup taken before the fall whose answer has not been given gets none. A write whose notice was taken but whose four beats have not all been driven gets no further beats, so its DRAM line is undefined unless the controller cancels the write. Marked DFI returns are dropped. A register request gets no ``cfg_ack``, except that an access which the clk_ck half performed before the fall can still be acknowledged at the first or second clk_cfg edge after it. An acknowledge stays until ``cfg_req`` is low. The dividers keep running in phase.
      - Every entry is FREE and every register has its reset value, so ``CTRL.ENABLE`` is 0 and ingress stays closed until you set it. Ingress also stays closed, and marked DFI returns are discarded, until ``sch_merge_pend`` has been seen low once, so that a merge read issued before the reset can never fill a new line. A register request still pending is served with the reset values.
    * - ``cfg_rst_n``
      - ``cfg_ack`` is low from the falling edge, and a request in flight is dropped. A write in flight may or may not have taken effect, so you should read it back. Traffic and the register contents are not affected.
@@ -224,7 +224,7 @@ The minimum lengths cover every clock, pipeline and handshake that each reset mu
      - What it must clear
    * - ``rst_n``
      - 16 clk_ck cycles (15.0 ns, 4 clk_q cycles)
-     - At power-up the dividers start in any state, and only a ``clk_sync`` pulse sets their phase. The clock control gives that pulse within the first 4 clk_ck cycles of the reset, and the remaining 12 cycles give every clk_h and clk_q flop at least three edges of the final phase while its reset is active. An out-of-phase pulse can shorten one clk_h or clk_q cycle, and these edges clear whatever that cycle left behind. Every control register of the pipelines is cleared directly at the first edge of its own clock, and the wide data registers are qualified by cleared valid bits, so the pipelines need only one edge of each clock inside the reset. The beat hand-off from clk_h to clk_ck and the answer from clk_ck to clk_q lie inside the domains of this reset, so both ends are cleared together. The register port's handshake sets the lower bound in time. An acknowledge that the reset cuts short on the clk_ck side must leave the clk_cfg synchronizer before the clk_cfg copy of the core reset releases, which needs more than one clk_cfg plus one clk_ck cycle (10.9 ns). At power-up, a request flop on the clk_cfg side that starts at 1 must be cleared and flushed through the clk_ck synchronizer before the core releases, which needs one clk_cfg plus two clk_ck cycles (11.9 ns).
+     - At power-up the dividers start in any state, and only a ``clk_sync`` pulse sets their phase. The clock control gives that pulse within the first 4 clk_ck cycles of the reset, and the remaining 12 cycles give every clk_h and clk_q flop at least three edges of the final phase while its reset is active. An out-of-phase pulse can shorten one clk_h or clk_q cycle, and these edges clear whatever that cycle left behind. Every control register of the pipelines is cleared directly at the first edge of its own clock, and the wide data registers are qualified by cleared valid bits, so the pipelines need only one edge of each clock inside the reset. The beat hand-off from clk_h to clk_ck and the answer from clk_ck to clk_q lie inside the domains of this reset, so both ends are cleared together. The register port's handshake sets the lower bound in time. An acknowledge that the reset cuts short on the clk_ck side must leave the clk_cfg synchronizer before the sampled clk_cfg copy of the core reset releases, which a reset of more than one clk_cfg plus one clk_ck cycle (10.9 ns) always allows. An access acknowledged after the fall must have left the clk_ck request synchronizer before the core takes accesses again, which needs one clk_cfg less one clk_ck cycle (9.1 ns). At power-up, a request flop on the clk_cfg side that starts at 1 must be cleared and flushed through the clk_ck synchronizer before the core releases, which needs one clk_cfg plus two clk_ck cycles (11.9 ns).
    * - ``cfg_rst_n``
      - 4 clk_cfg cycles (40 ns)
      - Any pulse that meets the flops' clear width clears the clk_cfg half, because the block starts a new request only after it has seen the clk_ck acknowledge low. The four cycles make sure that, before the release, a clock edge has cleared the request (the first edge may come a full cycle after the fall), the clk_ck half has seen the request drop and dropped its acknowledge (under three clk_ck cycles), and the acknowledge synchronizer has carried the low level (two edges). The first request after the release is then served at once.
@@ -451,7 +451,7 @@ Every macro input needs 55 ps of hold plus 8 ps of uncertainty, and a register b
 Budgets
 =======
 
-The budgets below are at the slow corner, with 5% OCV on cells and nets and the 10% macro derate included in the delays. The setup uncertainty of a path is that of its capturing clock (28.1 ps for clk_ck, 56.3 ps for clk_h and 112.5 ps for clk_q), because every crossing among the three clocks is one clk_ck cycle long while the uncertainty is 3% of the capturing clock's own period. Port budgets count from the mean clock arrival at the port registers. A register costs about 70 ps of clock-to-output and 20 ps of setup in LVT. The clock reserve is 30 ps between neighbouring sinks and the full 80 ps of skew between distant ones or between domains.
+The budgets below are at the slow corner, with 5% OCV on cells and nets and the 10% macro derate included in the delays. The setup uncertainty of a path is that of its capturing clock (28.1 ps for clk_ck, 56.3 ps for clk_h and 112.5 ps for clk_q), which is 3% of that clock's own period and not of the path's window. A crossing between clk_ck and a divided clock is one clk_ck cycle long, and one between clk_h and clk_q is one clk_h cycle long. Port budgets count from the mean clock arrival at the port registers. A register costs about 70 ps of clock-to-output and 20 ps of setup in LVT. The clock reserve is 30 ps between neighbouring sinks and the full 80 ps of skew between distant ones or between domains.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +632,15 @@ Each counterexample comes from a deliberate fault, kept as a patch, and shows a 
    * - Partial-hit rule counted from the answer
      - A read returns a mix of old and new bytes (WR-15)
      - The bench's scheduler keeps the rule in every run, check partial-hit-read-order
+   * - Merge-read wait narrower than the time base
+     - A prompt return across a wrap of the time base sets ``STATUS.MERGE_TIMEOUT``, or a wait past 0xFFFF never does
+     - ``merge``, merge-timeout-limit
+   * - Corrected words counted before the beat is taken
+     - A discarded stray beat counts in ``ECC_CORRECTED``
+     - ``ecc``, stray-beat-discard
+   * - Register completion decoded from an asynchronously cleared term
+     - ``rst_n`` falling at a clk_cfg edge splits the request and acknowledge flops, so an acknowledged access is performed again or ``cfg_ack`` rises with no request
+     - Register-port unit testbench (``make reg-port-reset``), which deposits the split state
 
 Reference model and testbench
 -----------------------------
@@ -647,9 +656,9 @@ A transaction-level reference model follows this specification and the interface
    * - ``workload``
      - Full lines and a lookup in every clk_q cycle. It prints ``FIGURE ingress_gbytes_per_s`` and ``FIGURE drain_gbytes_per_s`` over the steady state, with a goal of 17.0 for each, and gives the activity for power.
    * - ``merge``
-     - Partial lines, merges and allocations, read-merge-write in each ECC mode
+     - Partial lines, merges and allocations, read-merge-write in each ECC mode, then with ``MERGE_TIMEOUT`` at 0xFFFF one merge read returned at exactly its limit and one a cycle later, the first waiting across cycle 65,536 after the release
    * - ``ecc``
-     - Single and double link-ECC errors in merge returns, three uncorrectable returns of one line, ordinary returns between merge returns, a return held past ``MERGE_TIMEOUT``
+     - Marked beats with single and double errors while no merge read is outstanding, single and double link-ECC errors in merge returns, three uncorrectable returns of one line, ordinary returns between merge returns, a return held past ``MERGE_TIMEOUT``
    * - ``forward``
      - Lookups on lines just written and across the end of RETIRE, the read-before-write rule for partial hits
    * - ``stall``
@@ -668,6 +677,6 @@ A transaction-level reference model follows this specification and the interface
 Sign-off
 --------
 
-Sign-off is ``signoff run signoff/wdb.toml``, in both modes at the slow and fast corners. The project's own scripts measure what that command doesn't: skew and insertion delay, the per-pair arrival spread of clk_ck, clk_h and clk_q at both corners (within 80 ps), the SLVT share, the starting utilization and outline, clock slew wherever the constraints limit it, a scan shift through every chain, and a four-state simulation in which no control output is unknown after reset. The block is flat, so no timing across levels is needed.
+Sign-off is ``signoff run signoff/wdb.toml``, in both modes at the slow and fast corners. The project's own scripts measure what that command doesn't: skew and insertion delay, the per-pair arrival spread of clk_ck, clk_h and clk_q at both corners (within 80 ps), the SLVT share, the starting utilization and outline, clock slew wherever the constraints limit it, a scan shift through every chain, a four-state simulation in which no control output is unknown after reset, and a unit testbench of the register port that lets ``rst_n`` fall in every phase of an access. The block is flat, so no timing across levels is needed.
 
-The RTL is frozen at commit b256afa, after the first routed layout and its sign-off run. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed: commit 7b449bf declares ``drain.stage_valid`` as a packed vector, because synthesis numbered the flops of the unpacked array from its last element and the proof against the RTL paired them end for end. The function is unchanged.
+The RTL is frozen at commit b256afa, after the first routed layout and its sign-off run. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. Commit 7b449bf declares ``drain.stage_valid`` as a packed vector, because synthesis numbered the flops of the unpacked array from its last element and the proof against the RTL paired them end for end, with the function unchanged. Commits eab2a9c and ffd5c2b mend three faults of release 1.6, in the merge-timeout time base, in the count of corrected words and in the register port's completion across a fall of ``rst_n`` (run record *RTL faults of release 1.6*).

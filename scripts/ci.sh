@@ -25,6 +25,9 @@ step() {
 # Check the lock, the design, the bench, coverage and mutants
 step function signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 
+# Reset the register port in every phase of an access
+step reg-port-reset make reg-port-reset REG_PORT_RESET_WORK=build/ci/reg_port_reset
+
 # Run the flow through global placement with its floorplan check
 step flow make ci-flow
 

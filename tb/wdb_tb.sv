@@ -325,6 +325,14 @@ module wdb_tb;
   merge_read_t phy_read;
   line_data_t phy_line;
   bit [63:0] phy_checks;
+  longint last_return_wait = -1;
+
+  // The PHY starts a return at its ready edge when idle, so the fourth beat
+  // is sampled four edges later
+  localparam int RETURN_EDGES = 4;
+
+  // Marked beats that no merge read waits for, as {dmi, data}
+  bit [143:0] stray_beats [$];
 
   // Previous samples for the phase check
   bit prev_valid = 0;
@@ -1236,6 +1244,12 @@ module wdb_tb;
     phy_beat = 0;
     dfi_rddata_valid = 0;
     dfi_rddata_merge = 0;
+    if (stray_beats.size() > 0) begin
+      {dfi_rddata_dmi, dfi_rddata} = stray_beats.pop_front();
+      dfi_rddata_valid = 1;
+      dfi_rddata_merge = 1;
+      return;
+    end
     if (phy_gap > 0) begin
       phy_gap--;
       return;
@@ -1326,6 +1340,7 @@ module wdb_tb;
     end
     corrected = model.merge_return(phy_read.addr, phy_line, phy_checks, e, bad);
     merge_returns++;
+    last_return_wait = waited;
 
     // The timer's start is taken as the notice; near the limit either flag value is accepted
     if (waited > model.regs.merge_timeout + 24)
@@ -1752,6 +1767,7 @@ module wdb_tb;
       clear_counters();
       progress($sformatf("%0d lines written, %0d merged", model.lines_drained, model.lines_merged));
     end
+    merge_timeout_limit();
   endtask
 
   // Directed lines for the error and stall runs
@@ -1796,6 +1812,150 @@ module wdb_tb;
     end
   endtask
 
+  task automatic wait_read_notice(bit [27:0] addr, output longint notice);
+    int waited = 0;
+    notice = -1;
+    forever begin
+      foreach (merge_queue[i])
+        if (merge_queue[i].addr == addr)
+          notice = merge_queue[i].notice_edge;
+      if (notice >= 0)
+        return;
+      @(negedge clk_ck);
+      if (++waited > 5000) begin
+        fail("watchdog", $sformatf("line %07h never got a merge-read notice", addr));
+        return;
+      end
+    end
+  endtask
+
+  // Return one merge read at the last edge that MERGE_TIMEOUT 0xFFFF allows,
+  // and a later one a single edge past its limit. The first wait crosses
+  // cycle 65,536 after the release, where a 16-bit time base wraps.
+  task automatic merge_timeout_limit();
+    int limit = 'hFFFF;
+    bit [27:0] first;
+    bit [27:0] second;
+    longint first_notice;
+    longint second_notice;
+    bit [31:0] value;
+    need("merge-timeout-limit");
+    time_limit_ns += (limit + 2000) * period_ns;
+    lookup_pct = 0;
+    ordinary_pct = 0;
+    single_pct = 0;
+    grant_policy = GRANT_NONE;
+    merge_latency_min = 0;
+    merge_latency_max = 0;
+
+    // Set the limit with the buffer disabled and empty
+    reg_write(REG_CTRL, {29'd0, model.regs.odecc, model.regs.link_ecc, 1'b0}, 1);
+    reg_write(REG_MERGE_TIMEOUT, limit, 1);
+    reg_write(REG_CTRL, 32'h5, 1);
+    reg_read(REG_STATUS, value);
+    note("merge-timeout-limit");
+    if (value != 32'h01)
+      fail("merge-timeout-limit", $sformatf("STATUS %02h before the timed merge reads, expected 01", value));
+
+    // First read, fourth beat sampled at edge c + MERGE_TIMEOUT
+    first = line_in_set(6);
+    return_delay[first] = limit - RETURN_EDGES;
+    push_beat(first, 0, random_half(), partial_strobes());
+    wait_line_queued(first);
+    grant_queue.push_back(set_of(first));
+    wait_read_notice(first, first_notice);
+    progress($sformatf("merge read of %07h noticed at edge %0d, %0d cycles after the release, last beat due at %0d",
+                       first, first_notice, first_notice - release_edge, first_notice + limit));
+    if (first_notice - release_edge >= 'h10000 - 100 || first_notice + limit - release_edge < 'h10000 + 100)
+      fail("bench", "the first timed merge read does not wait across cycle 65,536 after the release");
+
+    // Second read, fourth beat sampled at edge c + MERGE_TIMEOUT + 1
+    while (edge_now < first_notice + 128)
+      @(negedge clk_ck);
+    second = line_in_set(11);
+    return_delay[second] = limit + 1 - RETURN_EDGES;
+    push_beat(second, 0, random_half(), partial_strobes());
+    wait_line_queued(second);
+    grant_queue.push_back(set_of(second));
+    wait_read_notice(second, second_notice);
+    progress($sformatf("merge read of %07h noticed at edge %0d, last beat due at %0d", second, second_notice,
+                       second_notice + limit + 1));
+
+    // Read STATUS once the first return is judged, before the second limit
+    while (edge_now < first_notice + limit + 4)
+      @(negedge clk_ck);
+    if (last_return_wait != limit)
+      fail("bench", $sformatf("first return sampled %0d edges after its notice, not %0d", last_return_wait, limit));
+    reg_read(REG_STATUS, value);
+    note("merge-timeout-limit");
+    if (value != 32'h00)
+      fail("merge-timeout-limit", $sformatf("STATUS %02h after a return at edge c + MERGE_TIMEOUT, expected 00",
+                                            value));
+    if (edge_now >= second_notice + limit)
+      fail("bench", "the STATUS read ended after the second read's limit");
+    progress($sformatf("STATUS %02h after the return at edge c + 0xFFFF, expected 00 (MERGE_TIMEOUT clear)", value));
+
+    // Read STATUS after the second return, with the buffer empty again
+    while (edge_now < second_notice + limit + 1 + 4)
+      @(negedge clk_ck);
+    if (last_return_wait != limit + 1)
+      fail("bench", $sformatf("second return sampled %0d edges after its notice, not %0d", last_return_wait,
+                              limit + 1));
+    flush();
+    reg_read(REG_STATUS, value);
+    note("merge-timeout-limit");
+    if (value != 32'h05)
+      fail("merge-timeout-limit", $sformatf("STATUS %02h after a return at edge c + MERGE_TIMEOUT + 1, expected 05",
+                                            value));
+    progress($sformatf("STATUS %02h after the return at edge c + 0x10000, expected 05 (MERGE_TIMEOUT set)", value));
+  endtask
+
+  // Marked beats with no merge read outstanding are discarded, and their
+  // words are counted in neither ECC counter
+  task automatic stray_marked_beats();
+    bit [127:0] data;
+    bit [15:0] checks;
+    bit [63:0] word;
+    int position;
+    bit [31:0] corrected;
+    bit [31:0] uncorrected;
+    bit [31:0] status;
+    need("stray-beat-discard");
+    reg_write(REG_CTRL, 32'h3, 1);
+    if (!merge_synced || merge_queue.size() > 0)
+      fail("bench", "stray beats sent with a merge read possibly outstanding");
+
+    // Send code words, one flipped data bit in beats 0 to 3 and two in beats 4 to 7
+    progress("eight stray marked beats: single errors in four, double errors in four");
+    for (int beat = 0; beat < 8; beat++) begin
+      for (int w = 0; w < 2; w++) begin
+        word = {random_word(), random_word()};
+        checks[8*w +: 8] = ecc_encode(word);
+        position = random_below(63);
+        word[position] = ~word[position];
+        if (beat >= 4)
+          word[position + 1] = ~word[position + 1];
+        data[64*w +: 64] = word;
+      end
+      stray_beats.push_back({checks, data});
+    end
+    while (stray_beats.size() > 0)
+      @(negedge clk_ck);
+    wait_edges(8);
+
+    // Check both counters and STATUS exactly
+    reg_read(REG_ECC_CORRECTED, corrected);
+    reg_read(REG_ECC_UNCORRECTED, uncorrected);
+    reg_read(REG_STATUS, status);
+    note("stray-beat-discard");
+    if (corrected != 0 || uncorrected != 0 || status != 32'h01)
+      fail("stray-beat-discard", $sformatf("ECC_CORRECTED %0d, ECC_UNCORRECTED %0d, STATUS %02h, expected 0, 0, 01",
+                                           corrected, uncorrected, status));
+    progress($sformatf("stray beats: ECC_CORRECTED %0d, ECC_UNCORRECTED %0d, STATUS %02h, expected 0, 0, 01",
+                       corrected, uncorrected, status));
+    reg_write(REG_CTRL, 32'h2, 1);
+  endtask
+
   task automatic run_ecc();
     bit [27:0] addr;
     bit [27:0] late;
@@ -1806,6 +1966,7 @@ module wdb_tb;
     need("link-ecc-corrected");
     power_up();
     sync_period = 64;
+    stray_marked_beats();
     reg_write(REG_CTRL, 32'h7, 1);
     ordinary_pct = 45;
     lookup_pct = 20;

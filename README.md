@@ -8,6 +8,8 @@ Release 1.6 is the layout of its release run (run record *Release run (release 1
 
 The sign-off command gave **SIGNOFF PASS** on this layout in both modes (28 items passed), with nothing beside it. `signoff run signoff/wdb.toml --release`, run alone on the same layout afterwards, gave SIGNOFF PASS (29 checks). Every own check of `make signoff` passed, the restated clock report and the clock-pair report among them, and `make signoff` exited with status 0. Release 1.6 is **signed off**.
 
+The RTL has changed since release 1.6: commits eab2a9c and ffd5c2b mend three faults (run record *RTL faults of release 1.6*), so the release 1.6 layout and the figures below no longer belong to the RTL at the head of the tree. Release 1.7 lays out and signs off the mended RTL, and until its record is in `runs/` it is open.
+
 Release 1.5 (commit 785148c) gave SIGNOFF FAIL because its proof against the RTL was killed for memory while a second sign-off run proved the same layout beside it, and its clk_ck tree took 247.2 ps of the 230 ps tree segment that the budget then had. Release 1.4 (commit 94d8cf9) gave SIGNOFF PASS in both modes with the clk_ck tree at 260.4 ps, over that segment, and gated each macro port's clock by the port's own enable (power on the workload 190.0 to 86.1 mW). Release 1.3 (commit 06d171b) gave SIGNOFF PASS with the clk_h and clk_q trees 0.3 and 0.6 ps over their segments, release 1.2 (commit 919fd75) with the clk_h and clk_q trees over theirs, release 1.1 (commit ffa1f58) with the clk_ck tree over its segment, and release 1.0 (commit 20eef98) with all three trees over theirs. Those tree figures were measured against the old split of 100 ps of divider and 230 ps of tree.
 
 ## Targets and measured results
@@ -84,7 +86,7 @@ The block is flat, so there is no flat-timing script across levels.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It installs what it needs, then runs `make ci`: `signoff run signoff/wdb.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its own stage checks, `signoff run --early` on the placed database, and the floorplan and scan check.
+The test command is `bash .ci/run`. It installs what it needs, then runs `make ci`: `signoff run signoff/wdb.toml --only lock,design,bench,mutants,coverage`, the register port's reset testbench, the flow through global placement with its own stage checks, `signoff run --early` on the placed database, and the floorplan and scan check.
 
 | Target | What it does |
 |---|---|
@@ -93,6 +95,7 @@ The test command is `bash .ci/run`. It installs what it needs, then runs `make c
 | `make ci-flow` | The flow through global placement and `scripts/check_floorplan.tcl` |
 | `make model` | The Murphi protocol models (outside CI, needs the rumur package) |
 | `make bench` | The testbench under `signoff` |
+| `make reg-port-reset` | A unit testbench of the register port with `rst_n` falling in every phase of an access (an own check of `make signoff` and a CI step) |
 | `make cts hold shift-hold global-route route` | Clock trees with the scan chains reordered along them, functional and shift-mode hold repair, global and detailed routing |
 | `make eco finish` | Repair on the extracted routed layout and incremental routing, then fill and GDS from its result |
 | `make views` | The hand-off views in `build/wdb/views`: GDS, netlists, LEF abstract, Liberty at SS, TT and FF, SPEF, and per-mode SDC at the block's pins and for flat timing |
