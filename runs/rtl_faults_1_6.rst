@@ -65,7 +65,7 @@ The bench shows the outcome of the split state that the release 1.6 RTL can take
 Other runs
 ==========
 
-``signoff run signoff/wdb.toml --only design,bench,coverage,mutants`` on the mended RTL with the new tests passed: bench 16 of 16 items, lines 97.7% (948 of 970), branches 98.3% (403 of 410), mutants 29 of 30 over all modules and 20 of 20 in control logic. The one survivor is drain's inverted fill choice, as on release 1.6 (``make mutant-proof``). The ``merge`` run grew from 18,475 to 84,779 cycles and the ``ecc`` run from 10,965 to 11,520, so the merge run now sets the time of the gate-level runs. The layout and sign-off of the mended RTL are in the run record *Release run (release 1.7)*.
+CI (``bash .ci/run`` in a clean clone of commit a05b7af with an empty home folder, on three cores) passed in about 19 minutes. Its ``signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants`` gave bench 16 of 16 items, lines 97.7% (948 of 970), branches 98.3% (403 of 410), mutants 29 of 30 over all modules and 20 of 20 in control logic, and the register port's reset testbench passed. The one survivor is drain's inverted fill choice, as on release 1.6 (``make mutant-proof``). The ``merge`` run grew from 18,475 to 84,779 cycles and the ``ecc`` run from 10,965 to 11,520, so the merge run now sets the time of the gate-level runs. The layout and sign-off of the mended RTL are in the run record *Release run (release 1.7)*.
 
 Weaknesses that remain
 ======================
