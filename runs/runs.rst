@@ -377,3 +377,23 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,885
      - *Release run (release 1.6)*
+   * - RTL faults of release 1.6: bench tests, the register port's reset testbench, CI
+     - eab2a9c, ffd5c2b, a05b7af
+     - RTL and unit-bench simulation, CI through global placement
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - *RTL faults of release 1.6*
+   * - Release run of the mended RTL, layout from a fresh clone, then make signoff (release 1.7)
+     - ffd5c2b (layout), 758d538 (sign-off)
+     - GDS and signoff run --record (SIGNOFF PASS), own checks (all pass), signoff run --release, views, faults
+     - +15.6 (sign-off, extracted)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,913
+     - *Release run (release 1.7)*

@@ -2,46 +2,47 @@
 
 The write data buffer of a mobile LPDDR5X controller, one per x16 channel. It takes half-line write beats from the front end on clk_h, merges them into 64-byte lines in 256 entries (32 sets of `WAYS` ways), and drains each line to the DFI as four beats of 128 data and 16 DMI bits when the scheduler grants its set. Partial lines become a read-merge-write when on-die ECC or link ECC is on, and reads that hit a buffered line are forwarded. The block is RTL in SystemVerilog, built flat in ASAP7 at clk_ck 1,066.7 MHz (SS, 0.63 V, 100 C) with its own Yosys and OpenROAD scripts, 22 register-file macros and about 49,000 cells.
 
-![Final layout](runs/layout_release_1_6.png)
+![Final layout](runs/layout_release_1_7.png)
 
-Release 1.6 is the layout of its release run (run record *Release run (release 1.6)* in `runs/`): one `make signoff` from a fresh clone of commit 9b0e6d6 with an empty build folder, at 12 threads, with nothing else on the machine while its sign-off command ran. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east. Release 1.6 changes the plan's insertion budget and the clock report that checks it, not the flow. Each clock's branch and tree below the branch point are held together within 330 ps, since the tree stage balances the sinks to one depth and delay moved between the clk_ck branch and its tree changes no arrival, and the report now fails on a margin under 30 ps (plan, *Clocking*, review row WR-30). The layout repeats release 1.5's figure for figure: its final DEF and netlist are byte for byte equal to release 1.5's.
+Release 1.7 is the layout of the RTL of commits eab2a9c and ffd5c2b, which mend three faults of release 1.6: the merge-timeout time base, the count of corrected words of discarded beats, and the register port's completion across a fall of `rst_n` (run record *RTL faults of release 1.6*). It is a full new run from that RTL with release 1.6's flow, constraints and limits (run record *Release run (release 1.7)* in `runs/`): the layout was built in a fresh clone of commit ffd5c2b with an empty build folder at 12 threads, and `make signoff` then ran in that clone at commit 758d538, which adds only tests, the register port's reset testbench and documents, so no layout stage ran again. The picture shows it: line macros in two facing structures in the middle band, tag macros in the north-west, fe_ and fwd_ pins on the west, dfi_ on the east.
 
-The sign-off command gave **SIGNOFF PASS** on this layout in both modes (28 items passed), with nothing beside it. `signoff run signoff/wdb.toml --release`, run alone on the same layout afterwards, gave SIGNOFF PASS (29 checks). Every own check of `make signoff` passed, the restated clock report and the clock-pair report among them, and `make signoff` exited with status 0. Release 1.6 is **signed off**.
+The sign-off command gave **SIGNOFF PASS** on this layout in both modes (28 items passed), and `signoff run signoff/wdb.toml --release`, run on the same layout afterwards, gave SIGNOFF PASS (29 checks). Every own check of `make signoff` passed, the register port's reset testbench among them, and `make signoff` exited with status 0. Release 1.7 is **signed off**.
 
-The RTL has changed since release 1.6: commits eab2a9c and ffd5c2b mend three faults (run record *RTL faults of release 1.6*), so the release 1.6 layout and the figures below no longer belong to the RTL at the head of the tree. Release 1.7 lays out and signs off the mended RTL, and until its record is in `runs/` it is open.
+Release 1.6 (commit 9b0e6d6) gave SIGNOFF PASS in both modes on the release 1.6 RTL and restated the insertion budget: each clock's branch and tree below the branch point are held together within 330 ps, and the clock report fails on a margin under 30 ps (plan, *Clocking*, review row WR-30). Its layout repeated release 1.5's figure for figure.
 
 Release 1.5 (commit 785148c) gave SIGNOFF FAIL because its proof against the RTL was killed for memory while a second sign-off run proved the same layout beside it, and its clk_ck tree took 247.2 ps of the 230 ps tree segment that the budget then had. Release 1.4 (commit 94d8cf9) gave SIGNOFF PASS in both modes with the clk_ck tree at 260.4 ps, over that segment, and gated each macro port's clock by the port's own enable (power on the workload 190.0 to 86.1 mW). Release 1.3 (commit 06d171b) gave SIGNOFF PASS with the clk_h and clk_q trees 0.3 and 0.6 ps over their segments, release 1.2 (commit 919fd75) with the clk_h and clk_q trees over theirs, release 1.1 (commit ffa1f58) with the clk_ck tree over its segment, and release 1.0 (commit 20eef98) with all three trees over theirs. Those tree figures were measured against the old split of 100 ps of divider and 230 ps of tree.
 
 ## Targets and measured results
 
-Figures come from the release run of release 1.6 (commit 9b0e6d6), through `signoff run --record` and the own checks of `make signoff` (run record *Release run (release 1.6)*, with the command's lines, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
+Figures come from the release run of release 1.7 (layout from commit ffd5c2b, `make signoff` at commit 758d538), through `signoff run --record` and the own checks of `make signoff` (run record *Release run (release 1.7)*, with the command's lines, the own checks' lines and the clock-pair report beside it in `runs/`), unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 28 items; `--release` SIGNOFF PASS, 29 checks | signoff, release 1.6 |
-| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +15.9 ps, hold +3.3 ps, worst over both modes and every corner | signoff, release 1.6 |
-| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, release 1.6 |
-| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, release 1.6 |
-| Size | about 49,000 cells as placed | 47,957 placed cells before the clock tree, 49,621 after the ECO | release 1.4 (releases 1.5 and 1.6 have the same placement) |
-| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.31 x 192.51 um (1.6001:1, 23,161.3 um2), 54.02% | own check and signoff goals, release 1.6 |
-| SLVT share | at most 25% of cells | 2.13% | own check, release 1.6 |
-| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release 1.6 |
-| Static IR drop | under 3% per rail | 1.19% (8.36 mV) on VSS, 0.98% on VDD at the workload's 86.2 mW with the specification's macro powers added; 2.13% and 1.67% on the same grid at release 1.3's 190.0 mW | signoff, releases 1.6 and 1.3 |
-| Final netlist against the RTL | proved | proved in the release run: 578 of 578 outputs, 8,676 of 8,679 registers' next states, 8,611 of 8,611 registers' clocks, 3,052 of 3,052 macro inputs; the other 3 registers' next states rest on 64 random runs of 20,000 cycles with no difference | signoff, release 1.6 |
-| clk_h and clk_q | generated clocks on the divider flops | created on the clock flops' QN pins, not inverted, source the clk_ck port | signoff, release 1.6 |
-| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit), 75 ps as the flow's goal | met: sign-off's clock checks pass; 66.5 ps at SS and 61.6 ps at FF on the own check | signoff and own check, release 1.6 |
-| Insertion delay, dividers included | 420 ps at SS, with at least 30 ps of margin | 359.2 ps at SS (margin 60.8), 234.4 ps at FF | own check, release 1.6 |
-| Insertion budget by segment (plan) | trunk 60 ps; each clock's branch and tree together 330 ps | trunk 51.4; clk_ck 307.8 (branch 60.6, tree 247.2), clk_h 297.9 (divider and mux 72.9, tree 225.0), clk_q 293.8 (69.2, 224.7) | own check, release 1.6 |
-| Skew in each domain | 80 ps | clk_ck 44.7, clk_h 38.2, clk_q 20.7 ps at SS | own check, release 1.6 |
-| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 41.2, 28.7, 7.5 ps at SS and 31.7, 23.6, 2.9 at FF (pair report) | own checks, release 1.6 |
-| Latest clk_ck sink against the divided clocks' latest (plan, a figure without a limit) | reported | `dfi_tx.line_data[141]_reg` 9.9 ps past at SS; no late clk_ck sink exchanges data with clk_h or clk_q at FF, and at SS those that do are within 3.0 ps with 38.3 ps of hold or more | own check (clock report), release 1.6; run record *Clock traces on release 1.5's layout* |
-| Clock cells | reported | 955 by role, 44 of them macro gates, 243 balancing delay cells (181 in release 1.4), no repair buffer on a clock net | own check (census), release 1.6 |
-| Hold cells | well under 2,000 after the tree | 841 (287 functional, 43 on scan hops, 511 on port paths), by stage in the release record | `make hold-trace`, release 1.6 |
-| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release 1.6 |
-| Four-state reset simulation | no control output unknown | pass | own check, release 1.6 |
-| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release 1.6; CI |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release 1.6; CI |
-| Power | reported | 86.2 mW on the workload at TT (190.0 in release 1.3): clock cells 5.86, registers 9.48, logic 6.01, macros 64.88, of which 22.67 on their clock pins and 39.20 the specification's added macro power | signoff and `make macro-power`, release 1.6 |
+| Sign-off verdict | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 28 items; `--release` SIGNOFF PASS, 29 checks | signoff, release 1.7 |
+| Setup and hold, both modes, SS, TT and FF | met at sign-off | met: setup +15.6 ps, hold +4.9 ps, worst over both modes and every corner | signoff, release 1.7 |
+| Slew, capacitance | within Liberty and SDC limits | met at every corner and mode | signoff, release 1.7 |
+| Throughput in and out | 17.0 GB/s each | 17.07 and 17.07 GB/s | signoff, release 1.7 |
+| Size | about 49,000 cells as placed | 49,956 placed cells after the ECO, 44,949 cells from synthesis | signoff, release 1.7 |
+| Outline and starting utilization | 1.6:1, 54%; die 22,870 to 23,330 um2 | die 120.31 x 192.51 um (1.6001:1, 23,161.3 um2), 54.02% | own check and signoff goals, release 1.7 |
+| SLVT share | at most 25% of cells | 2.10% | own check, release 1.7 |
+| Routing, DRC, LVS | SIGNOFF PASS | pass: 0 router violations, 0 antenna violations, deck and LVS pass | signoff, release 1.7 |
+| Static IR drop | under 3% per rail | 1.19% (8.36 mV) on VSS, 0.98% on VDD at the workload's 86.0 mW with the specification's macro powers added; 2.13% and 1.67% on the same grid at release 1.3's 190.0 mW | signoff, releases 1.7 and 1.3 |
+| Final netlist against the RTL | proved | proved in the release run: 578 of 578 outputs, 8,685 of 8,688 registers' next states, 8,620 of 8,620 registers' clocks, 3,052 of 3,052 macro inputs; the other 3 registers' next states rest on 64 random runs of 20,000 cycles with no difference | signoff, release 1.7 |
+| clk_h and clk_q | generated clocks on the divider flops | created on the clock flops' QN pins, not inverted, source the clk_ck port | signoff, release 1.7 |
+| Clock-pin slew | 60 ps at TT (sign-off), 80 ps on every clock path at SS and FF (own SDC limit), 75 ps as the flow's goal | met: sign-off's clock checks pass; 71.1 ps at SS and 61.0 ps at FF on the own check | signoff and own check, release 1.7 |
+| Insertion delay, dividers included | 420 ps at SS, with at least 30 ps of margin | 371.3 ps at SS (margin 48.7), 240.7 ps at FF | own check, release 1.7 |
+| Insertion budget by segment (plan) | trunk 60 ps; each clock's branch and tree together 330 ps | trunk 52.7; clk_ck 318.6 (branch 77.0, tree 241.6), clk_h 313.0 (divider and mux 72.2, tree 240.7), clk_q 291.3 (68.7, 222.6) | own check, release 1.7 |
+| Skew in each domain | 80 ps | clk_ck 58.3, clk_h 41.9, clk_q 17.2 ps at SS | own check, release 1.7 |
+| Arrival spread clk_ck/clk_h, clk_ck/clk_q, clk_h/clk_q | 80 ps, SS and FF | 41.9, 31.2, 23.8 ps at SS and 29.0, 18.4, 11.7 at FF (pair report) | own checks, release 1.7 |
+| Latest clk_ck sink against the divided clocks' latest (plan, a figure without a limit) | reported | `dfi_tx.line_data[61]_reg` 5.6 ps past at SS | own check (clock report), release 1.7 |
+| Clock cells | reported | 930 by role, 44 of them macro gates, 241 balancing delay cells, no repair buffer on a clock net | own check (census), release 1.7 |
+| Hold cells | well under 2,000 after the tree | 1,102 (533 functional, 60 on scan hops, 509 on port paths), by stage in the release record | `make hold-trace`, release 1.7 |
+| Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release 1.7 |
+| Four-state reset simulation | no control output unknown | pass | own check, release 1.7 |
+| Register port with `rst_n` falling in every phase of an access | each access acknowledged once or served after the release | pass, 1,424 trials at 8 clock phases | own check, release 1.7 |
+| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release 1.7; CI |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release 1.7; CI |
+| Power | reported | 86.0 mW on the workload at TT (190.0 in release 1.3): clock cells 5.66, registers 9.46, logic 6.06, macros 64.88, of which 22.67 on their clock pins and 39.20 the specification's added macro power | signoff and `make macro-power`, release 1.7 |
 
 ## What is closed and what is open
 
@@ -49,38 +50,43 @@ Closed:
 
 - The specification (*Write data buffer specification*, with its Pipeline section), the interface (*Write data buffer interface*), the review table (*Design review*) and the *Integration notes*.
 - The entry protocol is model-checked in Murphi (`make model`), and each of eight deliberate protocol bugs gives a counterexample.
-- The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck. The testbench is locked and equals the locked copy (`signoff lock`).
+- The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck. The register port has a unit testbench of its own (`make reg-port-reset`) that lets `rst_n` fall in every phase of an access.
+- The three faults of release 1.6's RTL (run record *RTL faults of release 1.6*): a merge read waiting across a wrap of the time base set `STATUS.MERGE_TIMEOUT`, a discarded stray beat counted in `ECC_CORRECTED`, and a fall of `rst_n` at a clk_cfg edge could split the register port's handshake. Each is mended at its cause, and each has a test that fails on the release 1.6 RTL (the `merge` and `ecc` runs, and the register port's testbench).
 - The flow from RTL to GDS as one `make signoff`, with an ECO stage on the routed layout that times the extracted wires against the port budgets as sign-off does, repairs shift-mode hold and then functional setup and hold, and the hand-off views (`make views`), built from the release layout.
-- Release 1.6: one `make signoff` from a clean checkout (commit 9b0e6d6) whose layout passes every item of the sign-off command and every own check, `signoff run --release` on it (SIGNOFF PASS, 29 checks), and its hand-off views. Releases 1.5 (commit 785148c), 1.4 (commit 94d8cf9), 1.3 (commit 06d171b), 1.2 (commit 919fd75), 1.1 (commit ffa1f58) and 1.0 (commit 20eef98) stay in `runs/` as history.
+- Release 1.7: a layout from a clean checkout (commit ffd5c2b) and `make signoff` on it at commit 758d538, which passes every item of the sign-off command and every own check, `signoff run --release` on it (SIGNOFF PASS, 29 checks), and its hand-off views. Release 1.6 (commit 9b0e6d6), releases 1.5 (commit 785148c), 1.4 (commit 94d8cf9), 1.3 (commit 06d171b), 1.2 (commit 919fd75), 1.1 (commit ffa1f58) and 1.0 (commit 20eef98) stay in `runs/` as history.
 - The insertion budget below the branch point is held per clock: each clock's branch and tree together within 330 ps (release 1.6). The clock report fails on the trunk, each clock's branch and tree, the insertion, a margin under 30 ps, each domain's skew and each pair's spread, and `make signoff-faults` shows it failing on the margin and on the clk_ck row.
-- Every item of the sign-off command on the release 1.6 layout: timing in both modes at every corner, slew and load, clocks, static IR drop, the proof of the final netlist against the RTL, routing, DRC, LVS, crossings, structure, equivalence, the gate-level runs, coverage and mutants (SIGNOFF PASS).
+- Every item of the sign-off command on the release 1.7 layout: timing in both modes at every corner, slew and load, clocks, static IR drop, the proof of the final netlist against the RTL, routing, DRC, LVS, crossings, structure, equivalence, the gate-level runs, coverage and mutants (SIGNOFF PASS).
 - clk_h and clk_q are generated clocks on the QN pins of their clock flops, not inverted, with their source at the clk_ck port, in every stage (the tree stage included), in sign-off and in the hand-off views' flat-timing constraints. The clock flops hold the complement of the next phase and drive only their muxes, which synthesis checks. On the release 1.2 layout every register's clock latency and every clock pair's worst slack equal those of clocks created on the muxes, but for two port paths, which lose the mux's own pessimism credit (3 to 5 ps at SS) because the timer removes pessimism only up to a generated clock's source pin (run record *Generated clocks on the divider flops*).
 - The macro clocks: each macro port's clock is gated by the port's enable, and the macros draw 64.88 mW on the workload at TT (168.44 in release 1.3), equal to what release 1.3's enable counts predicted. `make macro-power`, an own check of `make signoff`, splits each macro's power by pin and fails on its deliberate fault.
-- The clock trees' insertion (359.2 ps in release 1.6, margin 60.8), each clock's branch and tree (307.8, 297.9 and 293.8 ps), skew, pair spread and clock-path slew at SS and FF. The tree stage runs its edits in sessions of their own, copies each clock gate whose registers spread over more than 150 um, places every gate a quarter of the way to its registers, balances in passes to the depth of the padded trees, fills the clk_ck branch with finer delay cells past its whole steps, and brings back sinks that the padding put past the balance (run records *Tree stage trials for release 1.1*, *Tree stage trials for release 1.2* and *Tree stage trials for release 1.3*, review row WR-27).
+- The clock trees' insertion (371.3 ps in release 1.7, margin 48.7), each clock's branch and tree (318.6, 313.0 and 291.3 ps), skew, pair spread and clock-path slew at SS and FF. The tree stage runs its edits in sessions of their own, copies each clock gate whose registers spread over more than 150 um, places every gate a quarter of the way to its registers, balances in passes to the depth of the padded trees, fills the clk_ck branch with finer delay cells past its whole steps, and brings back sinks that the padding put past the balance (run records *Tree stage trials for release 1.1*, *Tree stage trials for release 1.2* and *Tree stage trials for release 1.3*, review row WR-27).
 - No repair buffer stands on a clock net. The tree builder no longer repairs clock wires on its own (it had put `wire10470` on a clock leaf net in release 1.2), the repairs after the tree stage mark clock nets dont_touch, and the clock census fails on a repair buffer on a clock net, as an own check of `make signoff` and on its deliberate fault.
-- Shift-mode hold: each clock mux's bypass of three BUFx2 matches the clock flop's clock to QN, and the tree stage's shift-mode session adds 3 hold cells in release 1.6 (7 in release 1.4, none in release 1.3, 206 in release 1.2, review row WR-26).
-- Hold cells: 841 on the release 1.6 layout, as on release 1.5's (926 in release 1.4, 1,179 in release 1.3), with hold repaired by class of path and the routed layout's hold sessions timing their edited nets by placement estimate. `make hold-trace` gives each class by the stage that added it: no hold cell comes from placement, and the tree stage's port session adds the port cells (run record *Hold cells by class and stage, releases 1.3 and 1.4*).
+- Shift-mode hold: each clock mux's bypass of three BUFx2 matches the clock flop's clock to QN, and the tree stage's shift-mode session adds no hold cell in release 1.7 (3 in release 1.6, 7 in release 1.4, none in release 1.3, 206 in release 1.2, review row WR-26).
+- Hold cells: 1,102 on the release 1.7 layout (841 in releases 1.5 and 1.6, 926 in release 1.4, 1,179 in release 1.3), with hold repaired by class of path and the routed layout's hold sessions timing their edited nets by placement estimate. `make hold-trace` gives each class by the stage that added it: no hold cell comes from placement, and the tree stage's port session adds the port cells (run record *Hold cells by class and stage, releases 1.3 and 1.4*).
 - The clock report and the pair report give one spread for each pair, the pair report's, and the clock report takes the clk_ck root from the chain that fans out (it took a mux bypass chain before).
 - The route and ECO stages share one detailed-route procedure. Their reports read the constraints again after the extracted wires and give each mode's worst slack with that mode's case analysis, one corner a session, so that their hold figures agree with sign-off's. The report scripts read Liberty and set up their sessions through one set of procedures (`scripts/timing_session.tcl`).
 
-The RTL is frozen at commit b256afa. Two changes followed with their reasons. Commit 7b449bf packs `drain.stage_valid`, because synthesis numbered the flops of the unpacked array from its last element and the proof against the RTL paired them end for end. Commit 4d29da0 makes clk_h and clk_q in clock flops that hold the complement of the next phase, because the kit's flops have only QN and a mapped divider put an inverter between the flop and its mux, so a clock created on the flop had to be inverted (run record *Generated clocks on the divider flops*). Commit 94d8cf9 gates each macro port's clock by the port's enable, because the macros' clock pins took 126.2 of release 1.3's 190.0 mW on the workload while the ports were enabled in 18% of their cycles, and decodes the tag read slot a cycle ahead so that the tag read enable comes from registers (run record *Macro power on release 1.3's layout*, review row WR-28).
+The RTL is frozen at commit b256afa, and each later change gives its reason in its commit. Commit 7b449bf packs `drain.stage_valid`, because synthesis numbered the flops of the unpacked array from its last element and the proof against the RTL paired them end for end. Commit 4d29da0 makes clk_h and clk_q in clock flops that hold the complement of the next phase, because the kit's flops have only QN and a mapped divider put an inverter between the flop and its mux, so a clock created on the flop had to be inverted (run record *Generated clocks on the divider flops*). Commit 94d8cf9 gates each macro port's clock by the port's enable, because the macros' clock pins took 126.2 of release 1.3's 190.0 mW on the workload while the ports were enabled in 18% of their cycles, and decodes the tag read slot a cycle ahead so that the tag read enable comes from registers (run record *Macro power on release 1.3's layout*, review row WR-28). Commits eab2a9c and ffd5c2b mend the three faults of release 1.6 (run record *RTL faults of release 1.6*).
 
 Open:
 
-- Nothing of the specification's targets or of the sign-off command is open on release 1.6's layout, and `signoff/pending` is empty. The items below are weaknesses and traces left for later releases.
-- The latest clk_ck sink (`dfi_tx.line_data[141]_reg`) is 9.9 ps past the divided clocks' latest at SS. Traced on release 1.5's layout (run record *Clock traces on release 1.5's layout*): half of the swing against the estimate comes from the tree stage's clock wire model, which read the long clock nets of the estimate's latest clk_h path at 62.5 ps against 40.5 ps extracted, and half from one balancing pad net routed 61.8 um round a line macro for 35.7 um between its pins. Both changes proposed there are for a later release. The plan's rule on such sinks protects no path, so the figure has no limit.
-- The balancing delay cells rose from 181 (release 1.4) to 243, traced to the whole-step padding: the clk_ck branch's finer cell moved every clk_ck subtree against the step and shortened the step, which pushed pads from a few upper drivers to many leaves (6.5 um2, run record *Clock traces on release 1.5's layout*). A change to the padding is proposed there, not made.
+- Nothing of the specification's targets or of the sign-off command is open on release 1.7's layout, and `signoff/pending` is empty. The items below are weaknesses and traces left for later releases.
+- The latest clk_ck sink is past the divided clocks' latest at SS (`dfi_tx.line_data[61]_reg`, 5.6 ps, in release 1.7; 9.9 ps in release 1.6). Traced on release 1.5's layout (run record *Clock traces on release 1.5's layout*): half of the swing against the estimate comes from the tree stage's clock wire model, which read the long clock nets of the estimate's latest clk_h path at 62.5 ps against 40.5 ps extracted, and half from one balancing pad net routed 61.8 um round a line macro for 35.7 um between its pins. Both changes proposed there are for a later release. The plan's rule on such sinks protects no path, so the figure has no limit.
+- The balancing delay cells rose from 181 (release 1.4) to 243 (241 in release 1.7), traced to the whole-step padding: the clk_ck branch's finer cell moved every clk_ck subtree against the step and shortened the step, which pushed pads from a few upper drivers to many leaves (6.5 um2, run record *Clock traces on release 1.5's layout*). A change to the padding is proposed there, not made.
 - The fit rounds act on the lowest delay or macro buffer above a late sink only, and a macro buffer at its largest size stops them (release 1.3's latest clk_ck sink).
-- Hold cells by class are traced to their stages and ports (`make hold-trace`); why the tree stage's register session at FF needed 221 cells in release 1.5 against 335 in release 1.4, and why release 1.4's shift-mode session needed a second cell on seven input ports, was not traced to the paths' timing.
-- The ECO's detailed route passes the whole die (1,039 nets, 2,239 s for the ECO stage): this OpenROAD's detailed router takes no net list or area, and its first passes build a worker on every tile.
+- Hold cells by class are traced to their stages and ports (`make hold-trace`); why the tree stage's register session at FF needed 483 cells in release 1.7, 221 in release 1.5 and 335 in release 1.4, and why release 1.4's shift-mode session needed a second cell on seven input ports, was not traced to the paths' timing.
+- The ECO's detailed route passes the whole die (1,112 nets, 2,737 s for the ECO stage in release 1.7): this OpenROAD's detailed router takes no net list or area, and its first passes build a worker on every tile.
 - One mutant survives: an inverted fill choice in drain whose two outcomes look the same at the ports. Three proof attempts stand (`make mutant-proof`): a whole-block shadow proof (undecided), a step lemma (proved), and the premise lemma split into nine invariant groups, of which the premise and six groups are proved and the retire-queue and age-order groups are undecided after 600 s each.
 - The tree stage's fit sessions also run after a pass whose splits make the next pass rebalance from scratch, which discards their delay-buffer edits (about 2 minutes a pass).
 - The tree stage's log counts of hold cells ("Inserted 3 hold buffers" for the port session) do not match the cells that the session adds (512 by `make hold-trace`); the records use the trace.
 - Two makes on one build folder race on the stage stamps: in the release run of release 1.6, `make views` started beside `make signoff-faults` stopped after 1 s on a temporary stamp file that the other make had removed. Run such targets one after the other.
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
+- The bench's model accepts either value of `STATUS.MERGE_TIMEOUT` within 24 cycles of the limit, and only the `merge` run's case at 0xFFFF checks the boundary exactly. Stray marked beats are tested only with the block idle after a reset.
+- Only the head of the merge queue is timed, so a merge read behind a head that is still outstanding more than 131,072 cycles after its notice reads its own wait modulo 2^17 once it becomes the head, and its flag can come late, or not at all if `STATUS.MERGE_TIMEOUT` was cleared in between. No test reaches it (it needs a PHY silent for about 123 us).
+- The register port's testbench deposits the split state that a fall of `rst_n` at a clk_cfg edge can leave and models no path delays or metastability (run record *RTL faults of release 1.6*). `cfg_rst_n` is not swept by it.
+- The bench's scheduler does not keep the rule that no lookup of a line is presented while the line's write notice is offered and not taken (*Write data buffer interface*, Rules for the scheduler and the PHY).
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
-`make signoff-faults` on the release 1.6 layout caught all 12 faults, the clock report's new margin and clk_ck branch-and-tree faults among them.
+`make signoff-faults` on the release 1.7 layout caught all 14 faults, the register port testbench's two faults among them.
 
 The block is flat, so there is no flat-timing script across levels.
 
@@ -111,7 +117,7 @@ The test command is `bash .ci/run`. It installs what it needs, then runs `make c
 
 Each stage restarts only when the content of its inputs changes. `build/` holds every output and is never committed.
 
-A release run needs about 30 GB of memory: on release 1.6 the machine peaked at 29.9 GB in use during the sign-off command, whose processes took 29.2 GB together, 6.49 GB of it in the Yosys process of its proof against the RTL. Never run two sign-off runs side by side on a 47 GB machine (a `make signoff` and a `signoff run --release`, say): in release 1.5 the kernel's out-of-memory killer ended the proof against the RTL. Start `signoff run --release` once `make signoff` has ended.
+A release run needs about 30 GB of memory: on release 1.6 the machine peaked at 29.9 GB in use during the sign-off command, whose processes took 29.2 GB together, 6.49 GB of it in the Yosys process of its proof against the RTL, and on release 1.7 at 33.3 GB with `make hold-trace` beside the command. Never run two sign-off runs side by side on a 47 GB machine (a `make signoff` and a `signoff run --release`, say): in release 1.5 the kernel's out-of-memory killer ended the proof against the RTL. Start `signoff run --release` once `make signoff` has ended.
 
 The project needs these installed tools: `signoff` (the sign-off command, which is the only sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and for `make model` the Debian package rumur. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
