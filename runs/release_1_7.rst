@@ -4,7 +4,7 @@ Release run (release 1.7)
 
 Release 1.7 lays out the RTL of commits eab2a9c and ffd5c2b, which mend three faults of release 1.6 (run record *RTL faults of release 1.6*): the merge-timeout time base, the count of corrected words of discarded beats, and the register port's completion across a fall of ``rst_n``. The flow, the constraints and the limits are release 1.6's. The RTL change is a full new run, not an ECO: the release 1.6 build was not kept on this machine, so an ECO would first have had to rebuild that layout, which takes as long as a new run.
 
-The layout was built in a fresh clone of commit ffd5c2b with an empty build folder, by ``make build/wdb/6_final.gds FLOW_THREADS=12`` on cores 0 to 11. It started at 20:18 UTC on 27 December 2026 and ended 10,052 s later. The clone was then moved to commit 758d538, which adds the tests, the register port's reset testbench with its own check and faults, and the documents, and changes nothing that a layout stage reads. ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`` there found every stage up to date (no stage ran again) and ran the sign-off command and the own checks (1,628 s). Beside the layout, the testbench's new tests, the register port's testbench and one CI run in a clean clone (cores 12 to 14) ran while the layout was placed and routed. During the first five minutes of the sign-off command, ``make picture`` and ``make hold-trace`` ran on cores 12 to 14.
+The layout was built in a fresh clone of commit ffd5c2b with an empty build folder, by ``make build/wdb/6_final.gds FLOW_THREADS=12`` on cores 0 to 11. It started at 20:18 UTC on 27 December 2026 and ended 10,052 s later. The clone was then moved to commit 758d538, which adds the tests, the register port's reset testbench with its own check and faults, and the documents, and changes nothing that a layout stage reads. ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`` there found every stage up to date (no stage ran again) and ran the sign-off command and the own checks (1,628 s). A first layout run from commit eab2a9c was stopped in the tree stage once the register port's testbench had shown the read-data hazard that ffd5c2b mends, and the run above started again from an empty build folder. Beside it ran the simulations of the new tests (not pinned to cores) and one CI run in a clean clone on cores 12 to 14. At the pinned thread count the layout does not depend on that. During the first five minutes of the sign-off command, ``make picture`` and ``make hold-trace`` ran on cores 12 to 14.
 
 The sign-off command gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), timing in both modes at every corner among them (setup +15.6 ps, hold +4.9 ps), its proof against the RTL (7 of 7 items) and the gate-level runs of the bench with the new tests (24 of 24). Every own check of ``make signoff`` passed, the new ``reg_port_reset`` among them, and ``make signoff`` exited with status 0. Release 1.7 is **signed off**: the sign-off command passes in both modes and every own check passes.
 
