@@ -57,6 +57,9 @@ export CTS_BRANCH_LIMIT        ?= 99
 export CTS_FIT_SIZES           ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_FIT_TOLERANCE       ?= 1
 export CTS_BALANCE_PASSES      ?= 4
+# Further passes while a tree ends more than half a step late, up to this
+# count in all
+export CTS_BALANCE_PASSES_MAX  ?= 8
 # Farthest a register, gate or macro may lie from its clock driver after the
 # repairs, in um
 export CTS_LEAF_REACH          ?= 25

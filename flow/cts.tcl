@@ -55,14 +55,20 @@ if {![info exists ::env(CTS_STEP)]} {
   # Balance in passes. The first pass aims at the latest sink of the three
   # trees. Each delay buffer takes its pin off the net above it, so the
   # padded nets are lighter, and only the nets still too slow are split
-  # then. Each pass then measures how deep the padded trees are, and where
-  # the target lies half a step or more past that, or a net was split, the
-  # next pass removes the delay buffers and balances again to that depth.
+  # then. Each pass then measures how deep the padded trees are without
+  # their delay buffers. Where the target lies half a step or more past that
+  # depth, a net was split, or the fit rounds left a tree late, the next pass
+  # removes the delay buffers and balances again to that depth.
   # A pass that aims lower pads less, which can leave another net too slow.
+  # A net split after the padding puts a stage in front of sinks that may
+  # have no delay buffer above them, which the fit rounds then cannot bring
+  # back. Passes past CTS_BALANCE_PASSES therefore run while a tree ends
+  # more than half a step late, up to CTS_BALANCE_PASSES_MAX in all.
   set cap ""
   set depths ""
   set step ""
-  for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
+  set passes $::env(CTS_BALANCE_PASSES)
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set balance [list CTS_PASS=$pass CTS_CAP=$cap]
     for {set round 0} {$round < 8} {incr round} {
       set added [dict get [tree_session root {*}$balance CTS_ROUND=$round CTS_DEPTHS=$depths CTS_STEP_PS=$step] added]
@@ -83,18 +89,32 @@ if {![info exists ::env(CTS_STEP)]} {
     }
     tree_session resize
     set split [split_rounds $::env(CTS_SPLIT_SLEW) $::env(CTS_SPLIT_LEAF_SLEW)]
-    for {set round 0} {$round < 4} {incr round} {
-      if {[dict get [tree_session fit CTS_ROUND=$round CTS_TARGET=$target] changed] == 0} {
+    set fit [dict create changed 1]
+    for {set round 0} {$round < 4 && [dict get $fit changed] > 0} {incr round} {
+      set fit [tree_session fit CTS_ROUND=$round CTS_TARGET=$target CTS_FIT_EDIT=1]
+    }
+
+    # Measure the trees as the last fit round left them
+    if {[dict get $fit changed] > 0} {
+      set fit [tree_session fit CTS_ROUND=$round CTS_TARGET=$target CTS_FIT_EDIT=0]
+    }
+    set late [dict get $fit late]
+    if {$pass == $passes - 1} {
+      if {[llength $late] > 0 && $passes < $::env(CTS_BALANCE_PASSES_MAX)} {
+        puts "Balance: [join $late {, }] late after pass $pass, one more pass"
+        incr passes
+      } else {
+        if {$split > 0} {
+          puts "Balance: $split nets split in the last pass, a stage late"
+        }
+        if {[llength $late] > 0} {
+          puts "Balance: [join $late {, }] still late after $passes passes"
+        }
         break
       }
     }
-    if {$pass == $::env(CTS_BALANCE_PASSES) - 1} {
-      if {$split > 0} {
-        puts "Balance: $split nets split in the last pass, a stage late"
-      }
-      break
-    }
-    set result [tree_session depth CTS_TARGET=$target CTS_FORCE=[expr {$split > 0}]]
+    set force [expr {$split > 0 || [llength $late] > 0}]
+    set result [tree_session depth CTS_TARGET=$target CTS_FORCE=$force]
     if {![dict get $result removed]} {
       break
     }
@@ -1046,7 +1066,10 @@ fit {
 # entries.state[719]_reg 10.5 ps past the target. Each round takes the
 # lowest delay or macro buffer above every sink past its limit, and moves it
 # to the next faster size, or takes a delay buffer out at the fastest. No
-# clk_ck sink may pass the divided clocks' latest sink.
+# clk_ck sink may pass the divided clocks' latest sink. A session with
+# CTS_FIT_EDIT at 0 only measures. Either way the result names each tree
+# whose latest sink lies more than half a step past its limit, which the
+# next balance pass takes up.
 proc is_sink {inst output} {
   return [expr {[[$inst getMaster] isBlock] || $output eq "NULL" ||
     ([is_register $inst] && [$output getSigType] ne "CLOCK")}]
@@ -1071,7 +1094,27 @@ proc late_pads {net limit} {
   return $found
 }
 
+# The nearest delay buffer above a cell, or an empty string
+proc pad_above {inst} {
+  while {true} {
+    set input [lindex [clock_inputs $inst] 0]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_pad_* [$inst getName]]} {
+      return $inst
+    }
+  }
+}
+
 set target $::env(CTS_TARGET)
+set edit $::env(CTS_FIT_EDIT)
+set late {}
 set divided [expr {max([latest_below [dict get $roots clk_h]], [latest_below [dict get $roots clk_q]])}]
 set resized 0
 set removed 0
@@ -1081,6 +1124,12 @@ dict for {clock net} $roots {
   set pads [late_pads $net [expr {$limit + $::env(CTS_FIT_TOLERANCE)}]]
   puts [format "Fit round %d: %s latest %.1f ps, limit %.1f ps, %d delay buffers past it" \
     $::env(CTS_ROUND) $clock $latest $limit [llength $pads]]
+  if {$latest - $limit > [delay_step] / 2.0 + $::env(CTS_FIT_TOLERANCE)} {
+    lappend late $clock
+  }
+  if {!$edit} {
+    continue
+  }
   # Take a delay step off the root of a tree whose late sinks have no delay
   # or macro buffer above them. In the first trial of macro gates one
   # clk_q register, left far from its leaf with a leaf buffer of its own,
@@ -1095,7 +1144,19 @@ dict for {clock net} $roots {
     incr removed
     continue
   }
+  # Hand the turn of a macro buffer at its largest size to the nearest
+  # delay buffer above it
+  set done {}
   foreach inst $pads {
+    set sizes $::env(CTS_MACRO_BUFFER_SIZES)
+    if {[string match clock_macro_* [$inst getName]] &&
+        [[$inst getMaster] getName] eq [lindex $sizes end]} {
+      set inst [pad_above $inst]
+    }
+    if {$inst eq "" || $inst in $done} {
+      continue
+    }
+    lappend done $inst
     set sizes $::env(CTS_FIT_SIZES)
     if {[string match clock_macro_* [$inst getName]]} {
       set sizes $::env(CTS_MACRO_BUFFER_SIZES)
@@ -1112,6 +1173,7 @@ dict for {clock net} $roots {
 }
 puts "Fit round $::env(CTS_ROUND): $resized delay buffers resized, $removed removed"
 dict set result changed [expr {$resized + $removed}]
+dict set result late $late
 end_session
 }
 
