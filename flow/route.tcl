@@ -91,9 +91,20 @@ if {$::env(ROUTE_STEP) eq "global"} {
     legalize -retry
     global_connect
     file delete $congestion
-    global_route -end_incremental -verbose -congestion_report_file $congestion
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion
     set overflow [overflow_in $congestion]
     puts "Global route after repair: overflow $overflow"
+
+    # Route every net again where the incremental route leaves overflow,
+    # since it reroutes only the nets that the repair touched
+    if {$overflow > $::env(ROUTE_ALLOWED_OVERFLOW)} {
+      file delete $congestion
+      global_route -allow_congestion -verbose \
+        -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+        -congestion_report_file $congestion
+      set overflow [overflow_in $congestion]
+      puts "Global route of every net after repair: overflow $overflow"
+    }
     estimate_parasitics -global_routing
   }
 
