@@ -9,17 +9,17 @@ source [file dirname [info script]]/../scripts/timing_session.tcl
 set ::clock_tree_built 1
 set_dont_use $::env(PLACE_DONT_USE)
 
-# Sum the overflow of the congested cells in a global route report
-proc overflow_in {report} {
-  set total 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-      incr total $count
-    }
-    close $channel
+# Route globally and return the overflow from the router's last congestion
+# table. The report file is no measure: the incremental route writes none.
+proc route_globally {args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set log [utl::teeStringEnd]
+  set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log]
+  if {[llength $rows] == 0} {
+    utl::error FLW 65 "global_route printed no congestion table"
   }
-  return $total
+  return [lindex $rows end]
 }
 
 # Write the die, the macros, the routing layers and the route guides for
@@ -70,10 +70,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Route and keep a congestion map
   set congestion $reports/6_1_groute_congestion.rpt
   file delete $congestion
-  global_route -allow_congestion -verbose \
+  set overflow [route_globally -allow_congestion -verbose \
     -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-    -congestion_report_file $congestion
-  set overflow [overflow_in $congestion]
+    -congestion_report_file $congestion]
   puts "Global route: overflow $overflow"
   estimate_parasitics -global_routing
   report_stage 6_1_groute_before_repair
@@ -91,18 +90,17 @@ if {$::env(ROUTE_STEP) eq "global"} {
     legalize -retry
     global_connect
     file delete $congestion
-    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion
-    set overflow [overflow_in $congestion]
+    set overflow [route_globally -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $congestion]
     puts "Global route after repair: overflow $overflow"
 
     # Route every net again where the incremental route leaves overflow,
     # since it reroutes only the nets that the repair touched
     if {$overflow > $::env(ROUTE_ALLOWED_OVERFLOW)} {
       file delete $congestion
-      global_route -allow_congestion -verbose \
+      set overflow [route_globally -allow_congestion -verbose \
         -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-        -congestion_report_file $congestion
-      set overflow [overflow_in $congestion]
+        -congestion_report_file $congestion]
       puts "Global route of every net after repair: overflow $overflow"
     }
     estimate_parasitics -global_routing
