@@ -27,7 +27,7 @@ PLACE_VARS     := $(sort $(filter PLACE_%,$(.VARIABLES)) FLOW_VT FLOW_FREE_PORTS
 SYNTH_FILES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.v flow/synth.tcl))
 
 .PHONY: all ci synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault picture model bench \
-	reg-port-reset views signoff clean-flow FORCE
+	reg-port-reset cfg-handshake views signoff clean-flow FORCE
 
 all: place
 
@@ -150,6 +150,13 @@ REG_PORT_RESET_WORK ?= $(BUILD)/reg_port_reset
 reg-port-reset:
 	REG_PORT_RESET_WORK=$(REG_PORT_RESET_WORK) scripts/reg_port_reset.sh
 
+# Register port handshake at the ports of wdb, with the request held after
+# its acknowledge: the extra bench of the sign-off configuration, alone
+CFG_HANDSHAKE_WORK ?= $(BUILD)/cfg_handshake
+
+cfg-handshake:
+	CFG_HANDSHAKE_WORK=$(CFG_HANDSHAKE_WORK) scripts/cfg_handshake.sh
+
 # Proof that drain's inverted fill choice changes no port, outside CI: the
 # entries step with a shadow state, then the premise that a judged return
 # names a lone MERGE_WAIT entry, each with its deliberate fault. The premise
@@ -261,7 +268,8 @@ SIGNOFF_SETTINGS := FLOW_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS
 SIGNOFF_OPENROAD := FLOW_THREADS=$(SIGNOFF_THREADS) openroad -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)
 
 .PHONY: signoff signoff-scripts clock-pairs clock-slew signoff-faults clock-report-margin-fault clock-report-branch-fault clock-pairs-fault clock-slew-fault clock-census-fault \
-	macro-power-fault scan-shift-fault four-state-fault reg-port-reset-fault reg-port-reload-fault slvt-share-fault outline-fault check-floorplan-routed-fault macro-power hold-trace \
+	macro-power-fault scan-shift-fault four-state-fault reg-port-reset-fault reg-port-reload-fault cfg-handshake-fault slvt-share-fault outline-fault check-floorplan-routed-fault \
+	macro-power hold-trace \
 	clock-subtree
 
 signoff: $(BUILD)/6_final.gds
@@ -317,7 +325,7 @@ clock-slew:
 # The clock report's fault target stands with the clock tree stages.
 FAULTS := $(BUILD)/faults
 SIGNOFF_FAULTS := clock-report-fault clock-report-margin-fault clock-report-branch-fault clock-pairs-fault clock-slew-fault clock-census-fault macro-power-fault scan-shift-fault four-state-fault slvt-share-fault \
-	outline-fault check-floorplan-routed-fault reg-port-reset-fault reg-port-reload-fault
+	outline-fault check-floorplan-routed-fault reg-port-reset-fault reg-port-reload-fault cfg-handshake-fault
 
 signoff-faults:
 	@mkdir -p $(FAULTS)
@@ -430,6 +438,12 @@ reg-port-reload-fault:
 	@mkdir -p $(FAULTS)/reg_port_reload
 	$(call expect_failure,reg_port_reset,REG_PORT_RESET_WORK=$(FAULTS)/reg_port_reload/work \
 	  scripts/reg_port_reset.sh tests/cases/faults/reg_port_read_reload.patch,$(FAULTS)/reg_port_reload/report.log,read of TWTR acknowledged at clk_cfg edge [12] after the fall)
+
+# cfg_ack dropped one edge after it rises, whatever cfg_req does
+cfg-handshake-fault:
+	@mkdir -p $(FAULTS)/cfg_handshake
+	$(call expect_failure,cfg_handshake,CFG_HANDSHAKE_WORK=$(FAULTS)/cfg_handshake/work \
+	  scripts/cfg_handshake.sh tests/cases/faults/reg_port_early_ack_fall.patch,$(FAULTS)/cfg_handshake/report.log,cfg_ack fell at an edge at which cfg_req is sampled high)
 
 # A third of the logic cells moved to SLVT
 slvt-share-fault:

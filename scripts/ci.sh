@@ -28,6 +28,9 @@ step function signoff run signoff/wdb.toml --only lock,design,bench,coverage,mut
 # Reset the register port in every phase of an access
 step reg-port-reset make reg-port-reset REG_PORT_RESET_WORK=build/ci/reg_port_reset
 
+# Run the register port's handshake with the request held after its acknowledge
+step cfg-handshake make cfg-handshake CFG_HANDSHAKE_WORK=build/ci/cfg_handshake
+
 # Run the flow through global placement with its floorplan check
 step flow make ci-flow
 

@@ -116,6 +116,10 @@ reg_port_reset() {
   REG_PORT_RESET_WORK=$work/reg_port_reset timeout $limit scripts/reg_port_reset.sh
 }
 
+cfg_handshake() {
+  CFG_HANDSHAKE_WORK=$work/cfg_handshake timeout $limit scripts/cfg_handshake.sh
+}
+
 # Run the sign-off command on the whole design. Only SIGNOFF PASS passes.
 signoff_command() {
   command -v signoff > /dev/null || { echo "signoff: the signoff command is not on PATH"; return 1; }
@@ -129,7 +133,7 @@ signoff_command() {
 }
 
 start=$(date +%s)
-checks="clock_report clock_slew clock_pairs clock_census scan_shift four_state reg_port_reset slvt_share outline check_floorplan macro_power"
+checks="clock_report clock_slew clock_pairs clock_census scan_shift four_state reg_port_reset cfg_handshake slvt_share outline check_floorplan macro_power"
 names=$checks
 
 # Run the command first, alone, since it loads the machine

@@ -31,6 +31,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds the test inputs low"
 
+# The register port's four-phase handshake at the ports, with the request
+# held for several edges after its acknowledge (scripts/cfg_handshake.sh runs
+# it alone, and on a planted fault)
+[[extra_bench]]
+top = "wdb_cfg_handshake_tb"
+files = ["tests/wdb_cfg_handshake_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Register port bits that no register uses
 [[allow]]
 what = "constant_output"
