@@ -644,6 +644,9 @@ Each counterexample comes from a deliberate fault, kept as a patch, and shows a 
    * - Register completion decoded from an asynchronously cleared term
      - ``rst_n`` falling at a clk_cfg edge splits the request and acknowledge flops, so an acknowledged access is performed again or ``cfg_ack`` rises with no request
      - Register-port unit testbench (``make reg-port-reset``), which deposits the split state
+   * - Register acknowledge dropped one edge after it rises
+     - ``cfg_ack`` falls while ``cfg_req`` is high, and a request held past that edge is performed and acknowledged again
+     - Register port handshake bench (``make cfg-handshake``), which holds ``cfg_req`` up to six edges after ``cfg_ack``
 
 Reference model and testbench
 -----------------------------
@@ -677,9 +680,11 @@ A transaction-level reference model follows this specification and the interface
    * - ``random``
      - Random traffic on every port against the model
 
+A second bench of the same top, ``wdb_cfg_handshake_tb``, drives the register port alone, with no traffic, in three runs at three phases of clk_cfg. Its requester holds ``cfg_req`` for 0 to 6 edges after it sees ``cfg_ack`` and raises the next request 0 to 4 edges after ``cfg_ack`` is low. At every clk_cfg edge it checks that ``cfg_ack`` rises at the third or fourth edge after the request and once for it, falls only at an edge at which ``cfg_req`` is sampled low and no later than the third edge after that, and that ``cfg_rdata`` holds the register's value while ``cfg_ack`` is high. The sign-off command's coverage and mutants checks run it as the configuration's extra bench, and ``make cfg-handshake`` runs it alone.
+
 Sign-off
 --------
 
-Sign-off is ``signoff run signoff/wdb.toml``, in both modes at the slow and fast corners. The project's own scripts measure what that command doesn't: skew and insertion delay, the per-pair arrival spread of clk_ck, clk_h and clk_q at both corners (within 80 ps), the SLVT share, the starting utilization and outline, clock slew wherever the constraints limit it, a scan shift through every chain, a four-state simulation in which no control output is unknown after reset, and a unit testbench of the register port that lets ``rst_n`` fall in every phase of an access. The block is flat, so no timing across levels is needed.
+Sign-off is ``signoff run signoff/wdb.toml``, in both modes at the slow and fast corners. The project's own scripts measure what that command doesn't: skew and insertion delay, the per-pair arrival spread of clk_ck, clk_h and clk_q at both corners (within 80 ps), the SLVT share, the starting utilization and outline, clock slew wherever the constraints limit it, a scan shift through every chain, a four-state simulation in which no control output is unknown after reset, a unit testbench of the register port that lets ``rst_n`` fall in every phase of an access, and the register port's handshake at the block's ports with the request held after its acknowledge. The block is flat, so no timing across levels is needed.
 
 The RTL is frozen at commit b256afa, after the first routed layout and its sign-off run. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. Commit 7b449bf declares ``drain.stage_valid`` as a packed vector, because synthesis numbered the flops of the unpacked array from its last element and the proof against the RTL paired them end for end, with the function unchanged. Commits eab2a9c and ffd5c2b mend three faults of release 1.6, in the merge-timeout time base, in the count of corrected words and in the register port's completion across a fall of ``rst_n`` (run record *RTL faults of release 1.6*). Commit 55f584a times every outstanding merge read from its own notice, where release 1.7 timed only the head of the merge queue (run record *RTL fault of release 1.7*).

@@ -427,3 +427,13 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - 0 router violations, deck passes
      - 6,985
      - *Release run (release 1.8)*
+   * - Register port handshake at the ports: handshake bench, its fault, altered copies, CI
+     - 3f88c5b
+     - RTL simulation, CI through global placement
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - *Register port handshake at the ports*

@@ -41,7 +41,8 @@ Figures come from the release run of release 1.8 (layout from commit 331e157, `m
 | Scan shift through all 8 chains | flushes | pass on the final netlist | own check, release 1.8 |
 | Four-state reset simulation | no control output unknown | pass | own check, release 1.8 |
 | Register port with `rst_n` falling in every phase of an access | each access acknowledged once or served after the release | pass | own check, release 1.8 |
-| Coverage | 90% of lines and branches | 97.7% and 98.3% | signoff, release 1.8; CI |
+| Register port handshake at the ports, `cfg_req` held after `cfg_ack` | `cfg_ack` rises at the third or fourth clk_cfg edge, once a request, and falls only with `cfg_req` low, within three edges (interface) | pass, 3 runs of about 200 accesses on the RTL | `make cfg-handshake` at commit 3f88c5b; not run in release 1.8 |
+| Coverage | 90% of lines and branches | 97.7% and 98.3% by the sign-off bench; 99.8% and 99.3% with the handshake bench | signoff, release 1.8; CI; `signoff run --only` at commit 3f88c5b |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff, release 1.8; CI |
 | Power | reported | 86.0 mW on the workload at TT (190.0 in release 1.3): clock cells 5.66, registers 9.48, logic 6.00, macros 64.88, of which 22.67 on their clock pins and 39.20 the specification's added macro power | signoff and `make macro-power`, release 1.8 |
 
@@ -51,7 +52,7 @@ Closed:
 
 - The specification (*Write data buffer specification*, with its Pipeline section), the interface (*Write data buffer interface*), the review table (*Design review*) and the *Integration notes*.
 - The entry protocol is model-checked in Murphi (`make model`), and each of eight deliberate protocol bugs gives a counterexample.
-- The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck. The register port has a unit testbench of its own (`make reg-port-reset`) that lets `rst_n` fall in every phase of an access.
+- The RTL at 8 ways with all 22 macros, and a self-checking testbench of 12 runs that passes on the RTL and on the synthesized and final netlists. A test-mode reset release shows every divided domain clocked by clk_ck. The register port has a unit testbench of its own (`make reg-port-reset`) that lets `rst_n` fall in every phase of an access, and a second bench of the whole block (`make cfg-handshake`, `tests/wdb_cfg_handshake_tb.sv`) drives its four-phase handshake at the ports with `cfg_req` held for up to six edges after `cfg_ack`, checking at every clk_cfg edge when `cfg_ack` rises and falls and what `cfg_rdata` holds (run record *Register port handshake at the ports*).
 - The three faults of release 1.6's RTL (run record *RTL faults of release 1.6*): a merge read waiting across a wrap of the time base set `STATUS.MERGE_TIMEOUT`, a discarded stray beat counted in `ECC_CORRECTED`, and a fall of `rst_n` at a clk_cfg edge could split the register port's handshake. Each is mended at its cause, and each has a test that fails on the release 1.6 RTL (the `merge` and `ecc` runs, and the register port's testbench).
 - The fault of release 1.7's RTL (run record *RTL fault of release 1.7*): only the head of the merge queue was timed, so a merge read behind a held one was flagged late, or never after a wait past 131,072 cycles. Every outstanding merge read is now timed from its own notice (commit 55f584a), and the `ecc` run's merge-timeout-behind check fails on the release 1.7 RTL. Release 1.8 is its layout.
 - The flow from RTL to GDS as one `make signoff`, with an ECO stage on the routed layout that times the extracted wires against the port budgets as sign-off does, repairs shift-mode hold and then functional setup and hold, a stage after it that repairs slew on the extracted wires by threshold-voltage swaps, which move no wire (release 1.8), and the hand-off views (`make views`), built from the release layout.
@@ -85,16 +86,18 @@ Open:
 - The pipeline model leaves out the skid register and lookups at consecutive clk_q edges.
 - The bench's model accepts either value of `STATUS.MERGE_TIMEOUT` within 24 cycles of the limit, and only the directed cases at the ends of the `merge` and `ecc` runs check it exactly (the limit at 0xFFFF, and reads behind a held one). No case has more than two merge reads outstanding with one late. Stray marked beats are tested only with the block idle after a reset.
 - The register port's testbench deposits the split state that a fall of `rst_n` at a clk_cfg edge can leave and models no path delays or metastability (run record *RTL faults of release 1.6*). `cfg_rst_n` is not swept by it.
+- The handshake bench runs on the RTL only, with no traffic and no reset during its accesses, and its requester changes its outputs only at falling edges of clk_cfg. The fall of the acknowledge waits for the clk_ck acknowledge to fall (`!ack_seen`), and no output can show that guard at the specification's clocks, so no bench tests it (run record *Register port handshake at the ports*).
+- No bench drains a line at a `WRLAT` whose delay select in `wdb_dfi_tx` is 1 or 3: the sign-off bench never reaches those 20 lines, and the handshake bench reaches them with no traffic, so DFI write timing at those `WRLAT` values is not checked.
 - The bench's scheduler does not keep the rule that no lookup of a line is presented while the line's write notice is offered and not taken (*Write data buffer interface*, Rules for the scheduler and the PHY).
 - A write notice taken just before `rst_n` loses its data phase, and a front end that writes one line at every clk_h edge can keep a lookup retrying. The specification places both on the controller (review rows WR-23 and WR-24).
 
-`make signoff-faults` on the release 1.7 layout caught all 14 faults, the register port testbench's two faults among them. On the release 1.8 layout it reported all 14 caught, but the clock report already fails there without a fault, so its three faults show nothing on that layout (run record *Release run (release 1.8)*).
+`make signoff-faults` on the release 1.7 layout caught all 14 faults, the register port testbench's two faults among them. On the release 1.8 layout it reported all 14 caught, but the clock report already fails there without a fault, so its three faults show nothing on that layout (run record *Release run (release 1.8)*). It now has 15 faults: the handshake bench's fault (`cfg-handshake-fault`, the acknowledge dropped one edge after it rises) was caught when run alone at commit 3f88c5b, and the whole set has not run since, because no routed layout is on this machine.
 
 The block is flat, so there is no flat-timing script across levels.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It installs what it needs, then runs `make ci`: `signoff run signoff/wdb.toml --only lock,design,bench,mutants,coverage`, the register port's reset testbench, the flow through global placement with its own stage checks, `signoff run --early` on the placed database, and the floorplan and scan check.
+The test command is `bash .ci/run`. It installs what it needs, then runs `make ci`: `signoff run signoff/wdb.toml --only lock,design,bench,mutants,coverage`, the register port's reset testbench, its handshake bench, the flow through global placement with its own stage checks, `signoff run --early` on the placed database, and the floorplan and scan check.
 
 | Target | What it does |
 |---|---|
@@ -104,6 +107,7 @@ The test command is `bash .ci/run`. It installs what it needs, then runs `make c
 | `make model` | The Murphi protocol models (outside CI, needs the rumur package) |
 | `make bench` | The testbench under `signoff` |
 | `make reg-port-reset` | A unit testbench of the register port with `rst_n` falling in every phase of an access (an own check of `make signoff` and a CI step) |
+| `make cfg-handshake` | The register port's handshake at the block's ports with `cfg_req` held after `cfg_ack`, the sign-off configuration's extra bench run alone on the RTL (an own check of `make signoff` and a CI step) |
 | `make cts hold shift-hold global-route route` | Clock trees with the scan chains reordered along them, functional and shift-mode hold repair, global and detailed routing |
 | `make eco eco-slew finish` | Repair on the extracted routed layout and incremental routing, slew repair on its extracted wires by threshold-voltage swaps, then fill and GDS |
 | `make views` | The hand-off views in `build/wdb/views`: GDS, netlists, LEF abstract, Liberty at SS, TT and FF, SPEF, and per-mode SDC at the block's pins and for flat timing |
