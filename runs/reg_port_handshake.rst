@@ -73,6 +73,8 @@ The last change lets ``cfg_ack`` fall before the clk_ck acknowledge has, so that
 
 With the extra bench, the coverage check reaches 974 of 976 lines (99.8%) and 407 of 410 branches (99.3%); the sign-off bench alone, which is what binds at a release, reaches 97.7% and 98.3% as before. The 20 lines that only the handshake bench reaches are the WRLAT delay selects 1 and 3 of ``wdb_dfi_tx`` (lines 189 to 194, 203 to 208, 228 to 231 and 238 to 241), reached because it writes ``WRLAT`` values that the sign-off bench never drains a line at; with no traffic, nothing is checked there. The mutants check catches 29 of 30 over all modules and 20 of 20 in control logic, the same with the sign-off bench alone; drain's inverted fill choice is the one survivor, as before, and the line-135 fault was not among the mutants drawn. These figures are from ``signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants`` at commit 3f88c5b (4 min 39 s).
 
+CI (``bash .ci/run`` in a clean clone of commit 3f88c5b with an empty home folder) passed in 712 s: the sign-off command's lock, design, bench, coverage and mutants checks (293 s), the reset testbench (9 s), the handshake bench (40 s), the flow through global placement (281 s) and ``signoff run --early`` (89 s).
+
 What it does not cover
 ======================
 
