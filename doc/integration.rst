@@ -16,7 +16,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the chip's ``clk_ck`` tree so that the edge reaches each instance's ``clk_ck`` pin earlier than the neighbouring registers by the block's own mean latency, so that the registers on both sides of every port see the same mean arrival. The Liberty models carry that latency in every ``clk_ck`` arc, so chip-level timing with them shows any error in that balance as slack. The clk_h and clk_q ports need no tree of their own at the chip, because each block balances its divided trees to its ``clk_ck`` tree. Inside this block, the sinks that exchange data between ``clk_ck`` and a divided clock must lie within 80 ps of each other, which the clock-pair report of every sign-off run checks.
 
-The mean latency was measured by ``make views`` on the layout of the present RTL (release 1.8, commit a8663de, not signed off), with extracted parasitics and one corner in each session. On release 1.7's signed-off layout it was 313.5, 310.5 and 300.0 ps at SS for ``clk_ck``, clk_h and clk_q.
+The mean latency was measured by ``make views`` on release 1.9's signed-off layout (run record *Release run (release 1.9)*), with extracted parasitics and one corner in each session.
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +27,21 @@ The mean latency was measured by ``make views`` on the layout of the present RTL
      - TT
      - FF
    * - ``clk_ck``
-     - 319.3 ps
-     - 248.8 ps
-     - 210.9 ps
+     - 308.9 ps
+     - 239.8 ps
+     - 202.8 ps
    * - clk_h
-     - 309.8 ps
-     - 238.8 ps
-     - 200.5 ps
+     - 307.6 ps
+     - 237.1 ps
+     - 199.1 ps
    * - clk_q
-     - 309.6 ps
-     - 241.2 ps
-     - 204.1 ps
+     - 308.7 ps
+     - 240.4 ps
+     - 203.2 ps
    * - ``clk_cfg``
-     - 39.2 ps
-     - 32.0 ps
-     - 28.2 ps
+     - 39.0 ps
+     - 31.9 ps
+     - 28.0 ps
 
 Resets
 ======
@@ -69,7 +69,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, which run north to south over the whole height. Connect every strap from M8 along its length. On the workload the block draws 86.1 mW at the typical corner (0.70 V), about 123 mA for each instance: 5.73 mW in the clock cells, 9.47 mW in the registers, 6.00 mW in the logic and 64.88 mW in the macros, of which 39.20 mW is the specification's macro power for static IR drop. Each macro port's clock is gated by its enable, so the macros' power follows their accesses.
 
-The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.6 layout, as on releases 1.4 and 1.5, the block's own drop is 1.19% (8.36 mV) on VSS and 0.98% on VDD at that power. On the same grid with every macro clocked on every edge (release 1.3, 190.0 mW) it was 2.13% (14.9 mV) and 1.67%.
+The block's static IR-drop limit is 3% of the supply on each rail (21 mV at 0.70 V), measured from its own M7 pins at the specification's macro powers. That is the block's share of the chip's drop budget. The drop of the chip's grid to the block's pins adds to it, so your grid must stay within what the chip's budget leaves after the block's 3%. On the release 1.9 layout the block's own drop is 1.23% (8.62 mV) on VSS and 0.94% on VDD at that power. On the same grid with every macro clocked on every edge (release 1.3, 190.0 mW) it was 2.13% (14.9 mV) and 1.67%.
 
 Scan
 ====
@@ -177,4 +177,4 @@ Every timing figure of the block, the models included, rests on the register fil
 Sign-off
 ========
 
-The block is signed off on release 1.7's layout (commit 758d538): the sign-off command gave SIGNOFF PASS in both modes, and every one of the project's own checks passed, the clock report and the clock-pair report among them. Release 1.8 (commit a8663de), the layout of the present RTL, gave SIGNOFF PASS from the sign-off command, but its clk_ck skew and clk_ck/clk_h spread at SS are 82.9 ps against 80 ps and its insertion margin is 13.6 ps, so it is not signed off. The insertion budget was restated in release 1.6. Up to release 1.5 it split the part below the branch point into 100 ps of divider and 230 ps of tree, which the clk_ck tree missed (247.2 ps in release 1.5, 260.4 in release 1.4). Since then each clock's branch and tree together must stay within 330 ps (clk_ck 318.6 ps in release 1.7), because the tree stage balances the sinks to one depth and moving delay between the clk_ck branch and its tree changes no arrival. For the chip only the insertion matters, 371.3 ps at SS in release 1.7 and 406.4 ps in release 1.8, against the 420 ps that the chip's tree is planned against, and the mean latencies above.
+The block is signed off on release 1.9's layout (built from commit 9a5d144): the sign-off command gave SIGNOFF PASS in both modes, every one of the project's own checks passed, the clock report and the clock-pair report among them, and ``signoff run --release`` gave SIGNOFF PASS. Each clock's branch and tree together must stay within 330 ps below the branch point (at SS clk_ck 320.5 ps, clk_h 313.5, clk_q 302.9), because the tree stage balances the sinks to one depth and moving delay between the clk_ck branch and its tree changes no arrival. For the chip only the insertion matters, 369.7 ps at SS against the 420 ps that the chip's tree is planned against, and the mean latencies above.

@@ -434,7 +434,7 @@ Insertion delay, dividers included, must stay under 420 ps at the slow corner, t
 
 Up to release 1.5 the budget split the part below the branch point into 100 ps for the divider and mux, or the matching delay on the clk_ck branch, and 230 ps for each tree. The tree stage does not build to that split. It pads every sink to the deepest padded path, so the clk_ck branch takes whatever delay that depth leaves and the clk_ck tree the rest. The paths of the three clocks part at the branch point, so each clock's branch and tree together are the part of its clock paths that is not shared. Delay moved between the clk_ck branch and the clk_ck tree therefore changes no arrival, no skew, no pair spread and no common-path credit. The old split was not even measured alike for the three clocks, since clk_q's root buffer counts into its tree and clk_ck's into its branch. From release 1.6 each clock's branch and tree are held together within 330 ps, the sum of the old segments, and the clock report (``make clock-report``) fails on the trunk, on each clock's branch and tree, on the insertion, on a margin under 30 ps, on each domain's skew and on each pair's spread. It still prints each branch (or divider and mux) and each tree as a figure without a limit. Release 1.5's figures below the branch point were 307.8 ps for clk_ck (60.6 + 247.2), 297.9 for clk_h and 293.9 for clk_q (review row WR-30).
 
-The release run of release 1.8 measured 406.4 ps of insertion with 13.6 ps of margin, 50.0 ps of trunk, and 356.5 (clk_ck), 323.3 (clk_h) and 303.9 ps (clk_q) below the branch point, so the clk_ck branch and tree and the margin miss this budget, and the clk_ck skew of 82.9 ps misses its limit (run record *Release run (release 1.8)*). The release run of release 1.7, a new layout of the mended RTL, measured 371.3 ps of insertion with 48.7 ps of margin, 52.7 ps of trunk, and 318.6 (clk_ck), 313.0 (clk_h) and 291.3 ps (clk_q) below the branch point (run record *Release run (release 1.7)*). The release run of release 1.6 repeated release 1.5's layout figure for figure: 359.2 ps of insertion with 60.8 ps of margin, 51.4 ps of trunk, and 307.8 (clk_ck), 297.9 (clk_h) and 293.8 ps (clk_q) below the branch point, each within 330 ps (run record *Release run (release 1.6)*). The figures of releases 1.0 to 1.5 below were measured against the old split, and each tree's miss there is a miss of its 230 ps segment. The release run of release 1.5 measured 359.2 ps at SS on its extracted layout: 51.4 ps of trunk, 60.6 ps of clk_ck branch against the divider and mux's 72.9 (clk_h) and 69.2 ps (clk_q), and trees of 247.2 (clk_ck), 225.0 (clk_h) and 224.7 ps (clk_q), which leaves 60.8 ps of margin. Its split rule kept a near buffer off the split that had put a stage on the clk_ck tree's latest path, and the clk_ck tree was 333.9 ps deep without its delay buffers on the estimate, so its branch took one step and a finer cell, and its tree segment still missed by 17.2 ps (run record *Tree stage, release 1.5*). The release run of release 1.4 measured 352.5 ps: 50.9 ps of trunk, 41.1 ps of clk_ck branch, and trees of 260.4 (clk_ck), 227.0 (clk_h) and 220.0 ps (clk_q), which left 67.5 ps of margin. The trees are balanced to the depth of the deepest padded tree, so each tree's figure is what that depth leaves after the trunk and the branch or divider. clk_q's root delay counts into its tree, and clk_ck's into its branch. In that run the clk_ck tree was the deepest without its delay buffers (348.5 ps on the estimate, against 379.6 for clk_h with its divider), so its root took one delay step, and its tree segment missed by 30.4 ps while the clk_h and clk_q trees met theirs. Release 1.3 measured 366.4 ps with trees of 228.8, 230.3 and 230.6 ps, release 1.2 372.7 ps, release 1.1 382.4 ps, and release 1.0 389.6 ps (run records *Tree stage trials for release 1.4*, *Release run (release 1.4)* and *Release run (release 1.5)*).
+The release run of release 1.9 measured 369.7 ps of insertion at SS with 50.3 ps of margin, 49.2 ps of trunk, and 320.5 (clk_ck: 40.9 ps of branch and 279.6 of tree), 313.5 (clk_h) and 302.9 ps (clk_q) below the branch point, each within 330 ps (run record *Release run (release 1.9)*). The trees are balanced to the depth of the deepest padded tree, so each tree's figure is what that depth leaves after the trunk and the branch or divider. clk_q's root delay counts into its tree, and clk_ck's into its branch.
 
 The trees below the branch point are built by the tree builder from leaf clusters of up to 30 registers and 30 um across, with a buffer on every tree wire longer than 40 um, so that no wire above the leaves is long enough for the router's choice of layer to move its delay (one such net of 116 um took 40 ps in one run and 79 ps in the next). A clock gate whose registers spread over more than 150 um is copied, one copy for each 150 um along the longer side of its registers, and each copy takes its share of them, sorted along that side, with the same enable and test enable. One gate in front of the forward output registers, which follow the ``fwd_`` pins along the whole west edge, had a tree below it 253.8 ps deep on the estimate, and every other tree was padded to it. Each clock gate is then placed a quarter of the way from its root to the middle of its registers, which took 9 ps off the deepest tree against halfway. Registers left more than a cluster's diameter from their leaf are moved to a nearer leaf of the same tree, or given a leaf buffer of their own. The tree stage then runs as a string of sessions, each of which reads the database that the one before wrote, because within one session the placement estimate kept the old wires of nets edited through the database (a net that read 14.9 ps of slew in the session read 145.5 ps in a fresh one). Every clock buffer and gate is upsized until its pins see at most 55 ps of slew at the slow corner on the placement estimate, which keeps the routed clock-pin slew within the 60 ps that sign-off allows at the typical corner. A net whose driver reaches the largest size with its pins still too slow is split: each half of its loads gets a buffer of its own at its middle, and a load alone gets one halfway to it, save a clock buffer or gate alone in its half within 40 um of the driver (the tree builder's buffer distance), which stays on the net. A split buffer in front of such a load shares no load and repeats no long wire; it only adds a stage, and in release 1.4 one such buffer, made when a net with two clock buffers 30 and 78 um from its driver was split for the far one's slew, lay on the clk_ck tree's latest path (run record *Tree stage, release 1.5*, review row WR-29). Otherwise the split adds the same stage to every load of the net, so the tree below stays balanced. Before the balancing only nets over 90 ps are split, because the balancing's delay buffers take pins off the nets above them and most slower nets are fast enough once padded. After each balancing pass a net above the leaves is split over 72 ps and a leaf net over 60 ps. On the release 1.0 layout the extracted slew read up to 1.04 times the estimate above the leaves and up to 1.25 times on leaf nets, so these thresholds keep the routed clock-pin slew 5 ps under the constraints' 80 ps. The clock cells are legalized before the trees are balanced, since legalizing them afterwards moved them by up to 8 um and added 14 ps to the latest sink. The earlier trees are then delayed in front of their root buffers by whole delay steps, and early branches in front of their drivers, until their latest sinks meet the latest sink of the three trees; rounding a root to the nearest step instead set the target 9.2 ps past the latest tree in a trial. A register or macro that hangs on a net above the leaves is delayed on its own in the same way. Each chain of delay buffers runs from the driver of the net towards the pin it delays, so that each buffer drives a share of the wire; a chain that would leave more than 80 um to each buffer starts a segment away from the driver. The drivers are sized once more after the balancing. Because the padding makes the nets above it lighter, each pass measures how deep the padded trees are without their delay buffers. Where the target lies half a step or more past that depth, or a net was split after the pass, the next pass removes every delay buffer and balances again to the measured depth, each root taking its steps from its own tree's padded depth. The stage runs up to four passes, and further passes, up to eight in all, while the last one ends with a tree whose latest sink lies more than half a step past its limit on the estimate, because a net split after the padding puts a stage in front of sinks that may have no delay buffer above them. The tree builder's own delay chains, which balance each register tree against the gated trees of its clock, are kept: removed, they left the clk_h register tree's root on the clk_h root net, which was then split (run record *Tree stage trials for release 1.1*). In each pass after the first, finer delay cells fill the clk_ck branch past the root's whole steps, up to the balance or 99 ps on the estimate. After each pass's splits, a sink left past the balance gets a faster size of the lowest delay or macro buffer above it, or loses that delay buffer, because a delay buffer that drives a long wire adds more than a step. A macro buffer already at its largest size hands this to the nearest delay buffer above it. A tree whose late sinks have no such buffer above them loses one delay step at its root. In the fit rounds no clk_ck sink may pass the divided clocks' latest sink (run record *Tree stage trials for release 1.2*). This limit bounds the depth of the clk_ck tree on the estimate and protects no path: on release 1.5's layout the clk_ck sinks past the divided clocks' latest that exchange data with clk_h or clk_q are within 3.0 ps of it at SS with at least 38.3 ps of hold, and none exchanges data at FF (run record *Clock traces on release 1.5's layout*). The clock report lists the latest sink of each domain, from which the routed figure is read, and sets no limit on it, since timing between the clocks is held by the pair spread and by sign-off.
 

@@ -437,3 +437,23 @@ Each row is a run of the project's flow that decided something. Slack is at SS w
      - none
      - not judged
      - *Register port handshake at the ports*
+   * - Release 1.9, first run: the mended tree stage on release 1.8's placement, global-route fault found
+     - bd8b55b, 3f88d5a, 1ea7c02
+     - global route (stopped by GRT-0116, then with overflow read as 0), detailed routing not finished
+     - not judged
+     - not judged
+     - not judged
+     - 2 after the repair, then 0 after routing every net again
+     - none
+     - not judged
+     - *Release run (release 1.9)*
+   * - Release run of release 1.9: layout from an empty build folder, make signoff, release run, views, faults
+     - 9a5d144 (layout and make signoff)
+     - GDS and signoff run --record (SIGNOFF PASS), every own check passing, signoff run --release at 38db1fb (SIGNOFF PASS, 29), views, faults (15 of 15 caught)
+     - +6.1 (sign-off, extracted)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0 router violations, deck passes
+     - 6,973
+     - *Release run (release 1.9)*
