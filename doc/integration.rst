@@ -2,12 +2,12 @@
 Integration notes
 #################
 
-The write data buffer ``wdb`` is one flat ASAP7 block of 120.15 x 192.24 um. The application processor carries four instances, one for each x16 channel of the LPDDR5X controller, and each instance serves its own channel's front end, scheduler, register port and DFI. Its ports and registers are specified in *Write data buffer interface*, and its floorplan, clocking and budgets in *Write data buffer specification*. These notes cover what you need to place the four instances in the chip and time them there.
+The write data buffer ``wdb`` is one flat ASAP7 block of 120.64 x 193.05 um. The application processor carries four instances, one for each x16 channel of the LPDDR5X controller, and each instance serves its own channel's front end, scheduler, register port and DFI. Its ports and registers are specified in *Write data buffer interface*, and its floorplan, clocking and budgets in *Write data buffer specification*. These notes cover what you need to place the four instances in the chip and time them there.
 
 Placement
 =========
 
-Place each instance with its east edge towards its channel's PHY, because the DFI pins and ``clk_ck`` are on that edge. The front end's ``fe_`` and ``fwd_`` pins are on the west edge, with lane j at the height of the block's row j, and the scheduler and register port are on the north edge. The block obstructs M1 to M7 over its whole outline, so the chip can route across it on M8 and M9 only. A mirrored instance (MY) puts DFI on the west edge. Its north and south pins then lie at 120.15 um minus their offset, so you must check that they still fall on the chip's M5 tracks.
+Place each instance with its east edge towards its channel's PHY, because the DFI pins and ``clk_ck`` are on that edge. The front end's ``fe_`` and ``fwd_`` pins are on the west edge, with lane j at the height of the block's row j, and the scheduler and register port are on the north edge. The block obstructs M1 to M7 over its whole outline, so the chip can route across it on M8 and M9 only. A mirrored instance (MY) puts DFI on the west edge. Its north and south pins then lie at 120.64 um minus their offset, so you must check that they still fall on the chip's M5 tracks.
 
 Clocks
 ======

@@ -265,7 +265,7 @@ The die is a 1.6:1 rectangle that stands north to south, because more than 900 o
    * - Core
      - 111.3 um wide, 180.7 um high (1.62:1)
 
-The die, which is the block's outline, is sized at 1.6:1 and the core is taken from it, so the core stands slightly taller than 1.6:1. The script then rounds the core height up to a multiple of eight rows (2.16 um) and the width to whole sites, which brings the estimate to about 111.8 by 181.4 um of core and 53.6% utilization. The release runs confirm the outline with their own netlist, as the third and fourth closing runs did: a die of 120.15 x 192.24 um (23,097.6 um2, 1.6000:1), a core of 115.83 x 187.92 um and 54.05% at the start.
+The die, which is the block's outline, is sized at 1.6:1 and the core is taken from it, so the core stands slightly taller than 1.6:1. The script then rounds the core height to whole rows (0.27 um) and the width to whole sites (0.054 um), which leaves the estimate at about 111.3 by 180.6 um of core and 54.0% utilization. The release 1.9 layout's own netlist gives a die of 120.64 x 193.05 um (23,288.8 um2, 1.6003:1), a core of 116.32 x 188.73 um and 54.02% at the start.
 
 Macro structures
 ----------------
